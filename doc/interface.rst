@@ -275,8 +275,10 @@ credit for each valid slot. The depths of the chiplet's R and B queues are
 4.3 Training Words
 ------------------
 
-During training each lane carries an 8-word cycle: a marker, then seven fill
-words. The words are listed in the following table.
+During training each lane carries a 16-word cycle: a marker, then fifteen fill
+words. The cycle is longer than twice the largest tolerated skew at any legal
+``DESKEW_DEPTH`` (3 to 6), so a skew and its complement to the cycle length
+cannot be confused. The words are listed in the following table.
 
 ======== ======== =========================================================
 Word     Value    Sent
