@@ -1,0 +1,101 @@
+{
+  "top": "d2d_top",
+  "files": [
+    "rtl/d2d_pkg.sv",
+    "rtl/d2d_clock_gate.sv",
+    "rtl/d2d_sram_replay.sv",
+    "rtl/d2d_sram_wqueue.sv",
+    "rtl/d2d_sram_req.sv",
+    "rtl/d2d_rx_lane.sv",
+    "rtl/d2d_rx_deskew.sv",
+    "rtl/d2d_rx_crc.sv",
+    "rtl/d2d_rx_link.sv",
+    "rtl/d2d_req_queues.sv",
+    "rtl/d2d_axi_in_slice.sv",
+    "rtl/d2d_axi_out_slice.sv",
+    "rtl/d2d_axi_manager.sv",
+    "rtl/d2d_tx_pack.sv",
+    "rtl/d2d_tx_replay.sv",
+    "rtl/d2d_tx_header.sv",
+    "rtl/d2d_tx_crc.sv",
+    "rtl/d2d_tx_lane.sv",
+    "rtl/d2d_link_ctrl.sv",
+    "rtl/d2d_link.sv",
+    "rtl/d2d_sync.sv",
+    "rtl/d2d_reset_sync.sv",
+    "rtl/d2d_apb_regs.sv",
+    "rtl/d2d_core_regs.sv",
+    "rtl/d2d_link_slice.sv",
+    "rtl/d2d_train_seq.sv",
+    "rtl/d2d_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "d2d_top_tb",
+    "files": [
+      "tb/d2d_flit_pkg.sv",
+      "tb/d2d_fabric_model.sv",
+      "tb/d2d_chiplet_model.sv",
+      "tb/d2d_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=error_counters",
+      "+test=sequencer"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/d2d_ref.py",
+  "macros": [
+    "d2d_link",
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/d2d_top/config.mk",
+    "sdc": [
+      "constraints/d2d_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_flits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,108 @@
+// ============================================================================
+// d2d_axi_out_slice.sv : AXI output register slice, three entries
+// ============================================================================
+
+module d2d_axi_out_slice #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             valid,
+  output logic [WIDTH-1:0] data,
+  input  logic             ready
+);
+
+  // The sender pushes only into free space, so push has no ready. The
+  // output register drives the port, and two spare entries catch what is
+  // in flight while the port stalls.
+
+  // ==========================================================================
+  // Occupancy
+  // ==========================================================================
+
+  logic       valid_q;
+  logic [1:0] spare_count_q;
+  logic       spare_read_q;
+  logic       spare_write_q;
+  logic       output_free;
+  logic       take_spare;
+  logic       take_push;
+  logic       spare_push;
+
+  assign output_free = !valid_q || ready;
+  assign take_spare  = output_free && (spare_count_q != 2'd0);
+  assign take_push   = output_free && (spare_count_q == 2'd0) && push;
+  assign spare_push  = push && !take_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q       <= 1'b0;
+      spare_count_q <= 2'd0;
+      spare_read_q  <= 1'b0;
+      spare_write_q <= 1'b0;
+    end else begin
+      if (output_free) begin
+        valid_q <= take_spare || take_push;
+      end
+      if (take_spare) begin
+        spare_read_q <= !spare_read_q;
+      end
+      if (spare_push) begin
+        spare_write_q <= !spare_write_q;
+      end
+      spare_count_q <= spare_count_q + {1'b0, spare_push} - {1'b0, take_spare};
+    end
+  end
+
+  assign valid = valid_q;
+
+  // ==========================================================================
+  // Spare entries
+  // ==========================================================================
+
+  logic [WIDTH-1:0] spare_data [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_spare
+    logic             spare_clk;
+    logic [WIDTH-1:0] spare_q;
+
+    d2d_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (spare_push && (spare_write_q == 1'(e))),
+      .test_enable  (scan_en),
+      .reset_active (!rst_n),
+      .gated_clk    (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_q <= push_data;
+    end
+
+    assign spare_data[e] = spare_q;
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  logic             output_clk;
+  logic [WIDTH-1:0] data_q;
+
+  d2d_clock_gate u_output_gate (
+    .clk          (clk),
+    .enable       (take_spare || take_push),
+    .test_enable  (scan_en),
+    .reset_active (!rst_n),
+    .gated_clk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    data_q <= take_spare ? spare_data[spare_read_q] : push_data;
+  end
+
+  assign data = data_q;
+
+endmodule
