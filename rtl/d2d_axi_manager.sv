@@ -241,6 +241,12 @@ module d2d_axi_manager
   // A beat is fetched only for a burst whose AW has been accepted. During
   // the drain the beat is made here with no strobes and the queue is not
   // read.
+  //
+  // A beat reaches the slice two cycles after it is claimed, and the claim
+  // count sees a handshake a cycle late, so a full rate needs four claims.
+  // The slice therefore holds four beats.
+  localparam int W_CLAIMS = 4;
+
   logic [2:0] w_claims_q;
   logic       w_stage1_valid_q;
   logic       w_stage1_zero_q;
@@ -249,8 +255,8 @@ module d2d_axi_manager
   logic       w_stage2_zero_q;
   logic       w_stage2_last_q;
 
-  assign w_go   = (burst_count_q != 3'd0) && (bursts_accepted_q != 3'd0) && (w_claims_q != 3'd4) &&
-                  (drain_q || w_available);
+  assign w_go   = (burst_count_q != 3'd0) && (bursts_accepted_q != 3'd0) &&
+                  (w_claims_q != 3'(W_CLAIMS)) && (drain_q || w_available);
   assign w_read = w_go && !drain_q;
 
   always_ff @(posedge clk) begin
@@ -280,7 +286,8 @@ module d2d_axi_manager
   assign wlast_error = w_stage2_valid_q && !w_stage2_zero_q && (w_data[144] != w_stage2_last_q);
 
   d2d_axi_out_slice #(
-    .WIDTH (WBEAT_BITS)
+    .WIDTH  (WBEAT_BITS),
+    .SPARES (W_CLAIMS - 1)
   ) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),

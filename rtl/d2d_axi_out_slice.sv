@@ -1,9 +1,10 @@
 // ============================================================================
-// d2d_axi_out_slice.sv : AXI output register slice, three entries
+// d2d_axi_out_slice.sv : AXI output register slice with spare entries
 // ============================================================================
 
 module d2d_axi_out_slice #(
-  parameter int WIDTH = 8
+  parameter int WIDTH  = 8,
+  parameter int SPARES = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,44 +17,49 @@ module d2d_axi_out_slice #(
 );
 
   // The sender pushes only into free space, so push has no ready. The
-  // output register drives the port, and two spare entries catch what is
-  // in flight while the port stalls.
+  // output register drives the port, and the spare entries catch what is
+  // in flight while the port stalls. The sender keeps at most SPARES + 1
+  // entries claimed, counting those still in its own pipeline.
+  localparam int INDEX_BITS = (SPARES > 1) ? $clog2(SPARES) : 1;
+  localparam int COUNT_BITS = $clog2(SPARES + 1);
+
+  localparam logic [INDEX_BITS-1:0] LAST_SPARE = INDEX_BITS'(SPARES - 1);
 
   // ==========================================================================
   // Occupancy
   // ==========================================================================
 
-  logic       valid_q;
-  logic [1:0] spare_count_q;
-  logic       spare_read_q;
-  logic       spare_write_q;
-  logic       output_free;
-  logic       take_spare;
-  logic       take_push;
-  logic       spare_push;
+  logic                  valid_q;
+  logic [COUNT_BITS-1:0] spare_count_q;
+  logic [INDEX_BITS-1:0] spare_read_q;
+  logic [INDEX_BITS-1:0] spare_write_q;
+  logic                  output_free;
+  logic                  take_spare;
+  logic                  take_push;
+  logic                  spare_push;
 
   assign output_free = !valid_q || ready;
-  assign take_spare  = output_free && (spare_count_q != 2'd0);
-  assign take_push   = output_free && (spare_count_q == 2'd0) && push;
+  assign take_spare  = output_free && (spare_count_q != '0);
+  assign take_push   = output_free && (spare_count_q == '0) && push;
   assign spare_push  = push && !take_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q       <= 1'b0;
-      spare_count_q <= 2'd0;
-      spare_read_q  <= 1'b0;
-      spare_write_q <= 1'b0;
+      spare_count_q <= '0;
+      spare_read_q  <= '0;
+      spare_write_q <= '0;
     end else begin
       if (output_free) begin
         valid_q <= take_spare || take_push;
       end
       if (take_spare) begin
-        spare_read_q <= !spare_read_q;
+        spare_read_q <= (spare_read_q == LAST_SPARE) ? '0 : spare_read_q + 1'b1;
       end
       if (spare_push) begin
-        spare_write_q <= !spare_write_q;
+        spare_write_q <= (spare_write_q == LAST_SPARE) ? '0 : spare_write_q + 1'b1;
       end
-      spare_count_q <= spare_count_q + {1'b0, spare_push} - {1'b0, take_spare};
+      spare_count_q <= spare_count_q + COUNT_BITS'(spare_push) - COUNT_BITS'(take_spare);
     end
   end
 
@@ -63,15 +69,15 @@ module d2d_axi_out_slice #(
   // Spare entries
   // ==========================================================================
 
-  logic [WIDTH-1:0] spare_data [2];
+  logic [WIDTH-1:0] spare_data [SPARES];
 
-  for (genvar e = 0; e < 2; e++) begin : g_spare
+  for (genvar e = 0; e < SPARES; e++) begin : g_spare
     logic             spare_clk;
     logic [WIDTH-1:0] spare_q;
 
     d2d_clock_gate u_gate (
       .clk          (clk),
-      .enable       (spare_push && (spare_write_q == 1'(e))),
+      .enable       (spare_push && (spare_write_q == INDEX_BITS'(e))),
       .test_enable  (scan_en),
       .reset_active (!rst_n),
       .gated_clk    (spare_clk)

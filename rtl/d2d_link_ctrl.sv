@@ -185,8 +185,7 @@ module d2d_link_ctrl
     end else begin
       state_q   <= state_next;
       trn_req_q <= (state_next == STATE_WAIT_TRAIN) || (state_next == STATE_TRAINING);
-      if (state_q == STATE_INIT_WAIT && state_next != STATE_INIT_WAIT &&
-          state_next != STATE_WAIT_TRAIN) begin
+      if (state_next == STATE_INIT_ANSWER || state_next == STATE_ACTIVE) begin
         init_needed_q <= 1'b0;
       end
     end
@@ -207,8 +206,12 @@ module d2d_link_ctrl
   assign retrain_rewind    = training && (state_next == STATE_ACTIVE);
   assign send_training     = training;
   assign send_flit         = receiving;
-  assign send_init_request = state_q == STATE_INIT_WAIT;
   assign send_init_answer  = state_q == STATE_INIT_ANSWER;
+
+  // Requests are merged in every state while an INIT is owed, training
+  // included, so the flits still in the transmit pipeline when training ends
+  // are requests as well. The lanes send none of them before INIT_WAIT.
+  assign send_init_request = init_needed_q;
 
   // ==========================================================================
   // Error events
