@@ -135,14 +135,20 @@ err_event          out   8     one-cycle pulse per event, one bit per error
 3.1 Clocks, Resets and Test
 ---------------------------
 
-``rst_n`` and ``presetn`` are raw resets. Each is synchronized to its own clock
-at the top, and ``rst_n`` also resets the fabric side of the eight AXI ports.
+``rst_n`` and ``presetn`` are raw resets. Each is taken through a two-stage
+synchronizer to its own clock at the top, so it takes effect, and ends, at the
+second rising edge of that clock after it changes. Every flop resets
+synchronously, so both clocks must run while a reset is low, and ``rst_n`` must
+stay low for at least four ``pclk`` cycles so that the APB block sees it.
+``rst_n`` is also the ARESETn of the eight AXI ports. The fabric must take it
+through a two-stage synchronizer on ``clk`` of its own, so that both sides of
+every AXI port enter and leave reset on the same clock edge.
 
 ============== ===== ===== ==================================================
 Port           Dir   Width Description
 ============== ===== ===== ==================================================
 clk            in    1     core clock, 1.125 GHz
-rst_n          in    1     core reset, asynchronous assertion, active low
+rst_n          in    1     core reset, active low, synchronized at the top
 pclk           in    1     APB clock, 100 MHz
 presetn        in    1     APB reset, active low
 test_mode      in    1     1 in mode ``shift``
@@ -446,6 +452,7 @@ An APB reset (``presetn``) clears the APB-domain registers and any access in
 progress. The links keep running with their core-domain configuration. The
 first access after the reset is served normally.
 
-No port accepts a transfer while the logic behind it is in reset: ``apb_pready``
-is low while ``presetn`` is low, and the AXI readies are low while ``rst_n`` is
-low.
+No port accepts a transfer while the logic behind it is in reset. From the
+second rising edge after a reset falls until the second after it rises,
+``apb_pready`` is low for ``presetn``, and every AXI valid and ready is low and
+the TX lanes send zeros for ``rst_n``.

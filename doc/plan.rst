@@ -487,8 +487,9 @@ presetn  APB-domain registers, any access every link     ``apb_pready`` low
 
 No port accepts a transfer while the logic behind it is in reset. The behaviour
 at the ports is specified in the Interface Manual, section 7. ``rst_n`` is also
-the ARESETn of the eight AXI ports, so the fabric side of each port must be reset
-with it. After a core reset each link trains and exchanges INIT with its
+the ARESETn of the eight AXI ports. The top takes it through a two-stage
+synchronizer, so the fabric must do the same on ``clk`` and both sides of a port
+then enter and leave reset on the same edge, as AXI requires. After a core reset each link trains and exchanges INIT with its
 chiplet (section 2.5). The SRAM contents survive a reset but are never read
 before they are written again, since every queue pointer and the replay window
 are cleared.
