@@ -1,0 +1,89 @@
+# ============================================================================
+# config.mk : ORFS settings for the d2d_link partition
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = d2d_link
+export PLATFORM        = asap7
+export WORK_HOME       = $(PROJECT_DIR)/build/d2d_link
+export FLOW_LIB        = $(FLOW_DIR)/lib
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+LINK_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+export VERILOG_FILES   = $(LINK_RTL)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/d2d_link.sdc
+export LINK_SDC        = $(SDC_FILE)
+
+SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Corners and cells
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 117 117
+export CORE_AREA           = 1.08 1.08 115.92 115.92
+export MAX_ROUTING_LAYER   = M6
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/d2d_link/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/d2d_link/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/d2d_link/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/d2d_link/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/d2d_link/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Hooks that make does not track
+# ----------------------------------------------------------------------------
+
+LINK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+$(LINK_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
+$(LINK_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
+$(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE)
+$(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl

@@ -1,0 +1,96 @@
+# ============================================================================
+# config.mk : ORFS settings for the d2d_top level
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = d2d_top
+export PLATFORM        = asap7
+export WORK_HOME       = $(PROJECT_DIR)/build/d2d_top
+export FLOW_LIB        = $(FLOW_DIR)/lib
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/d2d_top.sdc
+
+# ----------------------------------------------------------------------------
+# Link partition
+# ----------------------------------------------------------------------------
+#
+# The partition enters as its abstract. Until the partition has been run,
+# it is a black box, which serves synthesis and early sign-off only. The
+# SRAM views are read too, because the RTL below the partition names them.
+
+SRAMS      = fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46
+LINK_VIEWS ?= $(PROJECT_DIR)/build/d2d_link/results/asap7/d2d_link/base
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# With its views, the partition's module comes from its Liberty alone, so
+# its RTL is left out of the top's sources.
+ifneq ($(wildcard $(LINK_VIEWS)/d2d_link.lef),)
+export VERILOG_FILES    = $(filter-out %/d2d_link.sv,$(TOP_RTL))
+export ADDITIONAL_LEFS += $(LINK_VIEWS)/d2d_link.lef
+export LINK_SLOW_LIB    = $(LINK_VIEWS)/d2d_link_slow.lib
+export LINK_FAST_LIB    = $(LINK_VIEWS)/d2d_link_fast.lib
+export ADDITIONAL_LIBS += $(LINK_SLOW_LIB)
+else
+export VERILOG_FILES    = $(TOP_RTL)
+export SYNTH_BLACKBOXES = d2d_link
+endif
+
+# ----------------------------------------------------------------------------
+# Corners and cells
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(filter-out $(LINK_SLOW_LIB),$(ADDITIONAL_LIBS)) $(LINK_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/d2d_top/synth_canonicalize.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 1010 140
+export CORE_AREA           = 1.08 1.08 1008.92 138.92
+export MAX_ROUTING_LAYER   = M7
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/d2d_top/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/d2d_top/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/d2d_top/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+
+TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE)
+
+$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
