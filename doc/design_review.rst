@@ -10,7 +10,8 @@ The plan was reviewed by working concrete cases through it step by step, and
 every fault that a case could show was fixed in the Borba-D2D Design
 Specification, whose sections and rules the table cites. Each finding is listed
 in the following table with its failing case, its severity, the fix or the
-reason for none, and the test or run that covers it.
+reason for none, and the test or run that covers it. The last row is a case
+that the message model of the specification found against the link rules.
 
 ==== ============================ ======== ============================ ==========================
 ID   Failing case                 Severity Fix, or reason for none      Covered by
@@ -19,8 +20,8 @@ R1   A CRC error on an IDLE       high     Duplicates within 64 below   ``d2d_li
      between payloads 99 and 100           the expected number are      +test=crc_errors``
      opens an episode with                 dropped silently and never   (error on an IDLE, back
      acknowledge 99. The receiver          open an episode, IDLE is     to 1.0 flit per cycle),
-     accepts 100 to 130, the               exempt from the sequence     message model
-     sender rewinds to 100, and            check, and the replay timer
+     accepts 100 to 130, the               exempt from the sequence     message model, pipeline
+     sender rewinds to 100, and            check, and the replay timer  model
      the first duplicate opens a           restarts on every rewind
      new episode. Episodes                 (rules 2 to 4 and 6).
      alternate at half rate for
@@ -32,8 +33,8 @@ R2   The partition drops chiplet  medium   Every flit with a good CRC   ``d2d_li
      flit 10 and then every                updates acknowledge, epoch   +test=crc_errors``
      chiplet flit whole, with its          and credits, and only the    (errors both ways at
      acknowledge, credits and              payload is gated by the      once), message model
-     epoch, until the replay               sequence check (rule 2).     with loss both ways
-     arrives about 29 cycles               The replay timer's reload
+     epoch, until the replay               sequence check (rule 2).     with loss both ways,
+     arrives about 29 cycles               The replay timer's reload    pipeline model
      later. Its unacknowledged             exceeds twice the round
      count passes 64 with six or           trip (section 3.4).
      more cycles of PHY delay and
@@ -139,4 +140,15 @@ C4   When the chiplet alone is    high     TS1 words on a running lane, ``d2d_li
      link never resumes.                   and suspends flit
                                            processing until both sides
                                            have locked (rule 10).
+CE1  After a retrain the sender   medium   Whenever ``far_ack``         ``d2d_link_tb
+     rewinds to ``far_ack`` + 1,           advances, a replay pointer   +test=retrain``
+     and then an acknowledge               outside ``far_ack`` + 1 to   (CE1 case), message
+     arrives that releases the             next_seq moves up to         model
+     entry at its replay                   ``far_ack`` + 1 (rule 6).
+     pointer. The sender replays
+     released entries, whose
+     slots a new payload may
+     have overwritten, and an
+     extra NAK episode can
+     follow.
 ==== ============================ ======== ============================ ==========================

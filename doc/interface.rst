@@ -129,6 +129,16 @@ err_event          out   8     one-cycle pulse per event, one bit per error
                                code (section 5.3)
 ================== ===== ===== ==============================================
 
+Every ``cfg_`` input is registered at the pin, so a change takes effect one
+cycle later than it arrives. A ``cfg_retrain`` pulse acts in INIT_WAIT,
+INIT_ANSWER and ACTIVE and is ignored in the other states.
+``cfg_far_r_depth`` and ``cfg_far_b_depth`` may change only while the link is
+not ACTIVE. The partition stops sending when its consumed count equals the
+freed count plus the depth, so a depth lowered below the entries that the
+chiplet still holds would let it overrun that queue. A lower depth is therefore
+written only while the chiplet holds no entry of that queue, for example before
+the first INIT exchange after a reset.
+
 3. Top-Level Ports (``d2d_top``)
 ================================
 
@@ -332,19 +342,42 @@ From INIT_WAIT, ANSWER or ACTIVE the link returns to WAIT_TRAIN on a
 ``cfg_retrain`` pulse, or on link loss: four consecutive TS1 words on any lane,
 or 32 consecutive flits with a bad CRC.
 
+Link loss is counted only in INIT_WAIT, INIT_ANSWER and ACTIVE. The TS1 count
+of a lane restarts at any word that is not a TS1 marker or fill. The count of
+bad flits restarts at every flit with a good CRC. A flit whose 16 words are all
+training words is discarded without a report and neither adds to that count
+nor restarts it. Link loss is reported as code 4, and the 32nd bad flit is
+reported as code 0 as well.
+
+Received flits are taken in INIT_WAIT, INIT_ANSWER and ACTIVE only. In every
+other state they are dropped without a report. After a reset the partition
+sends INIT requests from its first flit after training. INIT_ANSWER ends on the
+first flit with a good CRC and a defined type that is not an INIT request, so
+an INIT answer, an IDLE or a payload flit ends it. That flit is processed as in
+ACTIVE, and an INIT answer taken this way is ignored. Flits of training words,
+flits of a reserved type and flits with a bad CRC do not end INIT_ANSWER. When
+the partition enters INIT_ANSWER from ACTIVE, three or four flits that were
+formed before the clear still leave the TX pins ahead of the first INIT answer.
+They carry the acknowledge and credits from before the clear, and one of them
+may be a payload flit. The chiplet is then in INIT_WAIT and discards them.
+
 5.2 Transfers at the AXI Port
 -----------------------------
 
-Requests are issued on each channel in the order in which they arrived over
-the link. AW and AR are issued independently, so a write and a read to one
-address may reach the fabric in either order, and the order is free. W beats
-are issued only for bursts whose AW has been issued, in the same or an earlier
-cycle. ``axi_wlast`` is derived from the burst's ``awlen``. R and B responses
-are sent to the chiplet in the order in which the fabric returned them, across
-IDs. After an INIT request is received in ACTIVE, every burst already begun is
+Requests are issued on each channel in the order in which they arrived over the
+link. AW and AR are issued independently, so a write and a read to one address
+may reach the fabric in either order, and the order is free. W beats are issued
+only for bursts whose AW has been issued, in the same or an earlier cycle. The
+partition presents the first W beat of a burst only after the handshake of its
+AW. ``axi_wlast`` is derived from the burst's ``awlen``. R and B responses are
+sent to the chiplet in the order in which the fabric returned them, across IDs.
+After an INIT request is received in ACTIVE, every burst already begun is
 completed with beats whose strobes are all 0, responses still owed to earlier
-requests are accepted and discarded, and no new AW or AR is issued until none is
-owed.
+requests are accepted and discarded, and no new AW or AR is issued until none
+is owed. A request already taken into an output register slice (up to three AW
+and three AR) counts as begun, because AXI forbids withdrawing a valid. It is
+still issued, its write beats carry no strobes, and its response is
+discarded.
 
 5.3 Error Codes
 ---------------
@@ -366,6 +399,29 @@ Code  Event
 7     reserved; counted
 ===== ======================================================================
 
+The states in which each code can be reported are given in the following
+table. The flit that ends INIT_ANSWER is processed as in ACTIVE, so codes 1,
+2 and 5 can also come from that flit.
+
+===== =========================================================================
+Code  States
+===== =========================================================================
+0     INIT_WAIT, INIT_ANSWER, ACTIVE
+1     ACTIVE, and the flit that ends INIT_ANSWER
+2     ACTIVE, and the flit that ends INIT_ANSWER
+3     ACTIVE
+4     TRAINING (skew), INIT_WAIT, INIT_ANSWER and ACTIVE (link loss)
+5     INIT_ANSWER and ACTIVE for a reserved type or a queue written beyond its
+      credits, any state for a W beat with a wrong last bit
+6, 7  not reported (reserved)
+===== =========================================================================
+
+An alignment attempt that fails restarts at once. The first failed attempt of a
+training grant is not reported, because an attempt that starts between the
+markers of an early and a late lane fails at a legal skew. Every later failed
+attempt within the same grant pulses code 4. A lane skew of ``DESKEW_DEPTH``
+cycles or more therefore gives one code 4 fewer than it gives failed attempts.
+
 6. Registers
 ============
 
@@ -373,15 +429,16 @@ Code  Event
 ----------------
 
 Registers are 32 bits wide and word aligned. Bits not listed read as 0 and
-ignore writes. An access to an unlisted address completes with
-``apb_pslverr``. APB-domain registers complete without wait states. Core-domain
-registers are reached through a request and acknowledge handshake across the
-clock domains, so an access to them inserts wait states (about six ``pclk``
-cycles). While the core domain is in reset, an access to a core-domain register
-completes at once with ``apb_pslverr``, and an access already waiting for the
-core domain when its reset begins completes with ``apb_pslverr`` as well;
-a write then has no effect. Writes to read-only registers are ignored without
-an error.
+ignore writes. An access to an unlisted address completes with ``apb_pslverr``.
+APB-domain registers complete without wait states. Core-domain registers are
+reached through a request and acknowledge handshake across the clock domains,
+so an access to them takes four wait states, six ``pclk`` cycles in all. While
+the core domain is in reset, an access to a core-domain register completes at
+once with ``apb_pslverr``, and an access already waiting for the core domain
+when its reset begins completes with ``apb_pslverr`` as well; a write then has
+no effect. Writes to read-only registers are ignored without an error. Writes
+to the read-only core-domain registers and reads of RETRAIN and ERR_CLEAR still
+pass through the handshake and take its wait states.
 
 6.2 Global Registers
 --------------------
@@ -427,7 +484,9 @@ Offset   Name           Access Reset      Description
 0x3C     ERR_COUNT7     RO     0x00000000 code 7
 ======== ============== ====== ========== ====================================
 
-A write-only register reads as 0. A counter event and an ERR_CLEAR of the same
+A write-only register reads as 0. An event is counted one cycle after its
+``err_event`` pulse, and an ERR_CLEAR takes effect two cycles after the core
+domain has decoded the write. A counter event and an ERR_CLEAR of the same
 counter in the same cycle leave the counter at 0.
 
 6.4 Training Sequencer
@@ -435,9 +494,15 @@ counter in the same cycle leave the counter at 0.
 
 One sequencer serves the eight links, one at a time in round-robin order from
 the link after the last one served. It raises ``trn_grant`` of a link whose
-``trn_req`` is 1 and whose LINK_ENABLE bit is 1, and holds it until
-``trn_req`` falls or TRAIN_TIMEOUT cycles have passed. A timeout adds one to
-that link's TRAIN_FAILS and moves on; the link asks again.
+``trn_req`` is 1 and whose LINK_ENABLE bit is 1, and holds it until ``trn_req``
+falls or TRAIN_TIMEOUT cycles have passed. A timeout adds one to that link's
+TRAIN_FAILS and moves on; the link asks again.
+
+A grant that times out lasts exactly TRAIN_TIMEOUT cycles of ``clk`` at the
+sequencer, and one cycle for a value of 0. A ``trn_req`` that falls in the last
+cycle of a grant counts as a success. The search starts at link 0 after a
+reset. At least one cycle without a grant separates two grants, so a link that
+timed out and is the only one asking is granted again after that one cycle.
 
 7. Reset of One Domain
 ======================
@@ -448,9 +513,20 @@ While it lasts, AXI valids and readies are low, TX lanes send zeros, and
 APB accesses to core-domain registers complete with ``apb_pslverr``. After it,
 each link trains and exchanges INIT with its chiplet.
 
+The APB block sees the core reset through CORE_STATUS bit 0, which is ``rst_n``
+taken through a two-stage synchronizer on ``pclk``. Since it comes from the raw
+reset, the APB block sees a core reset no later than the fall of any
+acknowledge that the reset clears. The bit falls two to three ``pclk`` cycles
+after ``rst_n`` rises, later than the core domain leaves reset. Until it
+falls, accesses to core-domain registers still end with ``apb_pslverr``, so
+after a core reset software polls CORE_STATUS until bit 0 reads 0. A pulse on
+``rst_n`` shorter than section 3.1 allows may go unseen by the APB block, and a
+write waiting for the core domain could then take effect after the reset.
+
 An APB reset (``presetn``) clears the APB-domain registers and any access in
 progress. The links keep running with their core-domain configuration. The
-first access after the reset is served normally.
+first access after the reset is served normally. An access whose setup phase
+fell inside the reset is served from its access phase with one more wait state.
 
 No port accepts a transfer while the logic behind it is in reset. From the
 second rising edge after a reset falls until the second after it rises,

@@ -86,7 +86,10 @@ received from the other side.
     the far side's acknowledge, NAK epoch and credits, IDLE and out-of-order
     flits included. The exceptions are INIT flits, of which only the type and the
     answer bit are used, and every flit received while a side waits for INIT
-    (rule 9a). Only the payload is subject to the sequence check.
+    (rule 9a). Only the payload is subject to the sequence check. Within one
+    flit the acknowledge is taken first, then the NAK epoch and then the
+    credits, so a rewind that the flit causes starts after its own
+    acknowledge.
 
 3.  With d = (seq - expected) mod 256, a payload with d = 0 is accepted, the
     expected number advances and the acknowledge becomes seq. A payload with
@@ -97,7 +100,8 @@ received from the other side.
 4.  A CRC error, a reserved type or an ahead payload starts a NAK episode when
     none is open. The receiver toggles its transmitted NAK epoch bit once, and
     the episode ends when the expected payload is accepted. Duplicates never
-    start an episode.
+    start an episode. A flit with a CRC error received in INIT_WAIT or
+    INIT_ANSWER is discarded and starts no episode.
 
 5.  Acknowledge and credits are cumulative, and every transmitted flit carries
     their current values, so a lost flit loses no acknowledge or credit.
@@ -107,6 +111,8 @@ received from the other side.
     unacknowledged. It restarts on every rewind and on every advance of
     ``far_ack``, and on expiry it rewinds to ``far_ack`` + 1 again. Its reload
     value (REPLAY_TIMEOUT) must exceed twice the round trip of section 3.4.
+    Whenever ``far_ack`` advances, a replay pointer that lies outside
+    ``far_ack`` + 1 to next_seq is moved up to ``far_ack`` + 1.
 
 7.  At most 64 payload flits are unacknowledged. A new payload is sent only
     while (next_seq - (far_ack + 1)) mod 256 < 64.
@@ -126,14 +132,18 @@ received from the other side.
        0 and the expected one is 0. The transmitted acknowledge and ``far_ack``
        are 255, both NAK epochs (own and last seen) are 0, every credit count
        (freed and consumed) is 0, the replay buffer is empty and the replay timer
-       is stopped.
+       is stopped. The clear empties the receive queues in the same cycle as it
+       zeroes their freed counts, so an entry taken from a queue in that cycle
+       returns no credit.
 
     c. A side in ACTIVE that receives an INIT request clears its link state once
        as in 9b, abandons the requests it has outstanding and enters INIT_ANSWER.
        There it sends INIT answers (answer bit 1) every cycle until it receives a
        good flit that is not an INIT request. Further requests in INIT_ANSWER
        clear nothing. The first good flit other than a request ends INIT_ANSWER
-       and is processed normally.
+       and is processed as in ACTIVE. An INIT answer ends it as well and is then
+       ignored (9e), so when both sides were reset the crossing answers end
+       both INIT_ANSWER states.
 
     d. A side in INIT_WAIT that receives an INIT answer goes to ACTIVE. A side
        in INIT_WAIT that receives an INIT request, because both sides were reset,
@@ -159,6 +169,22 @@ lost payload 0 is replayed like any other. Only the first INIT request clears a
 side, because requests sent before the answer arrives would otherwise clear a
 link that has already restarted.
 
+The move-up of the replay pointer in rule 6 was added after the message model
+of section 9.2 found a case against the rules without it. A payload is accepted
+just before a retrain, and the receiving side ends training first and sends its
+acknowledge. The sender ends training, rewinds to its old ``far_ack`` + 1 and
+then receives that acknowledge, which releases the entry at its replay pointer.
+Without the move-up the sender replays released entries, whose slots a new
+payload may already have overwritten, and an extra NAK episode can follow.
+
+Two consequences of the rules cost latency but are not faults. After two faults
+a lost replay is recovered only by the replay timer, because a replayed flit
+that is corrupted while the receiver's episode is still open starts no second
+episode (rule 4). An episode that opens when no payload is outstanding, for
+example on a CRC error after the last payload, stays open until the next
+payload is accepted. A payload lost in that time draws no NAK and waits for the
+replay timer.
+
 2.3 Training and Deskew
 -----------------------
 
@@ -180,16 +206,21 @@ An attempt that starts between the markers of an early and a late lane sees the
 late lane first, and the early lane's next marker a cycle length minus the skew
 later. That attempt fails although the skew is legal. The cycle of 16 words is
 longer than twice the largest legal skew (5 cycles at a depth of 6), so the
-next attempt starts at the early lane's marker and succeeds. A lane error
-(code 4) is therefore reported only when two attempts in a row fail, which
-happens for every skew of ``DESKEW_DEPTH`` cycles or more.
+next attempt starts at the early lane's marker and succeeds. The first
+failed attempt of a grant is therefore not reported, and every later one is
+reported as a lane error (code 4), which happens for every skew of
+``DESKEW_DEPTH`` cycles or more.
 
 A side ends training when it is aligned, has received 8 flits of TS2 words and
 has sent 16 TS2 words on each lane. It then sends INIT requests if it has been
 reset since its last INIT exchange, and otherwise rewinds and resumes (rule 9g).
 A received flit whose 16 words are all training words is discarded without an
 error report, because the far side may still be sending TS2 when this side
-leaves training.
+leaves training. A side that is still training drops every flit it receives.
+Either side may end training first once both have trained together. Payloads
+that the later side drops meanwhile are lost like corrupted ones and are
+recovered by the NAK on the first payload that then arrives ahead, or by the
+replay timer.
 
 2.4 Link Loss and Retraining
 ----------------------------
@@ -253,8 +284,11 @@ d2d_rx_crc         CRC-16 check in two stages
 d2d_rx_link        header decode, sequence check, acknowledge and NAK state,
                    far side's acknowledge, epoch and credits, INIT receipt
 d2d_req_queues     AW, AR and W queues in SRAM, credit return counters
-d2d_axi_manager    AXI4 AW, AR and W requests, R and B accept, register slice
-                   at every port, drain after an INIT clear
+d2d_axi_manager    AXI4 AW, AR and W requests, R and B accept, drain after an
+                   INIT clear
+d2d_axi_out_slice  output register slice of AW, AR (three entries) and W
+                   (four entries)
+d2d_axi_in_slice   input register slice of R and B (two entries)
 d2d_tx_pack        R and B packer under the far side's credits, IDLE
 d2d_tx_replay      replay buffer, go-back-N rewind, replay timer
 d2d_tx_header      header merge of acknowledge, NAK epoch and credits, INIT
@@ -271,9 +305,9 @@ reaches flops behind a closed gate. Every flop has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous reset. Datapath registers carry
 no reset and control registers do.
 
-``DESKEW_DEPTH`` is the sizing parameter. It is planned at 4 and will be set
-between 3 and 6 after the trial synthesis, to the value that brings the
-partition nearest 25,000 cells. Each entry adds 256 flops and their read
+``DESKEW_DEPTH`` is the sizing parameter, legal from 3 to 6. It is set to 6,
+the largest legal depth, which brings the partition nearest the planned
+25,000 cells (section 7.1). Each entry adds 256 flops and their read
 multiplexer to a partition.
 
 3.2 Acknowledge Loop
@@ -299,7 +333,8 @@ Cycle Register
 9     TX output register
 ===== ======================================================
 
-The acknowledge is at the TX pins in cycle 10, two cycles inside the limit. A
+The acknowledge is at the TX pins in cycle 10, two cycles inside the limit,
+and the workload run measures 10 cycles (section 9.3). A
 stage added for timing must come out of those two cycles. The loop has no
 contention, because the header merge reads the acknowledge register in every
 cycle, whatever flit it is merging.
@@ -353,6 +388,12 @@ timer's reset value of 256 cycles exceeds twice that (66 cycles) by 190 cycles.
 The timer therefore never expires while the acknowledge of a replayed flit is
 still on its way, and it covers replay round trips of up to 127 cycles.
 
+The pipeline model of section 9.2 runs both ends with this pipeline and a PHY
+of one cycle each way. Its replayed-flit round trip is 25 cycles, as
+13 + L + 2P gives for L = 10 and P = 1. It shows spurious timer expiries at a
+reload of 24 cycles and none at 25 or more, and after a single CRC error full
+rate returns within 53 cycles, about two round trips.
+
 3.5 Credit Loops
 ----------------
 
@@ -370,6 +411,48 @@ cycle only when ``cfg_far_r_depth`` is at least the R credit loop, about 34 for
 a chiplet of the same depths. The reset value of 32 therefore holds a stream of
 R beats to about 0.94 of full rate, and a run that measures the TX rate must set
 FAR_DEPTH to cover the loop of its chiplet model.
+
+3.6 Implementation Notes
+------------------------
+
+The RTL of the partition settles the following details of the implementation.
+
+* The ``cfg_`` inputs are registered at the pins. The R and B credit limits
+  (freed count plus depth) are registered as well, so a returned credit is used
+  a cycle after it arrives, and a queue is full when its consumed count equals
+  the limit.
+* A lane locks after a marker, fifteen fill words and a marker, counted by a
+  5-bit counter. The kind of training word sent changes only at a marker.
+* Alignment restarts at once on a fill overrun. A flag set by the first failed
+  attempt, and cleared only when the lanes stop locking, turns later failures
+  into lane errors.
+* Each lane counts TS1 words, and the link controller counts bad flits with a
+  5-bit counter. Either count declares link loss only in INIT_WAIT,
+  INIT_ANSWER and ACTIVE.
+* A flag set by reset and cleared on entering INIT_ANSWER or ACTIVE records
+  that an INIT is owed. While it is set, the header merge forms INIT requests
+  in every state, training included, so the three flits in the TX pipeline when
+  training ends are requests as well.
+* After an INIT clear the AXI manager counts the B and R responses still owed
+  (up to 255 of each), makes the remaining beats of begun bursts itself with
+  zero strobes, without reading the W queue, and discards owed responses. The
+  drain ends when both counts are 0.
+* The manager reads a W beat only for a burst whose AW handshake has taken
+  place. It keeps the lengths of up to four bursts whose AW has left the queue
+  and whose beats have not all been read, so AW runs at most four bursts ahead
+  of W.
+* A W beat reaches its slice two cycles after it is claimed, and the claim
+  count sees a handshake a cycle late, so one beat per cycle needs four claims
+  and the W slice holds four beats.
+* A rewind waits for a cycle in which no new payload is written, because the
+  replay buffer has one port. A new payload is selected and written in one
+  command, and no new payload is taken while a replay runs.
+* The header merge takes the acknowledge and NAK epoch from the cycle-5
+  registers for every flit, replayed ones included. The replay buffer holds
+  only the type, the sequence number and the payload.
+* A far side that follows the rules never sends an acknowledge outside the
+  window or a credit return beyond the credits consumed. The message model
+  never reaches either, and the RTL does not check for them.
 
 4. Memories
 ===========
@@ -440,17 +523,25 @@ An APB access to a core-domain register holds its address and write data stable
 and raises a request, which ``d2d_sync`` carries into the core domain. The core
 side performs the write, or copies the read value into a snapshot register, and
 raises an acknowledge that ``d2d_sync`` carries back to the APB domain, where
-the access completes. The handshake has four phases. Only the request and the
-acknowledge pass through synchronizers. The address, data and snapshot buses
-are stable whenever they are sampled, so they are bounded by a maximum delay of
-one core period rather than made false paths. An access takes about six
-``pclk`` cycles of wait states.
+the access completes. The handshake has four phases, with a level request that
+returns to zero, because a toggle gets out of step after a reset of one domain
+alone. Only the request and the acknowledge pass through synchronizers. The
+address, data and snapshot buses are stable whenever they are sampled, so they
+are bounded by a maximum delay of one core period rather than made false paths.
+Only ``paddr[9:2]`` and ``pwdata[15:0]`` cross, since no core register has a
+field above bit 15. An access takes four wait states.
 
-Two hazards come from resets of one side of the handshake. After a core reset
-the core side acts on a request only after it has seen the request low, so that
-a request raised before the reset is never served. After an APB reset the APB
-side raises no request until it has seen the acknowledge low, so that an
-acknowledge left from an abandoned access cannot complete the next one.
+Two hazards come from resets of one side of the handshake. The APB side takes
+its view of the core reset from the raw ``rst_n`` through its own synchronizer,
+not from the core's synchronized reset. It therefore sees a core reset no later
+than the fall of any acknowledge that the reset clears, ends the waiting access
+with ``apb_pslverr`` and drops the request, and it sees the reset end later than
+the core domain does. This holds only for a reset of at least four ``pclk``
+cycles, which is why the Interface Manual, section 3.1, asks for that width.
+After an APB reset the APB side raises no request until it has seen the
+acknowledge low, so that an acknowledge left from an abandoned access cannot
+complete the next one. The read snapshot and the capture and hold registers
+have no reset, and their clock gates stay shut while reset is asserted.
 
 5.3 Training Sequencer and Error Counters
 -----------------------------------------
@@ -460,7 +551,9 @@ withdraws the grant after TRAIN_TIMEOUT cycles (Interface Manual, section 6.4).
 Each link reports eight error codes on ``err_event[7:0]``, one bit per code,
 counted at the top by 64 saturating 16-bit counters (Interface Manual,
 sections 5.3 and 6.3). Codes 6 and 7 are reserved and counted from the start, so
-the late change needs no change of the top.
+the late change needs no change of the top. An event passes the link's
+register slice, so it is counted a cycle after its pulse, and an ERR_CLEAR wins
+over an event in the same cycle.
 
 6. Resets
 =========
@@ -488,11 +581,11 @@ presetn  APB-domain registers, any access every link     ``apb_pready`` low
 No port accepts a transfer while the logic behind it is in reset. The behaviour
 at the ports is specified in the Interface Manual, section 7. ``rst_n`` is also
 the ARESETn of the eight AXI ports. The top takes it through a two-stage
-synchronizer, so the fabric must do the same on ``clk`` and both sides of a port
-then enter and leave reset on the same edge, as AXI requires. After a core reset each link trains and exchanges INIT with its
-chiplet (section 2.5). The SRAM contents survive a reset but are never read
-before they are written again, since every queue pointer and the replay window
-are cleared.
+synchronizer, so the fabric must do the same on ``clk`` and both sides of a
+port then enter and leave reset on the same edge, as AXI requires. After a core
+reset each link trains and exchanges INIT with its chiplet (section 2.5). The
+SRAM contents survive a reset but are never read before they are written again,
+since every queue pointer and the replay window are cleared.
 
 A reset of a chiplet alone is seen by its partition as link loss, and the link
 restarts as in section 2.5. The other seven links are not affected.
@@ -520,9 +613,36 @@ Total after the late change                                    7,277
 
 At 53% the outline needs 7,277 / 0.53 = 13,730 um2, a square of about
 117 x 117 um. The frozen design (7,007 um2) then sits at 51%, and the late change
-brings it to 53% without a change of outline. These figures are planned. The
-trial synthesis sets ``DESKEW_DEPTH`` and the final outline, and its figures are
-given in section 9.5 and in the run records.
+brings it to 53% without a change of outline. These figures are planned.
+
+The synthesized sizes are given in the following table against the planned
+ones. The partition figures come from the flow's hierarchical synthesis with
+LVT, RVT and SLVT cells. The top's figures come from a synthesis of its own
+logic outside the flow, with the partitions as black boxes, and have no run
+record. Figures of the present design are rounded to the hundred.
+
+=========================== ======== ========= =================================
+Figure                      Planned  Measured  Design and run
+=========================== ======== ========= =================================
+``d2d_link`` cells          25,000   21,601    ``DESKEW_DEPTH`` 4, serial CRC
+                                               (Run 002)
+``d2d_link`` cells          25,000   22,800    ``DESKEW_DEPTH`` 6, masked CRC
+                                               (commit 76bcd08)
+``d2d_link`` flip-flops     5,000    6,200     as above
+``d2d_top`` own cells       13,000   8,100     black-box partitions
+``d2d_top`` own flip-flops           2,400     as above
+Block, 8 x link + top       213,000  190,500   from the rows above
+=========================== ======== ========= =================================
+
+The planned 25,000 and 13,000 cells are high, and the sizes of this
+specification are corrected to the measured ones. ``DESKEW_DEPTH`` is set to 6,
+the largest legal depth, which comes nearest 25,000. Fewer cells do not make
+the outline smaller, because the partition has about 1,200 more flip-flops than
+planned, and a scan flop takes four times the area of an average other cell in
+the estimate above. The outline derivation is therefore redone from the placed
+area of the partition at ``DESKEW_DEPTH`` 6, which the next placement of the
+present RTL (``make place-d2d_link``) gives and its run record keeps. Until
+then the outline stays at the planned 117 x 117 um.
 
 7.2 Block Outline
 -----------------
@@ -634,35 +754,22 @@ Scan      north                3 ns        3 ns         mode shift only
 
 Every PHY input lands on a flop with no logic ahead of it, and every PHY output
 comes from a flop. The 578 ps budgets leave 889 - 578 - 27 = 284 ps inside the
-block for a pin, a short wire and a flop (254 ps at the partition pins). Every
-AXI ready input goes straight into a register slice. Ports are driven by
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF, and clocks, resets and
-``test_mode`` are driven by ``BUFx4_ASAP7_75t_R``.
+block for a pin, a short wire and a flop. Every AXI ready input goes straight
+into a register slice. Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded
+with 5 fF, and clocks, resets and ``test_mode`` are driven by
+``BUFx4_ASAP7_75t_R``.
 
 8.4 Partition Budgets
 ---------------------
 
-A partition's budgets are derived from the top's. The top's wire and buffer
-delay between the top pin and the partition pin is added, and so is the worst
-offset of the partition's register arrival from the top's mean. Since one set of
-budgets must hold in all eight placements, the offset is taken at the full
-30 ps window. The derivation is given in the following table.
-
-========= ============ ================ ====== ==================
-Interface Top budget   Top wire and     Offset Partition budget
-          (in / out)   buffer (planned)        (in / out)
-========= ============ ================ ====== ==================
-PHY       578 / 578 ps 0 ps             30 ps  608 / 608 ps
-AXI       356 / 400 ps 20 ps            30 ps  406 / 450 ps
-========= ============ ================ ====== ==================
-
-The PHY pins of a partition sit directly on the top's PHY pins, so the top adds
-no wire. The AXI nets cross the strip, about 23 um with one buffer. The minimum
-budgets are the top's 0 less the 30 ps offset, with no credit for the wire, so
--30 ps at every PHY and AXI pin. The ``cfg_``, ``sts_``, ``trn_`` and ``err_``
-ports and ``rst_n`` join partition flops to the flops of the register slice,
-and each side takes 400 ps (planned). Flat timing of both levels with extracted
-parasitics confirms the planned wire delays and the arrival offsets.
+A partition's budgets are derived from the top's. The top's own path between
+the top pin and the partition pin is added, and so is the worst offset of the
+partition's register arrival from the top's mean. Since one set of budgets
+must hold in all eight placements, the offset is taken at the full 30 ps
+window, and the minimum budgets are the top's 0 less that window. The
+derivation and the values written in the partition's constraints are given in
+the Borba-D2D Port Budgets, section 3. Flat timing of both levels with
+extracted parasitics confirms the top's path delays and the arrival offsets.
 
 8.5 Power Grid and IR Drop
 --------------------------
@@ -717,26 +824,76 @@ vectors that the testbenches read.
 9.2 Protocol Models
 -------------------
 
-The link protocol is model-checked with two small Murphi models. ``make model``
-runs them with rumur, outside CI. Each must finish within five minutes, at the
-smallest sizes at which requests collide.
+The link protocol is model-checked with two Murphi models. ``make model`` runs
+them with rumur, outside CI. Each verifier is compiled with ``-O2 -mcx16``, runs
+on 4 threads under a 300 s time-out and passes only when it exits with 0 and
+reports no error. A cover that is never hit counts as an error, so every
+scenario that a model names is shown to be reachable.
 
-The message model (``model/murphi/d2d_link_msg.m``) has two link ends, channels
-in both directions with bounded loss and corruption, bounded resets of either
-side, INIT requests and answers, and link loss. It checks delivery in order and
-exactly once between resets, that no old payload is accepted after a reset,
-that credits never overrun a queue, that one error starts at most one NAK
-episode, and that the link never deadlocks. It scales the sequence numbers and
-the window down in proportion and abstracts the replay timer as an expiry that
-may happen while a payload is unacknowledged.
+The message model (``model/murphi/d2d_link_msg.m``) holds both link ends, each
+with its sender and receiver state and its link state (INIT_WAIT, INIT_ANSWER,
+ACTIVE and a training flag), and one channel of flits in each direction. A
+fault is a lost or corrupted flit, a CRC error between flits, a reset of one
+side, which also puts one all-zero flit on the wire, or a retrain of one side.
+The model checks that every accepted payload is the next one of the far
+sender's stream since the last clear, in order and exactly once, and that no
+payload from before the receiver's last clear is accepted. It also checks that
+credits never overrun a queue, that the window holds, that a replay never reads
+a released entry, that a NAK episode starts only with an error to cause it,
+that a side in INIT_WAIT or INIT_ANSWER holds no link state, and that no state
+is stuck. A progress run of the same model with one fault adds the liveness
+property that full delivery in both directions stays reachable.
 
-The pipeline model (``model/murphi/d2d_link_pipe.m``) follows the TX and RX
-pipelines of section 3.2 cycle by cycle, with the replay buffer's read latency.
-It checks the 12-cycle acknowledge loop, that the replay buffer's single port
-never reads and writes in one cycle, that a replay starts exactly at
-``far_ack`` + 1, and one flit per cycle in steady state.
+The pipeline model (``model/murphi/d2d_link_pipe.m``) runs the RX and TX stages
+of section 3.2 at both ends cycle by cycle, with the replay buffer's address
+cycle and output register, a PHY of one cycle each way and a payload to send in
+every cycle. It checks the 12-cycle acknowledge loop, that the replay buffer's
+single port never reads and writes in one cycle, that a replay never reads a
+released or overwritten slot, one NAK episode per error, no timer expiry after
+a single error, and full rate again within 53 cycles of one error and 65 cycles
+of the second of two faults.
 
-Every counterexample that a model finds becomes a directed run of a testbench.
+The sizes and results of the three runs are given in the following table.
+
+============================ ====== ===================== ========== ===========
+Run                          Faults Scaling               States     Run time
+============================ ====== ===================== ========== ===========
+message model                2      sequence modulo 8,    11,942,501 85 s
+                                    window 2
+message model, progress      1      as above              630,192    19 s
+pipeline model               2      sequence modulo 64,   1,186,679  28 s
+                                    window 32
+============================ ====== ===================== ========== ===========
+
+The message model is scaled from the protocol by 1/32. Its window and duplicate
+window of 2 within a modulus of 8 keep every received number as unambiguous as
+64 and 64 within 256 do. Each side sends 3 payloads into a queue of 2 entries,
+and each channel holds 2 flits. These are the smallest sizes at which the window
+slides, a sender stalls on credits, a payload arrives ahead and requests of both
+sides meet. The pipeline model's window of 32 is the smallest power of two
+above its round trip of 25 cycles. The whole of ``make model`` takes about
+2 min 40 s, and the message model needs about 0.7 GB.
+
+To stay within five minutes the message model shares one budget of two faults,
+sends an IDLE only into an empty channel and only when it carries news, lets
+the replay timer expire only when no acknowledge is on its way, and applies
+errors at the head of a channel. Liveness is checked in the one-fault run only,
+because rumur proves it on one thread after the search. Both models leave out
+the AXI side of rule 9f, reserved flit types (taken as CRC errors), lane-level
+training and deskew, the count of 32 bad flits for link loss (a reset's
+all-zero flit and TS1 stand for it) and more than one queue per direction. The
+pipeline model also leaves out training, INIT and credits. Each property was
+seen to fail once on a changed copy of its model.
+
+The message model found one counterexample (CE1) against the rules as first
+written, the replay pointer left behind an acknowledge after a retrain
+(section 2.2). The move-up of rule 6 fixes it, and both models include the
+move-up and pass. CE1 is a directed case of ``d2d_link_tb +test=retrain``. After
+INIT the partition sends RBEAT 0, which the far side accepts and acknowledges
+in no flit before it retrains. The far side ends training as early as the rules
+allow and sends acknowledge 0 in its first flit. No payload with sequence
+number 0 may leave the partition's TX pins later than 12 cycles after that
+acknowledge was at its RX pins, and the next RBEAT must carry sequence number 1.
 
 9.3 Testbenches
 ---------------
@@ -749,47 +906,65 @@ Every write that the chiplet sends must land in fabric memory exactly once with
 its strobes, and every read must return its data to the chiplet in order per
 ID. The runs, selected by ``+test=NAME``, are listed in the following table.
 
-============ =============== =================================================
-Bench        Run             Checks
-============ =============== =================================================
-d2d_link_tb  workload        sustained traffic, ``FIGURE rx_flits_per_cycle``
-                             and ``FIGURE tx_flits_per_cycle`` at least 1.0,
-                             ``FIGURE ack_loop_cycles`` at most 12
-d2d_link_tb  crc_errors      errors on a payload, an IDLE and a flit carrying
-                             an epoch change, and both ways at once,
-                             throughput back to 1.0 after each
-d2d_link_tb  skew_tolerated  ``DESKEW_DEPTH`` - 1 cycles of lane skew, link up
-d2d_link_tb  skew_reported   ``DESKEW_DEPTH`` cycles of skew, code 4, link
-                             stays down until the skew is removed
-d2d_link_tb  credits_stalls  AW, AR and W credits exhausted, fabric stalls,
-                             the chiplet's R and B credits exhausted
-d2d_link_tb  core_reset      reset in mid-traffic with a stalled AXI slice,
-                             every valid low in reset, no burst or response
-                             across it, old replayed flits discarded, a
-                             transfer in the first cycle after it
-d2d_link_tb  far_reset       chiplet reset alone, bursts completed without
-                             strobes, owed responses discarded, repeated INIT
-                             requests, lost first payload after INIT
-d2d_link_tb  retrain         ``cfg_retrain`` in mid-traffic, no loss and no
-                             duplicate
-d2d_link_tb  link_loss       chiplet reset while the partition runs, return
-                             to training on TS1, INIT exchange
-d2d_top_tb   workload        all eight links, both figures as the minimum over
-                             links
-d2d_top_tb   registers       reset values, reads and writes, ``apb_pslverr``
-                             on unlisted addresses
-d2d_top_tb   apb_reset       APB reset in mid-traffic, links keep running, an
-                             access in the first ``pclk`` cycle after it
-d2d_top_tb   core_reset      core reset in mid-traffic, core-domain accesses
-                             end with ``apb_pslverr`` without stalling, an
-                             access in the first cycle after it
-d2d_top_tb   error_counters  injected errors counted per link, ERR_CLEAR,
-                             codes 6 and 7 read 0
-d2d_top_tb   training        LINK_ENABLE, RETRAIN, TRAIN_FAILS after a timeout
-============ =============== =================================================
+============== =============== ===============================================
+Bench          Run             Checks
+============== =============== ===============================================
+d2d_link_tb    workload        3,000 cycles with the fabric always ready,
+                               ``FIGURE rx_flits_per_cycle`` and
+                               ``FIGURE tx_flits_per_cycle`` at least 1.0,
+                               ``FIGURE ack_loop_cycles`` at most 12, no error
+                               event
+d2d_link_tb    crc_errors      CRC errors on a payload, an IDLE and a flit
+                               carrying an epoch change, both ways at once and
+                               in bursts, a reserved type, a W beat with a
+                               wrong last bit, replay timer expiry, full rate
+                               again after each
+d2d_link_tb    skew_tolerated  lanes skewed by 0 to ``DESKEW_DEPTH`` - 1
+                               cycles, link up, no error event
+d2d_link_tb    skew_too_large  one lane skewed by ``DESKEW_DEPTH`` cycles,
+                               link stays down, code 4, sequencer timeout,
+                               link up once the skew is removed
+d2d_link_tb    credits         AW, AR and W queues filled, a request beyond
+                               the credits (code 5), random fabric stalls with
+                               reads reordered across IDs, small chiplet R
+                               and B depths with slow drain
+d2d_link_tb    core_reset      reset in mid-traffic with a stalled AXI slice,
+                               every valid low in reset, no burst or response
+                               across it, old replayed flits discarded, a
+                               transfer in the first cycle after it
+d2d_link_tb    far_reset       chiplet reset alone, bursts completed without
+                               strobes, owed responses discarded, repeated
+                               INIT requests, both sides reset together, lost
+                               first payload after INIT in each direction
+d2d_link_tb    retrain         ``cfg_retrain`` in mid-traffic and with errors
+                               in flight, no loss and no duplicate, retrain in
+                               INIT_WAIT and INIT_ANSWER, CE1 (section 9.2)
+d2d_link_tb    link_loss       three and four TS1 words, 31 and 32 bad flits,
+                               chiplet reset and held in reset, return to
+                               training, INIT exchange
+d2d_top_tb     workload        all eight links, both figures as the minimum
+                               over links, every counter 0
+d2d_top_tb     registers       reset values, masks, read-only and write-only
+                               registers, ``apb_pslverr`` on unlisted
+                               addresses
+d2d_top_tb     apb_reset       APB reset in mid-traffic and during a
+                               core-register access, links keep running, an
+                               access in the first ``pclk`` cycle after it
+d2d_top_tb     core_reset      core reset in mid-traffic with a core access
+                               waiting, core-domain accesses end with
+                               ``apb_pslverr`` without wait states, an access
+                               in the first cycle after it, eight INIT
+                               exchanges
+d2d_top_tb     error_counters  injected errors counted per link, ERR_CLEAR of
+                               one code and of all, codes 6 and 7 read 0
+d2d_top_tb     sequencer       round-robin order after reset, LINK_ENABLE,
+                               RETRAIN, TRAIN_FAILS after a timeout while
+                               other links still train
+============== =============== ===============================================
 
 The workload run of ``d2d_top_tb`` also gives the activity for the power
-analysis.
+analysis. The workload run of ``d2d_link_tb`` measures 1.0 payload flits per
+cycle in each direction and an acknowledge loop of 10 cycles.
 
 9.4 Sign-off
 ------------
@@ -821,13 +996,6 @@ floorplan check script   utilization, halos and keep-outs, pin sides, macro
                          orientation, scan chains, routing layers
 target checks            channel width between partitions, Vt mix
 ======================== ====================================================
-
-9.5 Trial Synthesis
--------------------
-
-The trial synthesis of ``d2d_link`` fixes ``DESKEW_DEPTH`` and the outline of
-section 7.1. Its cell count, area and utilization are recorded in the run
-records.
 
 10. Late Change
 ===============
