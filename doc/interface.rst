@@ -377,7 +377,8 @@ requests are accepted and discarded, and no new AW or AR is issued until none
 is owed. A request already taken into an output register slice (up to three AW
 and three AR) counts as begun, because AXI forbids withdrawing a valid. It is
 still issued, its write beats carry no strobes, and its response is
-discarded.
+discarded. A W beat that is already presented on the port when the INIT
+request arrives keeps its strobes, for the same reason.
 
 5.3 Error Codes
 ---------------

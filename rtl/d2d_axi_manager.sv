@@ -170,6 +170,7 @@ module d2d_axi_manager
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .clear     (1'b0),
     .push      (aw_pending_q),
     .push_data (aw_data),
     .valid     (axi_awvalid),
@@ -272,9 +273,9 @@ module d2d_axi_manager
   end
 
   always_ff @(posedge clk) begin
-    w_stage1_zero_q <= drain_q;
+    w_stage1_zero_q <= drain_q || link_clear;
     w_stage1_last_q <= beat_last;
-    w_stage2_zero_q <= w_stage1_zero_q;
+    w_stage2_zero_q <= w_stage1_zero_q || link_clear;
     w_stage2_last_q <= w_stage1_last_q;
   end
 
@@ -285,13 +286,18 @@ module d2d_axi_manager
                                        : {w_stage2_last_q, w_data[143:0]};
   assign wlast_error = w_stage2_valid_q && !w_stage2_zero_q && (w_data[144] != w_stage2_last_q);
 
+  // Beats not yet on the port when the link is cleared lose their strobes.
+  localparam logic [WBEAT_BITS-1:0] STROBE_MASK = {1'b0, 16'hFFFF, 128'd0};
+
   d2d_axi_out_slice #(
-    .WIDTH  (WBEAT_BITS),
-    .SPARES (W_CLAIMS - 1)
+    .WIDTH      (WBEAT_BITS),
+    .SPARES     (W_CLAIMS - 1),
+    .CLEAR_MASK (STROBE_MASK)
   ) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .clear     (link_clear),
     .push      (w_stage2_valid_q),
     .push_data (w_beat),
     .valid     (axi_wvalid),
@@ -330,6 +336,7 @@ module d2d_axi_manager
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .clear     (1'b0),
     .push      (ar_pending_q),
     .push_data (ar_data),
     .valid     (axi_arvalid),

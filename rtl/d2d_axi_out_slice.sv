@@ -3,12 +3,14 @@
 // ============================================================================
 
 module d2d_axi_out_slice #(
-  parameter int WIDTH  = 8,
-  parameter int SPARES = 2
+  parameter int               WIDTH      = 8,
+  parameter int               SPARES     = 2,
+  parameter logic [WIDTH-1:0] CLEAR_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             valid,
@@ -91,6 +93,33 @@ module d2d_axi_out_slice #(
   end
 
   // ==========================================================================
+  // Cleared entries
+  // ==========================================================================
+
+  // A clear marks every spare entry, one pushed in the same cycle included,
+  // and a marked entry loses its CLEAR_MASK bits on its way to the output.
+  // The mask is applied there so that the port's ready stays off the spare
+  // clock gates.
+  logic [SPARES-1:0] cleared_q;
+  logic [WIDTH-1:0]  spare_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cleared_q <= '0;
+    end else begin
+      for (int e = 0; e < SPARES; e++) begin
+        if (clear) begin
+          cleared_q[e] <= 1'b1;
+        end else if (spare_push && (spare_write_q == INDEX_BITS'(e))) begin
+          cleared_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign spare_keep = cleared_q[spare_read_q] ? ~CLEAR_MASK : '1;
+
+  // ==========================================================================
   // Output register
   // ==========================================================================
 
@@ -106,7 +135,7 @@ module d2d_axi_out_slice #(
   );
 
   always_ff @(posedge output_clk) begin
-    data_q <= take_spare ? spare_data[spare_read_q] : push_data;
+    data_q <= take_spare ? (spare_data[spare_read_q] & spare_keep) : push_data;
   end
 
   assign data = data_q;

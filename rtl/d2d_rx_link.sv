@@ -109,8 +109,8 @@ module d2d_rx_link
   assign duplicate   = distance >= 8'd192;
   assign accept      = payload && (distance == 8'd0);
   assign ahead_error = payload && (distance != 8'd0) && !duplicate;
-  assign nak_start   = !nak_open_q && (ahead_error || type_error ||
-                                       (flit_bad && (link_state == STATE_ACTIVE)));
+  assign nak_start   = !nak_open_q && (ahead_error ||
+                                       ((type_error || flit_bad) && (link_state == STATE_ACTIVE)));
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin

@@ -89,11 +89,18 @@ module d2d_tx_replay
   logic       rewind_pending_q;
   logic       replaying_q;
   logic [7:0] replay_pointer_q;
+  logic       pointer_behind;
   logic       replay_read;
   logic       read_pending_q;
 
+  // An acknowledge that arrives during a replay can release the entry at the
+  // pointer. The pointer then moves up to the oldest entry, and the read of
+  // that cycle is dropped. While a replay runs, far_ack lies within the window
+  // on either side of the pointer, so the sign of the difference is enough.
+  assign pointer_behind = replaying_q && (8'(far_ack - replay_pointer_q) < 8'd128);
+
   assign rewind_start = rewind_pending_q && !pack_valid;
-  assign replay_read  = replaying_q && !rewind_pending_q;
+  assign replay_read  = replaying_q && !rewind_pending_q && !pointer_behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
@@ -104,7 +111,7 @@ module d2d_tx_replay
     end else begin
       rewind_pending_q <= nak_rewind || timer_rewind || retrain_rewind ||
                           (rewind_pending_q && !rewind_start);
-      if (rewind_start) begin
+      if (rewind_start || pointer_behind) begin
         replay_pointer_q <= oldest_seq;
         replaying_q      <= unacked;
       end else if (replay_read) begin
