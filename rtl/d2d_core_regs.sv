@@ -26,22 +26,22 @@ module d2d_core_regs (
   output logic [7:0][9:0]       replay_timeout,
   output logic [7:0][7:0]       err_clear,
 
-  // Link status
-  input  logic [7:0][2:0]       state,
-  input  logic [7:0][15:0]      lane_locked,
-  input  logic [7:0][15:0]      train_fails,
-  input  logic [7:0][7:0][15:0] err_count
+  // Status read
+  output logic [7:0]            link_select,
+  output logic [3:0]            read_offset,
+  input  logic [7:0][31:0]      link_read,
+  input  logic [7:0][15:0]      train_fails
 );
 
   // ==========================================================================
   // Handshake and capture
   // ==========================================================================
 
-  logic request_sync;
-  logic start;
-  logic decode_valid;
-  logic read_valid;
-  logic capture_clk;
+  logic        request_sync;
+  logic        start;
+  logic        decode_valid;
+  logic [2:0]  read_valid;
+  logic        capture_clk;
   logic [7:0]  capture_addr;
   logic [15:0] capture_wdata;
   logic        capture_write;
@@ -55,7 +55,7 @@ module d2d_core_regs (
     .sync_out (request_sync)
   );
 
-  assign start = request_sync & ~acknowledge & ~decode_valid & ~read_valid;
+  assign start = request_sync & ~acknowledge & ~decode_valid & ~(|read_valid);
 
   // The APB side holds address and data from before the request rises until
   // the acknowledge returns, so they are taken once, on the start. The gate
@@ -74,15 +74,17 @@ module d2d_core_regs (
     capture_write <= request_write;
   end
 
+  // Every access, a write too, passes the three read stages before the
+  // acknowledge, so that one sequence serves both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
-      read_valid   <= 1'b0;
+      read_valid   <= 3'd0;
       acknowledge  <= 1'b0;
     end else begin
       decode_valid <= start;
-      read_valid   <= decode_valid;
-      if (read_valid) begin
+      read_valid   <= {read_valid[1:0], decode_valid};
+      if (read_valid[2]) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
@@ -109,7 +111,8 @@ module d2d_core_regs (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      link_write[k] = write_strobe & ~select_global & (select_link == 3'(k));
+      link_select[k] = ~select_global & (select_link == 3'(k));
+      link_write[k]  = write_strobe & link_select[k];
     end
   end
 
@@ -176,8 +179,6 @@ module d2d_core_regs (
   // Link registers
   // ==========================================================================
 
-  logic [7:0][31:0] link_read;
-
   for (genvar k = 0; k < 8; k++) begin : g_link_regs
     logic       depth_write;
     logic       replay_write;
@@ -230,53 +231,37 @@ module d2d_core_regs (
     end
 
     assign replay_timeout[k] = replay;
-
-    // Read select, first stage
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        link_read[k] <= 32'd0;
-      end else begin
-        case (offset)
-          4'h0:    link_read[k] <= {16'd0, b_depth, r_depth};
-          4'h1:    link_read[k] <= {22'd0, replay};
-          4'h2:    link_read[k] <= {lane_locked[k], 13'd0, state[k]};
-          4'h3:    link_read[k] <= {16'd0, train_fails[k]};
-          4'h8:    link_read[k] <= {16'd0, err_count[k][0]};
-          4'h9:    link_read[k] <= {16'd0, err_count[k][1]};
-          4'hA:    link_read[k] <= {16'd0, err_count[k][2]};
-          4'hB:    link_read[k] <= {16'd0, err_count[k][3]};
-          4'hC:    link_read[k] <= {16'd0, err_count[k][4]};
-          4'hD:    link_read[k] <= {16'd0, err_count[k][5]};
-          4'hE:    link_read[k] <= {16'd0, err_count[k][6]};
-          4'hF:    link_read[k] <= {16'd0, err_count[k][7]};
-          default: link_read[k] <= 32'd0;
-        endcase
-      end
-    end
   end
 
   // ==========================================================================
-  // Read snapshot
+  // Read select
   // ==========================================================================
 
-  logic [31:0] global_read;
+  // The link slices spread along the strip, so the select runs in three
+  // registered stages: within each slice from its copy of the offset, then
+  // among the links and global registers, then into the snapshot.
+  logic [31:0] select_read;
   logic        snapshot_clk;
 
+  assign read_offset = offset;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      global_read <= 32'd0;
-    end else begin
+    if (select_global) begin
       case (offset)
-        4'h4:    global_read <= {16'd0, train_timeout};
-        4'h5:    global_read <= {24'd0, link_enable};
-        default: global_read <= 32'd0;
+        4'h4:    select_read <= {16'd0, train_timeout};
+        4'h5:    select_read <= {24'd0, link_enable};
+        default: select_read <= 32'd0;
       endcase
+    end else if (offset == 4'h3) begin
+      select_read <= {16'd0, train_fails[select_link]};
+    end else begin
+      select_read <= link_read[select_link];
     end
   end
 
   d2d_clock_gate u_snapshot_gate (
     .clk          (clk),
-    .enable       (read_valid),
+    .enable       (read_valid[2]),
     .test_enable  (scan_en),
     .reset_active (1'b0),
     .gated_clk    (snapshot_clk)
@@ -287,11 +272,7 @@ module d2d_core_regs (
   // APB side learns of a core reset a few pclk cycles late and may still
   // sample it then, so it must not change under that sample.
   always_ff @(posedge snapshot_clk) begin
-    if (select_global) begin
-      read_data <= global_read;
-    end else begin
-      read_data <= link_read[select_link];
-    end
+    read_data <= select_read;
   end
 
 endmodule

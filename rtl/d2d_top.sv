@@ -130,10 +130,10 @@ module d2d_top (
   logic [7:0][7:0]       far_b_depth;
   logic [7:0][9:0]       replay_timeout;
   logic [7:0][7:0]       err_clear;
-  logic [7:0][2:0]       state;
-  logic [7:0][15:0]      lane_locked;
+  logic [7:0]            link_select;
+  logic [3:0]            read_offset;
+  logic [7:0][31:0]      link_read;
   logic [7:0][15:0]      train_fails;
-  logic [7:0][7:0][15:0] err_count;
   logic [7:0]            train_request;
   logic [7:0]            train_grant;
 
@@ -154,10 +154,10 @@ module d2d_top (
     .far_b_depth    (far_b_depth),
     .replay_timeout (replay_timeout),
     .err_clear      (err_clear),
-    .state          (state),
-    .lane_locked    (lane_locked),
-    .train_fails    (train_fails),
-    .err_count      (err_count)
+    .link_select    (link_select),
+    .read_offset    (read_offset),
+    .link_read      (link_read),
+    .train_fails    (train_fails)
   );
 
   // ==========================================================================
@@ -200,10 +200,10 @@ module d2d_top (
       .replay_timeout     (replay_timeout[k]),
       .grant              (train_grant[k]),
       .err_clear          (err_clear[k]),
-      .state              (state[k]),
-      .lane_locked        (lane_locked[k]),
+      .read_select        (link_select[k]),
+      .read_offset        (read_offset),
       .request            (train_request[k]),
-      .err_count          (err_count[k]),
+      .read_value         (link_read[k]),
       .cfg_enable         (cfg_enable[k]),
       .cfg_retrain        (cfg_retrain[k]),
       .cfg_far_r_depth    (cfg_far_r_depth[k]),
