@@ -146,8 +146,9 @@ the first INIT exchange after a reset.
 ---------------------------
 
 ``rst_n`` and ``presetn`` are raw resets. Each is taken through a two-stage
-synchronizer to its own clock at the top, so it takes effect, and ends, at the
-second rising edge of that clock after it changes. Every flop resets
+synchronizer to its own clock at the top. The synchronized reset changes at the
+second rising edge of that clock after the raw reset changes, and the flops
+behind it, which reset synchronously, change state at the third. Every flop resets
 synchronously, so both clocks must run while a reset is low, and ``rst_n`` must
 stay low for at least four ``pclk`` cycles so that the APB block sees it.
 ``rst_n`` is also the ARESETn of the eight AXI ports. The fabric must take it
@@ -530,6 +531,8 @@ first access after the reset is served normally. An access whose setup phase
 fell inside the reset is served from its access phase with one more wait state.
 
 No port accepts a transfer while the logic behind it is in reset. From the
-second rising edge after a reset falls until the second after it rises,
+third rising edge after a reset falls until the third after it rises,
 ``apb_pready`` is low for ``presetn``, and every AXI valid and ready is low and
-the TX lanes send zeros for ``rst_n``.
+the TX lanes send zeros for ``rst_n``. A fabric that synchronizes ``rst_n`` in
+two stages, as section 3.1 requires, resets its side of the port at the same
+edge.

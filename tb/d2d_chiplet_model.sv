@@ -99,6 +99,15 @@ module d2d_chiplet_model
   bit          hold_training;
   bit          hold_requests;
 
+  // Training pattern: TS1 only, zeros in place of TS1, one fill word replaced
+  // on one lane, and one marker dropped on one lane after some have passed
+  bit          ts1_only;
+  bit          ts1_muted;
+  int          bad_fill_lane;
+  logic [15:0] bad_fill_word;
+  int          drop_marker_lane;
+  int unsigned drop_marker_after;
+
   // Injections, each consumed as it is applied
   int unsigned inject_payload;
   bit          inject_idle;
@@ -107,6 +116,7 @@ module d2d_chiplet_model
   int unsigned inject_bad_run;
   int unsigned inject_rx_payload;
   int unsigned inject_rx_any;
+  int          lost_replay_ack;
   int unsigned ts1_lane;
   int unsigned ts1_left;
   bit          inject_wlast;
@@ -124,7 +134,7 @@ module d2d_chiplet_model
     write_len_max   = 15;
     read_len_min    = 15;
     read_len_max    = 31;
-    id_count        = 8;
+    id_count        = 63;
     max_writes      = 1000;
     max_reads       = 1000;
     random_strobes  = 1;
@@ -137,6 +147,12 @@ module d2d_chiplet_model
     mute            = 0;
     hold_training   = 0;
     hold_requests   = 0;
+    ts1_only        = 0;
+    ts1_muted       = 0;
+    bad_fill_lane   = -1;
+    bad_fill_word   = 16'h0000;
+    drop_marker_lane  = -1;
+    drop_marker_after = 0;
     inject_payload    = 0;
     inject_idle       = 0;
     inject_nak        = 0;
@@ -144,6 +160,7 @@ module d2d_chiplet_model
     inject_bad_run    = 0;
     inject_rx_payload = 0;
     inject_rx_any     = 0;
+    lost_replay_ack   = -1;
     ts1_lane          = 0;
     ts1_left          = 0;
     inject_wlast      = 0;
@@ -173,6 +190,8 @@ module d2d_chiplet_model
   int unsigned stat_init_requests;
   int unsigned stat_strobeless_beats;
   int unsigned stat_discarded;
+  int unsigned stat_r_queue_max;
+  int unsigned stat_b_queue_max;
   int unsigned open_writes;
   int unsigned open_reads;
 
@@ -222,6 +241,7 @@ module d2d_chiplet_model
   int unsigned  tx_phase;
   int unsigned  ts1_run [16];
   int unsigned  bad_run;
+  bit           lost_replay_first;
 
   // PHY paths
   logic [255:0] tx_history [64];
@@ -268,6 +288,7 @@ module d2d_chiplet_model
   b_entry_t    fabric_b [$];
   int          owed [int unsigned];
   bit          fabric_in_reset;
+  bit          monitor_armed;
   bit          aw_pending;
   bit          w_pending;
   bit          ar_pending;
@@ -290,11 +311,13 @@ module d2d_chiplet_model
     next_index                 = 1;
     tx_pointer                 = 0;
     tx_phase                   = 0;
+    lost_replay_first          = 0;
     cleared_since_core_reset   = 1;
     rx_pointer                 = 0;
     foreach (tx_history[i]) tx_history[i] = '0;
     foreach (rx_history[i]) rx_history[i] = '0;
     fabric_in_reset            = 1;
+    monitor_armed              = 0;
     aw_pending                 = 0;
     w_pending                  = 0;
     ar_pending                 = 0;
@@ -323,6 +346,8 @@ module d2d_chiplet_model
     stat_init_requests         = 0;
     stat_strobeless_beats      = 0;
     stat_discarded             = 0;
+    stat_r_queue_max           = 0;
+    stat_b_queue_max           = 0;
     open_writes                = 0;
     open_reads                 = 0;
     clear_link();
@@ -544,6 +569,17 @@ module d2d_chiplet_model
       end else begin
         inject_rx_payload--;
       end
+    end else if (lost_replay_ack >= 0 && state == STATE_ACTIVE && is_payload(flit.header.kind)
+                 && crc_good(flit) && flit.header.seq == 8'(lost_replay_ack + 1)) begin
+      // The payload after lost_replay_ack and its first replay are both lost
+      if (!lost_replay_first && flit.header.seq == expected) begin
+        flit.payload[60] = ~flit.payload[60];
+        lost_replay_first = 1;
+      end else if (lost_replay_first) begin
+        flit.payload[60] = ~flit.payload[60];
+        lost_replay_first = 0;
+        lost_replay_ack   = -1;
+      end
     end
 
     // Link loss on bad CRCs
@@ -652,6 +688,9 @@ module d2d_chiplet_model
     end
 
     distance = header.seq - expected;
+    if (distance >= 8'(WINDOW) && distance < 8'd192) begin
+      fail(where, $sformatf("payload %0d beyond the replay window, %0d expected", header.seq, expected));
+    end
     if (distance == 0) begin
       expected++;
       ack     = header.seq;
@@ -678,6 +717,7 @@ module d2d_chiplet_model
       entry.resp = flit.payload[137:136];
       entry.last = flit.payload[138];
       r_queue++;
+      stat_r_queue_max = (r_queue > stat_r_queue_max) ? r_queue : stat_r_queue_max;
       if (r_queue > r_depth) begin
         fail(where, $sformatf("R queue written beyond its %0d credits", r_depth));
       end
@@ -689,6 +729,7 @@ module d2d_chiplet_model
           entry.id   = flit.payload[11*slot + 1 +: 8];
           entry.resp = flit.payload[11*slot + 9 +: 2];
           b_queue++;
+          stat_b_queue_max = (b_queue > stat_b_queue_max) ? b_queue : stat_b_queue_max;
           if (b_queue > b_depth) begin
             fail(where, $sformatf("B queue written beyond its %0d credits", b_depth));
           end
@@ -759,7 +800,8 @@ module d2d_chiplet_model
       return;
     end
     if (fabric_b[0].id != entry.id || fabric_b[0].resp != entry.resp) begin
-      fail(where, $sformatf("B ID %02h differs from the fabric's next, ID %02h", entry.id, fabric_b[0].id));
+      fail(where, $sformatf("B ID %02h response %0d differs from the fabric's next, ID %02h response %0d",
+                            entry.id, entry.resp, fabric_b[0].id, fabric_b[0].resp));
     end
     void'(fabric_b.pop_front());
     if (write_wait[entry.id].size() == 0) begin
@@ -880,7 +922,7 @@ module d2d_chiplet_model
     request.len    = 8'(len);
     request.size   = 3'd4;
     request.burst  = 2'b01;
-    request.lock   = 0;
+    request.lock   = 1'($urandom);
     request.cache  = 4'($urandom);
     request.prot   = 3'($urandom);
     request.qos    = 4'($urandom);
@@ -1001,14 +1043,25 @@ module d2d_chiplet_model
 
       STATE_TRAINING: begin
         logic [15:0] word;
-        if (aligned) begin
+        if (aligned && !ts1_only) begin
           word = (tx_phase == 0) ? TS2_MARK : TS2_FILL;
           ts2_sent++;
         end else begin
           word = (tx_phase == 0) ? TS1_MARK : TS1_FILL;
         end
+        flit = (ts1_muted && is_ts1(word)) ? '0 : {16{word}};
+        if (bad_fill_lane >= 0 && tx_phase == TRAIN_CYCLE / 2) begin
+          flit[16*bad_fill_lane +: 16] = bad_fill_word;
+        end
+        if (drop_marker_lane >= 0 && tx_phase == 0) begin
+          if (drop_marker_after > 0) begin
+            drop_marker_after--;
+          end else begin
+            flit[16*drop_marker_lane +: 16] = (word == TS2_MARK) ? TS2_FILL : TS1_FILL;
+            drop_marker_lane = -1;
+          end
+        end
         tx_phase = (tx_phase + 1) % TRAIN_CYCLE;
-        flit = {16{word}};
         return;
       end
 
@@ -1104,7 +1157,7 @@ module d2d_chiplet_model
 
   task automatic watch_pins(flit_t flit);
     int used;
-    if (!mon_rst_n) begin
+    if (!mon_rst_n || !monitor_armed) begin
       return;
     end
     if (flit == '0 || all_training(flit)) begin
@@ -1235,14 +1288,19 @@ module d2d_chiplet_model
   task automatic monitor();
     bit aw_fire, w_fire, ar_fire, b_fire, r_fire;
 
+    // Nothing is judged before the first reset has acted
     if (!mon_rst_n) begin
       if (!fabric_in_reset) begin
         core_reset();
       end
       fabric_in_reset = 1;
+      monitor_armed   = 1;
       aw_pending = 0;
       w_pending  = 0;
       ar_pending = 0;
+      return;
+    end
+    if (!monitor_armed) begin
       return;
     end
     fabric_in_reset = 0;

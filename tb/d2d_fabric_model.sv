@@ -5,7 +5,8 @@
 module d2d_fabric_model
   import d2d_flit_pkg::*;
 #(
-  parameter int LINK = 0
+  parameter int LINK      = 0,
+  parameter int RESET_LAG = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -128,7 +129,7 @@ module d2d_fabric_model
 
   longint       cycle;
   bit           reset_seen;
-  bit           was_in_reset;
+  int unsigned  reset_samples;
   int unsigned  aw_count;
   int unsigned  w_burst_count;
   int unsigned  w_beat;
@@ -152,7 +153,7 @@ module d2d_fabric_model
     where         = $sformatf("fabric%0d", LINK);
     cycle         = 0;
     reset_seen    = 0;
-    was_in_reset  = 0;
+    reset_samples = 0;
     read_current  = -1;
     read_beat     = 0;
     aw_count      = 0;
@@ -213,13 +214,16 @@ module d2d_fabric_model
     cycle++;
 
     // Reset, which is this port's ARESETn
+    // The manager's outputs are checked from the sample numbered RESET_LAG on.
+    // A manager that resets on the edge that first samples rst_n low needs 1,
+    // and one that resets on the edge where rst_n itself falls needs 0.
     if (!rst_n) begin
-      if (was_in_reset && (awvalid || wvalid || arvalid || bready || rready)) begin
+      if (reset_samples >= RESET_LAG && (awvalid || wvalid || arvalid || bready || rready)) begin
         fail(where, $sformatf("valid or ready high in reset: aw %b w %b ar %b b %b r %b",
                               awvalid, wvalid, arvalid, bready, rready));
       end
-      was_in_reset = 1;
-      reset_seen   = 1;
+      reset_samples++;
+      reset_seen = 1;
       write_bursts.delete();
       write_responses.delete();
       read_bursts.delete();
@@ -238,7 +242,7 @@ module d2d_fabric_model
       rvalid  <= 0;
       rlast   <= 0;
     end else if (reset_seen) begin
-      was_in_reset = 0;
+      reset_samples = 0;
       step();
     end
   end

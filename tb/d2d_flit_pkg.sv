@@ -155,10 +155,17 @@ package d2d_flit_pkg;
     return {word * 64'hFF51_AFD7_ED55_8CCD, ~word * 64'hC4CE_B9FE_1A85_EC53};
   endfunction
 
+  // Every code appears, EXOKAY included, so that both response bits toggle on
+  // each path. The link carries the code without looking at it.
   function automatic logic [1:0] response_pattern(logic [47:0] addr, logic [7:0] id);
     logic [7:0] mix;
     mix = addr[11:4] ^ addr[27:20] ^ id;
-    return (mix[2:0] == 3'd5) ? 2'b10 : 2'b00;
+    case (mix[2:0])
+      3'd5:    return 2'b10;
+      3'd6:    return 2'b11;
+      3'd7:    return 2'b01;
+      default: return 2'b00;
+    endcase
   endfunction
 
   function automatic logic [15:0] strobe_pattern(int unsigned index, int unsigned beat, bit random_strobes);

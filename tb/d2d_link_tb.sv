@@ -284,6 +284,8 @@ module d2d_link_tb;
   int unsigned reset_edges;
   bit          reset_acted;
   int unsigned entered [8];
+  bit          tx_training;
+  bit          tx_was_training;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -294,8 +296,9 @@ module d2d_link_tb;
         fail("bench", $sformatf("state %0d in reset", sts_state));
       end
       reset_edges++;
-      reset_acted = 1;
-      last_state  = STATE_DISABLED;
+      reset_acted     = 1;
+      last_state      = STATE_DISABLED;
+      tx_was_training = 0;
       state_age   = 0;
     end else if (reset_acted) begin
       reset_edges = 0;
@@ -308,12 +311,28 @@ module d2d_link_tb;
       if (sts_state != last_state) begin
         $display("cycle %0d: link state %0d", cycle, sts_state);
         check_transition(last_state, sts_state);
+        if (last_state == STATE_TRAINING && sts_state inside {STATE_INIT_WAIT, STATE_ACTIVE}
+            && sts_lane_locked != '1) begin
+          fail("bench", $sformatf("training ended with lanes %04h locked", sts_lane_locked));
+        end
         entered[sts_state]++;
         state_age = 0;
       end else begin
         state_age++;
       end
       last_state = sts_state;
+
+      // Training begins with a marker on every lane
+      tx_training = phy_tx_data != '0 && all_training(phy_tx_data);
+      if (tx_training && !tx_was_training) begin
+        for (int lane = 0; lane < 16; lane++) begin
+          if (!is_marker(phy_tx_data[16*lane +: 16])) begin
+            fail("bench", $sformatf("training starts with %04h on lane %0d", phy_tx_data[16*lane +: 16], lane));
+            break;
+          end
+        end
+      end
+      tx_was_training = tx_training;
 
       if (state_age > 4 && (sts_state == STATE_DISABLED || sts_state == STATE_WAIT_TRAIN) && phy_tx_data != '0) begin
         fail("bench", $sformatf("TX lanes not zero in state %0d", sts_state));
@@ -567,17 +586,33 @@ module d2d_link_tb;
     expect_full_rate("a W beat with a wrong last bit");
     expect_count(3, 0, 0);
 
-    // No acknowledge for longer than a short replay timeout: a rewind on expiry
+    // No acknowledge for longer than a short replay timeout: one rewind on expiry
+    expect_count(3, 0, 0);
     cfg_replay_timeout = 10'd24;
     u_chiplet.inject_bad_run = 28;
     wait_cycles(100);
     cfg_replay_timeout = 10'h100;
     expect_full_rate("a replay timer expiry");
+    expect_count(3, 1, 1);
+
+    // A payload and its replay both lost: the chiplet's episode stays open, so
+    // only the timer recovers while the acknowledge stands still. The low bits
+    // of the standing acknowledge are 11, then 00.
+    for (int round = 0; round < 2; round++) begin
+      int unsigned timer_rewinds;
+      timer_rewinds = err_count[3];
+      u_chiplet.lost_replay_ack = (round == 0) ? int'(8'(u_chiplet.ack + 8'd32) | 8'h03)
+                                               : int'(8'(u_chiplet.ack + 8'd32) & 8'hFC);
+      `WAIT_FOR(u_chiplet.lost_replay_ack < 0, 1000, "a payload and its replay lost")
+      `WAIT_FOR(err_count[3] > timer_rewinds, 600, "a replay timer expiry with the acknowledge standing")
+      expect_full_rate("a lost replay");
+      expect_count(3, timer_rewinds + 1, timer_rewinds + 1);
+    end
 
     drain(6000);
     expect_count(0, 7 + 28, 7 + 28);
     expect_count(2, u_chiplet.stat_epoch_toggles, u_chiplet.stat_epoch_toggles);
-    expect_count(3, 1, 400);
+    expect_count(3, 3, 3);
     expect_count(4, 0, 0);
     expect_count(5, 2, 2);
     expect_count(6, 0, 0);
@@ -621,7 +656,7 @@ module d2d_link_tb;
       `WAIT_FOR(link_up(), 4000, "the link coming up once the skew is removed")
       train_timeout = 32'hFFFF_FFFF;
     end else begin
-      power_up();
+      lane_lock();
     end
 
     full_traffic();
@@ -645,10 +680,15 @@ module d2d_link_tb;
     u_chiplet.read_len_max  = 15;
     wait_cycles(300);
 
+    // Each backlog drains through a ready that opens for single cycles, which
+    // fills the spare entries of the output slice behind it.
     phase("AW held");
     u_fabric.aw_hold = 1;
     wait_cycles(1200);
-    u_fabric.aw_hold = 0;
+    u_fabric.aw_hold  = 0;
+    u_fabric.aw_stall = 75;
+    wait_cycles(300);
+    u_fabric.aw_stall = 0;
     wait_cycles(300);
 
     phase("AR held, then one AR beyond the credits");
@@ -656,25 +696,42 @@ module d2d_link_tb;
     wait_cycles(800);
     u_chiplet.inject_overrun = 1;
     wait_cycles(200);
-    u_fabric.ar_hold = 0;
+    u_fabric.ar_hold  = 0;
+    u_fabric.ar_stall = 75;
+    wait_cycles(300);
+    u_fabric.ar_stall = 0;
     wait_cycles(300);
 
     phase("W held");
     u_fabric.w_hold = 1;
     wait_cycles(800);
-    u_fabric.w_hold = 0;
+    u_fabric.w_hold  = 0;
+    u_fabric.w_stall = 75;
+    wait_cycles(300);
+    u_fabric.w_stall = 0;
     wait_cycles(300);
 
     phase("random stalls, reads reordered across IDs");
     u_fabric.set_stalls(40);
     u_fabric.reorder = 1;
     wait_cycles(2000);
+
+    phase("heavy stalls");
+    u_fabric.set_stalls(75);
+    wait_cycles(1500);
     u_fabric.set_stalls(0);
 
-    // One R beat per round trip at the smallest depth, so few short reads
+    // One R beat per round trip at the smallest depth, so few short reads. The
+    // depths change while the link is disabled, and the chiplet's one NAK
+    // episode over the zeros it then receives is seen as code 2.
     phase("far-side R and B queues at their smallest");
     drain(6000);
+    expect_count(2, 0, 0);
+    cfg_enable = 0;
+    `WAIT_FOR(sts_state == STATE_DISABLED, 20, "DISABLED")
     set_far_depths(1, 2);
+    cfg_enable = 1;
+    `WAIT_FOR(link_up(), 4000, "the link coming up with the smallest depths")
     full_traffic();
     u_chiplet.read_len_max    = 3;
     u_chiplet.write_len_max   = 3;
@@ -690,7 +747,7 @@ module d2d_link_tb;
 
     expect_count(0, 0, 0);
     expect_count(1, 0, 0);
-    expect_count(2, 0, 0);
+    expect_count(2, 1, 1);
     expect_count(3, 0, 0);
     expect_count(4, 0, 0);
     expect_count(5, 1, 1);
@@ -730,11 +787,15 @@ module d2d_link_tb;
     u_fabric.latency_max = 30;
     wait_cycles(700);
 
-    // Chiplet alone, with its own window across 0 and responses owed
+    // Chiplet alone, with its own window across 0, responses owed and W beats
+    // waiting in the output slice
+    u_fabric.w_stall = 60;
     `WAIT_FOR(u_chiplet.window_spans_zero(), 2000, "a chiplet window across 0")
     chiplet_rst_n = 0;
     wait_cycles(10);
     chiplet_rst_n = 1;
+    wait_cycles(100);
+    u_fabric.w_stall = 0;
     `WAIT_FOR(link_up(), 4000, "the link coming up after the chiplet reset")
     wait_cycles(1000);
     if (u_chiplet.stat_strobeless_beats == 0 || u_chiplet.stat_discarded == 0) begin
@@ -851,20 +912,28 @@ module d2d_link_tb;
     full_traffic();
     wait_cycles(500);
 
-    // Three TS1 words on a lane: errors only
-    u_chiplet.ts1_lane = 6;
-    u_chiplet.ts1_left = 3;
-    wait_cycles(200);
+    // Three TS1 words on each lane: errors only
+    for (int lane = 0; lane < 16; lane++) begin
+      u_chiplet.ts1_lane = lane;
+      u_chiplet.ts1_left = 3;
+      wait_cycles(40);
+    end
+    wait_cycles(100);
     if (entered[STATE_WAIT_TRAIN] != 1 || err_count[4] != 0) begin
       fail("bench", "three TS1 words taken as link loss");
     end
 
-    // Four TS1 words: link loss, retrain without INIT
-    u_chiplet.ts1_lane = 9;
-    u_chiplet.ts1_left = 4;
-    `WAIT_FOR(sts_state == STATE_WAIT_TRAIN || sts_state == STATE_TRAINING, 40, "link loss on four TS1 words")
-    `WAIT_FOR(link_up(), 4000, "the link coming up after TS1 words")
-    wait_cycles(500);
+    // Four TS1 words on each lane: link loss, retrain without INIT. Odd lanes
+    // get a run that starts with a marker.
+    for (int lane = 0; lane < 16; lane++) begin
+      u_chiplet.ts1_lane = lane;
+      u_chiplet.ts1_left = (lane % 2 == 1) ? TRAIN_CYCLE : 4;
+      `WAIT_FOR(sts_state == STATE_WAIT_TRAIN || sts_state == STATE_TRAINING, 40,
+                $sformatf("link loss on four TS1 words on lane %0d", lane))
+      `WAIT_FOR(link_up(), 4000, "the link coming up after TS1 words")
+      wait_cycles(100);
+    end
+    wait_cycles(400);
 
     // 31 bad flits: errors only; 32: link loss
     losses = entered[STATE_WAIT_TRAIN];
@@ -898,14 +967,83 @@ module d2d_link_tb;
     wait_cycles(500);
     drain(6000);
 
-    expect_count(4, 4, 4);
+    expect_count(4, 16 + 3, 16 + 3);
     expect_count(5, 0, 0);
-    if (err_count[0] < 3 + 31 + 32) begin
+    if (err_count[0] < 16 * 3 + 31 + 32) begin
       fail("bench", $sformatf("%0d CRC errors counted", err_count[0]));
     end
     if (u_chiplet.stat_clears != 0) begin
       fail("bench", "chiplet cleared by an INIT request from a partition that was not reset");
     end
+  endtask
+
+  // Lanes lock on TS1 alone, and never on a pattern with a wrong word
+  task automatic lane_lock();
+    localparam int LOCK_CYCLES = 4 * TRAIN_CYCLE;
+
+    phase("TS1 alone");
+    u_chiplet.ts1_only = 1;
+    rst_n         = 0;
+    chiplet_rst_n = 0;
+    wait_cycles(8);
+    rst_n         = 1;
+    chiplet_rst_n = 1;
+    `WAIT_FOR(sts_state == STATE_TRAINING, 100, "TRAINING")
+    wait_cycles(LOCK_CYCLES);
+    if (sts_lane_locked != '1) begin
+      fail("bench", $sformatf("lanes %04h locked after %0d cycles of TS1", sts_lane_locked, LOCK_CYCLES));
+    end
+    wait_cycles(400);
+    if (sts_state != STATE_TRAINING) begin
+      fail("bench", $sformatf("state %0d without TS2 from the chiplet", sts_state));
+    end
+    u_chiplet.ts1_only = 0;
+    `WAIT_FOR(link_up(), 4000, "the link coming up after TS1 alone")
+
+    // Zeros in place of TS1: the lanes lock on TS2
+    phase("TS2 alone");
+    u_chiplet.ts1_muted = 1;
+    cfg_enable = 0;
+    `WAIT_FOR(sts_state == STATE_DISABLED, 20, "DISABLED")
+    wait_cycles(60);
+    cfg_enable = 1;
+    `WAIT_FOR(link_up(), 4000, "the link coming up on TS2")
+    u_chiplet.ts1_muted = 0;
+
+    // A non-training word on even lanes, a marker on odd lanes, at word 8
+    for (int lane = 0; lane < 16; lane++) begin
+      phase($sformatf("wrong word on lane %0d", lane));
+      cfg_enable = 0;
+      `WAIT_FOR(sts_state == STATE_DISABLED, 20, "DISABLED")
+      u_chiplet.bad_fill_lane = lane;
+      u_chiplet.bad_fill_word = (lane % 2 == 1) ? TS2_MARK : (TS2_FILL ^ 16'h0100);
+      wait_cycles(60);
+      cfg_enable = 1;
+      `WAIT_FOR(sts_state == STATE_TRAINING, 100, "TRAINING")
+
+      // The next lane loses its second marker, after a marker and fifteen fills
+      u_chiplet.drop_marker_lane  = (lane + 1) % 16;
+      u_chiplet.drop_marker_after = 1;
+      wait_cycles(LOCK_CYCLES + 100);
+      if (sts_lane_locked != ~(16'd1 << lane)) begin
+        fail("bench", $sformatf("lanes %04h locked with a wrong word on lane %0d", sts_lane_locked, lane));
+      end
+      if (sts_state != STATE_TRAINING) begin
+        fail("bench", $sformatf("state %0d with a wrong word on lane %0d", sts_state, lane));
+      end
+    end
+    u_chiplet.bad_fill_lane = -1;
+    `WAIT_FOR(link_up(), 4000, "the link coming up with the pattern repaired")
+    wait_cycles(50);
+
+    expect_count(1, 0, 0);
+    expect_count(3, 0, 0);
+    expect_count(4, 0, 0);
+    expect_count(5, 0, 0);
+    if (u_chiplet.stat_clears != 0) begin
+      fail("bench", $sformatf("chiplet cleared %0d times by retraining", u_chiplet.stat_clears));
+    end
+    foreach (err_count[code]) err_count[code] = 0;
   endtask
 
   // ==========================================================================
@@ -928,6 +1066,8 @@ module d2d_link_tb;
     ack_loop_samples   = 0;
     reset_acted        = 0;
     reset_edges        = 0;
+    tx_training        = 0;
+    tx_was_training    = 0;
     last_state         = STATE_DISABLED;
     state_age          = 0;
     granted_waiting    = 0;

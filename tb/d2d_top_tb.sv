@@ -180,6 +180,29 @@ module d2d_top_tb;
   );
 
   // ==========================================================================
+  // Fabric reset
+  // ==========================================================================
+
+  // The fabric takes rst_n through a two-stage synchronizer of its own, so that
+  // both sides of every AXI port enter and leave reset on the same edge. It
+  // starts out of reset, as a synchronizer that has not yet seen rst_n would,
+  // so that nothing is judged before the reset has acted.
+  logic [1:0] fabric_sync;
+  logic       fabric_rst_n;
+  bit         fabric_reset_seen;
+
+  initial begin
+    fabric_sync       = '1;
+    fabric_reset_seen = 0;
+  end
+
+  always @(posedge clk) begin
+    fabric_sync <= {fabric_sync[0], rst_n};
+  end
+
+  assign fabric_rst_n = fabric_sync[1];
+
+  // ==========================================================================
   // Chiplets and fabric ports, one pair per link
   // ==========================================================================
 
@@ -199,6 +222,26 @@ module d2d_top_tb;
   int unsigned losses [LINKS];
   int unsigned toggles [LINKS];
   int unsigned completed [LINKS];
+  int unsigned nak_rewinds [LINKS];
+  int unsigned r_queue_max [LINKS];
+  int unsigned b_queue_max [LINKS];
+  int unsigned strobeless [LINKS];
+  int unsigned discarded [LINKS];
+
+  // Further controls of each chiplet and fabric port
+  bit          drain_hold [LINKS];
+  bit          ts1_only;
+  bit          ts1_muted;
+  int unsigned inject_bad_run [LINKS];
+  int unsigned ts1_lane [LINKS];
+  int unsigned ts1_left [LINKS];
+  int          bad_fill_lane [LINKS];
+  int          drop_marker [LINKS];
+  int          skew_link;
+  int unsigned stall_percent [LINKS];
+  bit          request_hold [LINKS];
+  bit          reorder;
+  int unsigned max_open;
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     d2d_chiplet_model #(.LINK(k)) u_chiplet (
@@ -206,7 +249,7 @@ module d2d_top_tb;
       .rst_n        (chiplet_rst_n[k]),
       .link_out     (phy_rx_data[256*k +: 256]),
       .link_in      (phy_tx_data[256*k +: 256]),
-      .mon_rst_n    (rst_n),
+      .mon_rst_n    (fabric_rst_n),
       .mon_awvalid  (axi_awvalid[k]),
       .mon_awready  (axi_awready[k]),
       .mon_awid     (axi_awid[8*k +: 8]),
@@ -248,9 +291,9 @@ module d2d_top_tb;
       .mon_rlast    (axi_rlast[k])
     );
 
-    d2d_fabric_model #(.LINK(k)) u_fabric (
+    d2d_fabric_model #(.LINK(k), .RESET_LAG(1)) u_fabric (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (fabric_rst_n),
       .awvalid  (axi_awvalid[k]),
       .awready  (axi_awready[k]),
       .awid     (axi_awid[8*k +: 8]),
@@ -297,6 +340,33 @@ module d2d_top_tb;
       u_chiplet.mute    = mute[k];
       u_chiplet.r_depth = far_r_depth[k];
       u_chiplet.b_depth = far_b_depth[k];
+      u_chiplet.drain_hold    = drain_hold[k];
+      u_chiplet.max_writes    = max_open;
+      u_chiplet.max_reads     = max_open;
+      u_chiplet.ts1_only      = ts1_only;
+      u_chiplet.ts1_muted     = ts1_muted;
+      if (inject_bad_run[k] > 0) begin
+        u_chiplet.inject_bad_run = inject_bad_run[k];
+        inject_bad_run[k] = 0;
+      end
+      u_chiplet.bad_fill_lane = bad_fill_lane[k];
+      u_chiplet.bad_fill_word = TS2_MARK;
+      u_chiplet.lane_skew[5]  = (skew_link == k) ? DESKEW_DEPTH : 0;
+      if (drop_marker[k] >= 0) begin
+        u_chiplet.drop_marker_lane  = drop_marker[k];
+        u_chiplet.drop_marker_after = 1;
+        drop_marker[k] = -1;
+      end
+      if (ts1_left[k] > 0) begin
+        u_chiplet.ts1_lane = ts1_lane[k];
+        u_chiplet.ts1_left = ts1_left[k];
+        ts1_left[k] = 0;
+      end
+      u_fabric.set_stalls(stall_percent[k]);
+      u_fabric.aw_hold = request_hold[k];
+      u_fabric.ar_hold = request_hold[k];
+      u_fabric.w_hold  = request_hold[k];
+      u_fabric.reorder = reorder;
       if (inject_payload[k] > 0) begin
         u_chiplet.inject_payload += inject_payload[k];
         inject_payload[k] = 0;
@@ -313,6 +383,11 @@ module d2d_top_tb;
       losses[k]          = u_chiplet.stat_link_loss;
       toggles[k]         = u_chiplet.stat_epoch_toggles;
       completed[k]       = u_chiplet.stat_writes_done + u_chiplet.stat_reads_done;
+      nak_rewinds[k]     = u_chiplet.stat_nak_rewinds;
+      r_queue_max[k]     = u_chiplet.stat_r_queue_max;
+      b_queue_max[k]     = u_chiplet.stat_b_queue_max;
+      strobeless[k]      = u_chiplet.stat_strobeless_beats;
+      discarded[k]       = u_chiplet.stat_discarded;
     end
   end
 
@@ -323,24 +398,42 @@ module d2d_top_tb;
   bit          training_now [LINKS];
   int          train_order [$];
   int unsigned train_overlap;
-  int unsigned reset_edges;
+  int unsigned train_starts [LINKS];
+  bit          training_only;
+
+  // Zeros from the third edge after rst_n falls to the third after it rises:
+  // the synchronized reset is low after the second, and the lanes' flops take
+  // it at the third.
+  logic fabric_rst_n_q;
 
   always @(posedge clk) begin
     int unsigned training;
-    if (!rst_n) begin
-      if (reset_edges > 0 && phy_tx_data != '0) begin
+    fabric_rst_n_q <= fabric_rst_n;
+    if (!fabric_rst_n) begin
+      if (!fabric_rst_n_q && phy_tx_data != '0) begin
         fail("bench", "TX lanes not zero in core reset");
       end
-      reset_edges++;
       foreach (training_now[k]) training_now[k] = 0;
-    end else begin
-      reset_edges = 0;
+      fabric_reset_seen = 1;
+    end else if (fabric_reset_seen) begin
       training = 0;
       for (int k = 0; k < LINKS; k++) begin
-        bit now;
-        now = phy_tx_data[256*k +: 256] != '0 && all_training(phy_tx_data[256*k +: 256]);
+        logic [255:0] lanes;
+        bit           now;
+        lanes = phy_tx_data[256*k +: 256];
+        now   = lanes != '0 && all_training(lanes);
         if (now && !training_now[k]) begin
           train_order.push_back(k);
+          train_starts[k]++;
+          for (int lane = 0; lane < 16; lane++) begin
+            if (!is_marker(lanes[16*lane +: 16])) begin
+              fail("bench", $sformatf("link %0d starts training with %04h on lane %0d", k, lanes[16*lane +: 16], lane));
+              break;
+            end
+          end
+        end
+        if (training_only && lanes != '0 && !now) begin
+          fail("bench", $sformatf("link %0d sends flits while its chiplet sends TS1 alone", k));
         end
         training_now[k] = now;
         training += now;
@@ -479,11 +572,13 @@ module d2d_top_tb;
     end
   endtask
 
+  // rst_n is held for more than four pclk cycles, so that the APB side sees it
   task automatic power_up();
     rst_n   = 0;
     presetn = 0;
     foreach (chiplet_rst_n[k]) chiplet_rst_n[k] = 0;
-    wait_cycles(30);
+    repeat (6) @(posedge pclk);
+    @(negedge clk);
     presetn = 1;
     rst_n   = 1;
     foreach (chiplet_rst_n[k]) chiplet_rst_n[k] = 1;
@@ -591,17 +686,18 @@ module d2d_top_tb;
     apb_write(REG_TRAIN_TIMEOUT, 32'hFFFF_FFFF);
     apb_expect(REG_TRAIN_TIMEOUT, 32'h0000_FFFF);
     apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
-    apb_write(REG_LINK_ENABLE, 32'hFFFF_FFFF);
-    apb_expect(REG_LINK_ENABLE, 32'h0000_00FF);
+
+    // Far depths change only while the links are disabled. Each link register
+    // gets its own value, and is read again after the writes to the others.
+    apb_write(REG_LINK_ENABLE, 32'hFFFF_FF00);
+    apb_expect(REG_LINK_ENABLE, 32'h0);
     for (int k = 0; k < LINKS; k++) begin
-      apb_write(link_reg(k, FAR_DEPTH), 32'hFFFF_0000 | 32'(16'h1000 * k + 16'h0101 * (k + 2)));
       apb_write(link_reg(k, REPLAY_TIMEOUT), 32'hFFFF_FC00 | 32'(10'h120 + 10'(k)));
+      apb_write(link_reg(k, FAR_DEPTH), 32'hFFFF_0000 | 32'(16'h1000 * k + 16'h0101 * (k + 2)));
     end
     for (int k = 0; k < LINKS; k++) begin
       apb_expect(link_reg(k, FAR_DEPTH), 32'(16'h1000 * k + 16'h0101 * (k + 2)));
       apb_expect(link_reg(k, REPLAY_TIMEOUT), 32'(10'h120 + 10'(k)));
-      apb_write(link_reg(k, FAR_DEPTH), 32'h0000_2020);
-      apb_write(link_reg(k, REPLAY_TIMEOUT), 32'h0000_0100);
     end
 
     phase("read-only and write-only");
@@ -616,7 +712,7 @@ module d2d_top_tb;
       apb_write(link_reg(k, TRAIN_FAILS), 32'hFFFF);
       apb_write(link_reg(k, ERR_COUNT0 + 12'h8), 32'hFFFF);
       apb_write(link_reg(k, ERR_CLEAR), 32'h0);
-      apb_expect(link_reg(k, STATUS), 32'(STATE_ACTIVE), 32'h0000_FFFF);
+      apb_expect(link_reg(k, STATUS), 32'(STATE_DISABLED), 32'h0000_FFFF);
       apb_expect(link_reg(k, TRAIN_FAILS), 32'h0);
       apb_expect(link_reg(k, ERR_COUNT0 + 12'h8), 32'h0);
       apb_expect(link_reg(k, ERR_CLEAR), 32'h0);
@@ -631,6 +727,18 @@ module d2d_top_tb;
     end
     apb_expect(REG_SCRATCH, 32'h1234_5678);
     apb_read(link_reg(7, STATUS), data);
+
+    phase("link registers kept");
+    for (int k = 0; k < LINKS; k++) begin
+      apb_expect(link_reg(k, FAR_DEPTH), 32'(16'h1000 * k + 16'h0101 * (k + 2)));
+      apb_expect(link_reg(k, REPLAY_TIMEOUT), 32'(10'h120 + 10'(k)));
+      apb_write(link_reg(k, FAR_DEPTH), 32'h0000_2020);
+      apb_write(link_reg(k, REPLAY_TIMEOUT), 32'h0000_0100);
+    end
+    apb_write(REG_LINK_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(REG_LINK_ENABLE, 32'h0000_00FF);
+    wait_cycles(100);
+    wait_links(8'hFF, 8000);
   endtask
 
   task automatic run_apb_reset();
@@ -665,16 +773,26 @@ module d2d_top_tb;
     disable fork;
     apb_psel    <= 0;
     apb_penable <= 0;
+
+    // PREADY low from the second edge after presetn falls to the second after it rises
+    repeat (2) @(posedge pclk);
     repeat (20) begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (apb_pready) begin
         fail("apb", "PREADY high in APB reset");
       end
     end
-
-    // Access in the first cycle after the reset
     @(posedge pclk);
     presetn <= 1;
+    repeat (2) begin
+      @(negedge pclk);
+      if (apb_pready) begin
+        fail("apb", "PREADY high before the APB reset has ended");
+      end
+      @(posedge pclk);
+    end
+
+    // Access in the first cycle after the reset
     apb_now(0, REG_SCRATCH, 0, data, error, waits);
     if (error || data != 32'h0) begin
       fail("apb", $sformatf("first access after the APB reset: %08h, error %b", data, error));
@@ -798,7 +916,18 @@ module d2d_top_tb;
       expect_counts(k, 5, 0, 0);
       expect_counts(k, 6, 0, 0);
       expect_counts(k, 7, 0, 0);
+
+      // One NAK epoch toggle per error episode
+      if (nak_rewinds[k] != k + 1) begin
+        fail("bench", $sformatf("link %0d toggled its NAK epoch %0d times for %0d errors", k, nak_rewinds[k], k + 1));
+      end
     end
+
+    // A global register write leaves the link registers alone
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_10FF);
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
+    expect_counts(0, 0, 1, 1);
+    expect_counts(0, 1, 1, 1000);
 
     phase("ERR_CLEAR");
     apb_write(link_reg(2, ERR_CLEAR), 32'h0000_0001);
@@ -820,6 +949,24 @@ module d2d_top_tb;
     apb_read(link_reg(2, ERR_CLEAR), data);
     if (data != 0) begin
       fail("apb", "ERR_CLEAR does not read 0");
+    end
+
+    // No acknowledge for longer than a short replay timeout: one expiry each
+    phase("replay timer");
+    set_traffic(1);
+    for (int k = 0; k < LINKS; k++) begin
+      apb_write(link_reg(k, REPLAY_TIMEOUT), 32'd24);
+    end
+    wait_cycles(100);
+    foreach (inject_bad_run[k]) inject_bad_run[k] = 28;
+    wait_cycles(150);
+    for (int k = 0; k < LINKS; k++) begin
+      apb_write(link_reg(k, REPLAY_TIMEOUT), 32'h100);
+    end
+    drain(6000);
+    for (int k = 0; k < LINKS; k++) begin
+      expect_counts(k, 3, 1, 1);
+      expect_counts(k, 4, 0, 0);
     end
   endtask
 
@@ -907,6 +1054,188 @@ module d2d_top_tb;
     end
   endtask
 
+  task automatic run_link_stress();
+    int unsigned strobeless_total;
+    int unsigned discarded_total;
+    power_up();
+
+    // Far R and B queues held at small depths fill exactly to them
+    phase("far queues held");
+    apb_write(REG_LINK_ENABLE, 32'h0);
+    for (int k = 0; k < LINKS; k++) begin
+      set_depths(k, 4 + k, 2 + k % 4);
+    end
+    apb_write(REG_LINK_ENABLE, 32'hFF);
+    wait_cycles(100);
+    wait_links(8'hFF, 8000);
+    set_traffic(1);
+    wait_cycles(300);
+    foreach (drain_hold[k]) drain_hold[k] = 1;
+    wait_cycles(600);
+    for (int k = 0; k < LINKS; k++) begin
+      if (r_queue_max[k] != 4 + k || b_queue_max[k] != 2 + k % 4) begin
+        fail("bench", $sformatf("link %0d filled the far queues to R %0d and B %0d, depths %0d and %0d",
+                                k, r_queue_max[k], b_queue_max[k], 4 + k, 2 + k % 4));
+      end
+    end
+    foreach (drain_hold[k]) drain_hold[k] = 0;
+    wait_cycles(300);
+
+    // Requests held at the fabric, then readies that open for single cycles.
+    // Open requests are limited, so that the backlog drains in time.
+    phase("fabric stalls");
+    max_open = 24;
+    foreach (request_hold[k]) request_hold[k] = 1;
+    wait_cycles(400);
+    foreach (request_hold[k]) request_hold[k] = 0;
+    foreach (stall_percent[k]) stall_percent[k] = 75;
+    wait_cycles(600);
+    foreach (stall_percent[k]) stall_percent[k] = 40;
+    reorder = 1;
+    wait_cycles(800);
+
+    // Chiplet resets with bursts begun and responses owed
+    phase("chiplet resets");
+    foreach (chiplet_rst_n[k]) chiplet_rst_n[k] = 0;
+    wait_cycles(10);
+    foreach (chiplet_rst_n[k]) chiplet_rst_n[k] = 1;
+    wait_cycles(100);
+    wait_links(8'hFF, 8000);
+    wait_cycles(500);
+    foreach (stall_percent[k]) stall_percent[k] = 0;
+    reorder = 0;
+    drain(8000);
+
+    strobeless_total = 0;
+    discarded_total  = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      strobeless_total += strobeless[k];
+      discarded_total  += discarded[k];
+      expect_counts(k, 3, 0, 0);
+      expect_counts(k, 5, 0, 0);
+    end
+    if (strobeless_total == 0 || discarded_total == 0) begin
+      fail("bench", $sformatf("chiplet resets left %0d strobe-less beats and %0d discarded responses",
+                              strobeless_total, discarded_total));
+    end
+  endtask
+
+  task automatic run_training();
+    logic [31:0] data;
+    int unsigned starts_before [LINKS];
+    power_up();
+    max_open = 16;
+    set_traffic(1);
+    wait_cycles(200);
+
+    // Chiplets that send TS1 alone: every link trains until the sequencer gives up
+    phase("TS1 alone");
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_0080);
+    ts1_only = 1;
+    apb_write(REG_RETRAIN, 32'h0000_00FF);
+    wait_cycles(50);
+    training_only = 1;
+    starts_before = train_starts;
+    wait_cycles(8 * 32'h80 + 400);
+    training_only = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      apb_read(link_reg(k, TRAIN_FAILS), data);
+      if (data == 0 || train_starts[k] == starts_before[k]) begin
+        fail("bench", $sformatf("link %0d: %0d training attempts and %0d failures with TS1 alone",
+                                k, train_starts[k] - starts_before[k], data));
+      end
+    end
+    ts1_only = 0;
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
+    wait_links(8'hFF, 8000);
+
+    // Zeros in place of TS1: every link locks on TS2
+    phase("TS2 alone");
+    ts1_muted = 1;
+    apb_write(REG_RETRAIN, 32'h0000_00FF);
+    wait_cycles(100);
+    wait_links(8'hFF, 8000);
+    ts1_muted = 0;
+
+    // A lane skew of DESKEW_DEPTH cycles on one link: lane errors, no training
+    phase("skew beyond the deskew depth");
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_0200);
+    skew_link = 2;
+    apb_write(REG_RETRAIN, 32'h0000_0004);
+    wait_cycles(1200);
+    apb_read(link_reg(2, STATUS), data);
+    if (data[2:0] != STATE_WAIT_TRAIN && data[2:0] != STATE_TRAINING) begin
+      fail("bench", $sformatf("link 2 in state %0d with a lane skew of DESKEW_DEPTH", data[2:0]));
+    end
+    expect_counts(2, 4, 1, 1000);
+    skew_link = -1;
+    wait_links(8'hFF, 8000);
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
+
+    // Three TS1 words on every lane: no link loss
+    phase("three TS1 words");
+    starts_before = train_starts;
+    for (int lane = 0; lane < 16; lane++) begin
+      foreach (ts1_left[k]) begin
+        ts1_lane[k] = lane;
+        ts1_left[k] = 3;
+      end
+      wait_cycles(40);
+    end
+    wait_cycles(100);
+    if (train_starts != starts_before) begin
+      fail("bench", "three TS1 words taken as link loss");
+    end
+
+    // Four TS1 words on two lanes of each link: one retrain each
+    for (int round = 0; round < 2; round++) begin
+      phase("four TS1 words");
+      starts_before = train_starts;
+      foreach (ts1_left[k]) begin
+        ts1_lane[k] = 2 * k + round;
+        ts1_left[k] = (round == 1) ? TRAIN_CYCLE : 4;
+      end
+      wait_cycles(100);
+      wait_links(8'hFF, 8000);
+      for (int k = 0; k < LINKS; k++) begin
+        if (train_starts[k] != starts_before[k] + 1) begin
+          fail("bench", $sformatf("link %0d trained %0d times after four TS1 words on lane %0d",
+                                  k, train_starts[k] - starts_before[k], 2 * k + round));
+        end
+      end
+    end
+
+    drain(8000);
+
+    // A marker in the middle of the pattern keeps one lane unlocked
+    for (int k = 0; k < LINKS; k++) begin
+      int unsigned lane;
+      lane = (5 * k + 3) % 16;
+      phase($sformatf("wrong word on lane %0d of link %0d", lane, k));
+      bad_fill_lane[k] = int'(lane);
+      apb_write(REG_RETRAIN, 32'(1) << k);
+      `WAIT_FOR(training_now[k], 400, $sformatf("link %0d training", k))
+
+      // The next lane loses its second marker and still locks
+      drop_marker[k] = int'((lane + 1) % 16);
+      wait_cycles(150);
+      apb_read(link_reg(k, STATUS), data);
+      if (data[31:16] != ~(16'd1 << lane) || data[2:0] != STATE_TRAINING) begin
+        fail("bench", $sformatf("link %0d STATUS %08h with a wrong word on lane %0d", k, data, lane));
+      end
+      bad_fill_lane[k] = -1;
+      `WAIT_FOR(all_active(8'hFF), 4000, "every link active")
+    end
+    wait_links(8'hFF, 4000);
+
+    for (int k = 0; k < LINKS; k++) begin
+      if (clears[k] != 0) begin
+        fail("bench", $sformatf("link %0d exchanged INIT without a reset", k));
+      end
+      expect_counts(k, 5, 0, 0);
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -920,7 +1249,12 @@ module d2d_top_tb;
     cycle_limit   = 200000;
     apb_timeout   = 64;
     train_overlap = 0;
-    reset_edges   = 0;
+    training_only = 0;
+    ts1_only      = 0;
+    ts1_muted     = 0;
+    skew_link     = -1;
+    reorder       = 0;
+    max_open      = 1000;
     foreach (traffic[k]) begin
       traffic[k]        = 0;
       mute[k]           = 0;
@@ -929,6 +1263,15 @@ module d2d_top_tb;
       inject_payload[k] = 0;
       inject_rx[k]      = 0;
       training_now[k]   = 0;
+      train_starts[k]   = 0;
+      drain_hold[k]     = 0;
+      ts1_lane[k]       = 0;
+      ts1_left[k]       = 0;
+      bad_fill_lane[k]  = -1;
+      drop_marker[k]    = -1;
+      inject_bad_run[k] = 0;
+      stall_percent[k]  = 0;
+      request_hold[k]   = 0;
     end
   end
 
@@ -956,6 +1299,8 @@ module d2d_top_tb;
       "core_reset":     run_core_reset();
       "error_counters": run_error_counters();
       "sequencer":      run_sequencer();
+      "link_stress":    run_link_stress();
+      "training":       run_training();
       default:          fail("bench", $sformatf("unknown test %s", test));
     endcase
     report();
