@@ -617,42 +617,45 @@ brings it to 53% without a change of outline. These figures are planned.
 
 The synthesized sizes are given in the following table against the planned
 ones. The partition figures come from the flow's hierarchical synthesis with
-LVT, RVT and SLVT cells. The top's figures come from a synthesis of its own
-logic outside the flow, with the partitions as black boxes, and have no run
-record. Figures of the present design are rounded to the hundred.
+LVT, RVT and SLVT cells, the top's from the flow's synthesis with the
+partitions as black boxes.
 
 =========================== ======== ========= =================================
 Figure                      Planned  Measured  Design and run
 =========================== ======== ========= =================================
 ``d2d_link`` cells          25,000   21,601    ``DESKEW_DEPTH`` 4, serial CRC
-                                               (Run 002)
-``d2d_link`` cells          25,000   22,800    ``DESKEW_DEPTH`` 6, masked CRC
-                                               (commit 76bcd08)
-``d2d_link`` flip-flops     5,000    6,200     as above
-``d2d_top`` own cells       13,000   8,100     black-box partitions
-``d2d_top`` own flip-flops           2,400     as above
-Block, 8 x link + top       213,000  190,500   from the rows above
+                                               (run 002)
+``d2d_link`` cells          25,000   22,869    ``DESKEW_DEPTH`` 6 (run 007)
+``d2d_link`` scan flops     5,000    6,213     as above
+``d2d_top`` own cells       13,000   13,231    first synthesis (run 004)
+``d2d_top`` own cells       13,000   13,123    run 008
+Block, 8 x link + top       213,000  196,100   from the rows above
 =========================== ======== ========= =================================
 
-The planned 25,000 and 13,000 cells are high, and the sizes of this
+The planned 25,000 cells of a partition are high, and the sizes of this
 specification are corrected to the measured ones. ``DESKEW_DEPTH`` is set to 6,
 the largest legal depth, which comes nearest 25,000. Fewer cells do not make
 the outline smaller, because the partition has about 1,200 more flip-flops than
-planned, and a scan flop takes four times the area of an average other cell in
-the estimate above. The outline derivation is therefore redone from the placed
-area of the partition at ``DESKEW_DEPTH`` 6, which the next placement of the
-present RTL (``make place-d2d_link``) gives and its run record keeps. Until
-then the outline stays at the planned 117 x 117 um.
+planned, and a scan flop takes four times the area of an average other cell.
+
+The trial clock tree of run 006 brought the 117 x 117 um partition to 53.9%
+before the late change, above the target. The outline was therefore grown by
+9 um in height to 117 x 126 um (core 14,197 um2), where the placement of run 007
+sits at 47.4%. The clock tree, hold repair and the late change are expected to
+bring it near the 53% target; the routed figure will be recorded in its run.
 
 7.2 Block Outline
 -----------------
 
-The eight partitions stand in a row, flush with the south edge of the block,
-with 10 um channels between them, which gives 8 x 117.2 + 7 x 10 = 1,008 um.
-Above them a strip of about 15 um holds the top's logic. Each register slice
-and counter set is placed above its partition, and the APB block, the training
-sequencer and the reset synchronizers at the center. With margins the block is
-about 1,010 x 140 um (planned), an aspect ratio of 7.2:1, and 0.141 mm2.
+The eight partitions stand in a row with 9.96 um channels between them. They
+do not sit flush with the south edge: a strip of eight cell rows (2.16 um)
+under them holds the 4,096 buffers of the top's PHY ports, each straight under
+the partition pin that it drives or is driven by, because every top port that
+switches needs a buffer. Above the partitions a strip of about 15.5 um holds the
+top's logic. Each register slice and counter set is placed above its
+partition, and the APB block, the training sequencer and the reset
+synchronizers at the center. The block is 1,010 x 148 um, an aspect ratio of
+6.8:1, and 0.149 mm2 (run 008).
 
 7.3 Pins
 --------

@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. index.rst : table of the implementation runs
+.. ===========================================================================
+
+======================
+Borba-D2D Run Table
+======================
+
+Each run that decided something has a record in this folder. The following
+table gives its stage and main figures. Setup figures are at SS with 5% OCV
+and 27 ps uncertainty, hold at FF, both before routing with estimated wires
+and typical-only SRAM views, so they are estimates. A dash means that the
+run did not measure the figure.
+
+===== ========================== =============== ========== ========== ========= ======== ===== ===================
+Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps) Overflow DRC   Area
+===== ========================== =============== ========== ========== ========= ======== ===== ===================
+001   link, channel blockages    placement       --         --         --        --       --    49.4% utilization
+002   link, serial CRC           placement       -385       -28.8      -30       --       --    49.4% utilization
+002   link, masked CRC           placement       -67        -2.05      -30       --       --    48.2% utilization
+003   link, first clock tree     clock tree      -9.8       -0.07      -13.8     --       --    --
+004   top, trial views           placement fail  -476       -302       --        --       --    79.7% utilization
+005   top, PHY buffer strip      placement       -53.7      -0.86      +3.3      --       --    80.8% utilization
+006   link, port register window clock tree      -27.1      -5.68      -19.8     --       --    53.9% (7,098 um2)
+007   link, DESKEW_DEPTH 6       placement       -5.45      -0.18      --        --       --    47.4% of 14,197 um2
+008   top, clock tree views      placement       0          0          +4.4      --       --    82.1% utilization
+===== ========================== =============== ========== ========== ========= ======== ===== ===================
