@@ -6,6 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 OPENROAD  ?= openroad
 
+# Scratch files of the tools stay in the build folder.
+export TMPDIR := $(CURDIR)/build/tmp
+$(shell mkdir -p $(TMPDIR))
+
 # The platform sets its own list, so this one goes on make's command line.
 # DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -20,8 +24,13 @@ LINK_RESULTS = build/d2d_link/results/asap7/d2d_link/base
 # d2d_link
 # ----------------------------------------------------------------------------
 
-.PHONY: synth-d2d_link floorplan-d2d_link place-d2d_link cts-d2d_link
-.PHONY: check-floorplan-d2d_link test-check-floorplan-d2d_link abstract-d2d_link clean-d2d_link
+.PHONY: synth-d2d_link floorplan-d2d_link place-d2d_link cts-d2d_link route-d2d_link final-d2d_link
+.PHONY: check-floorplan-d2d_link test-check-floorplan-d2d_link views-d2d_link clean-d2d_link
+.PHONY: check-place-d2d_link test-check-place-d2d_link
+
+.PHONY: model
+model:
+	$(MAKE) -C model
 
 synth-d2d_link:
 	$(LINK_FLOW) synth
@@ -34,6 +43,12 @@ place-d2d_link:
 
 cts-d2d_link:
 	$(LINK_FLOW) cts
+
+route-d2d_link:
+	$(LINK_FLOW) route
+
+final-d2d_link:
+	$(LINK_FLOW) finish
 
 LINK_PLACED = $(LINK_RESULTS)/3_place.odb
 LINK_BAD    = build/d2d_link/checks/floorplan_bad.odb
@@ -55,13 +70,51 @@ test-check-floorplan-d2d_link: place-d2d_link
 	grep -q "clk at x" $(LINK_BAD:.odb=.log)
 	grep "CHECK FLOORPLAN FAIL" $(LINK_BAD:.odb=.log)
 
-# Views of the partition for the top, written one corner a session, because
-# with both corners loaded the fast view takes the slow clock to output.
-LINK_ABSTRACT_SOURCE ?= 6_final
+# Constraints, macros and supplies of the placed partition, checked in the
+# flow's environment for its libraries.
+LINK_LOGS   = build/d2d_link/logs/asap7/d2d_link/base
+LINK_CASES  = build/d2d_link/checks
+LINK_CHECK  = $(LINK_FLOW) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl run
+LINK_SDC    = $(CURDIR)/constraints/d2d_link.sdc
 
-abstract-d2d_link:
-	$(LINK_FLOW) ABSTRACT_SOURCE=$(LINK_ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
-	$(LINK_FLOW) ABSTRACT_SOURCE=$(LINK_ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
+check-place-d2d_link: place-d2d_link
+	CHECK_ODB=$(CURDIR)/$(LINK_PLACED) CHECK_SDC=$(LINK_SDC) \
+	    $(LINK_CHECK) RUN_LOG_NAME_STEM=check_place
+
+# One bad case a class of fault: the check must fail on each, for the
+# reason given.
+define expect_place_failure
+	! CHECK_ODB=$(CURDIR)/$(1) CHECK_SDC=$(2) $(LINK_CHECK) RUN_LOG_NAME_STEM=check_place_$(3)
+	grep -q "CHECK PLACE FAIL" $(LINK_LOGS)/check_place_$(3).log
+	grep "$(4)" $(LINK_LOGS)/check_place_$(3).log
+endef
+
+test-check-place-d2d_link: place-d2d_link
+	mkdir -p $(LINK_CASES)
+	for case in unconstrained macros supply; do \
+	    CASE_ODB=$(LINK_PLACED) CASE_OUT=$(LINK_CASES)/place_$$case.odb \
+	        $(OPENROAD) -exit -no_init -no_splash tests/cases/place_$$case.tcl || exit 1; \
+	done
+	$(call expect_place_failure,$(LINK_PLACED),$(CURDIR)/tests/cases/place_unmatched.sdc,unmatched,unmatched name)
+	$(call expect_place_failure,$(LINK_CASES)/place_unconstrained.odb,$(LINK_SDC),unconstrained,unconstrained endpoint)
+	$(call expect_place_failure,$(LINK_CASES)/place_macros.odb,$(LINK_SDC),macros,is placed R90)
+	grep -q "lies outside the core" $(LINK_LOGS)/check_place_macros.log
+	grep -q "overlaps" $(LINK_LOGS)/check_place_macros.log
+	grep -q "off their tracks" $(LINK_LOGS)/check_place_macros.log
+	grep -q "is not placed" $(LINK_LOGS)/check_place_macros.log
+	$(call expect_place_failure,$(LINK_CASES)/place_supply.odb,$(LINK_SDC),supply,supply pins unconnected)
+
+# Views of the partition for the top, one corner a session, because with
+# both corners loaded the fast view takes the slow clock to output.
+LINK_VIEW_SOURCE ?= 6_final
+LINK_VIEWS_DIR   ?= $(CURDIR)/$(LINK_RESULTS)
+LINK_VIEW_RUN     = $(LINK_FLOW) VIEW_SOURCE=$(LINK_VIEW_SOURCE) VIEWS_DIR=$(LINK_VIEWS_DIR) \
+                    RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl
+
+views-d2d_link:
+	mkdir -p $(LINK_VIEWS_DIR)
+	$(LINK_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(LINK_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
 
 clean-d2d_link:
 	rm -rf build/d2d_link
@@ -73,7 +126,8 @@ clean-d2d_link:
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk
 TOP_RESULTS = build/d2d_top/results/asap7/d2d_top/base
 
-.PHONY: synth-d2d_top floorplan-d2d_top place-d2d_top check-floorplan-d2d_top clean-d2d_top
+.PHONY: synth-d2d_top floorplan-d2d_top place-d2d_top check-floorplan-d2d_top test-check-floorplan-d2d_top
+.PHONY: clean-d2d_top
 
 # Until the partition's abstract exists, the top stops at its netlist.
 synth-d2d_top:
@@ -85,10 +139,53 @@ floorplan-d2d_top:
 place-d2d_top:
 	$(TOP_FLOW) place
 
+TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+TOP_BAD    = build/d2d_top/checks/floorplan_bad.odb
+
 check-floorplan-d2d_top: place-d2d_top
-	CHECK_LEVEL=d2d_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+	CHECK_LEVEL=d2d_top CHECK_ODB=$(TOP_PLACED) \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on a placed top with one partition off its strip and
+# a channel wider than 10 um.
+test-check-floorplan-d2d_top: place-d2d_top
+	mkdir -p $(dir $(TOP_BAD))
+	CASE_ODB=$(TOP_PLACED) CASE_OUT=$(TOP_BAD) \
+	    $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_top_bad.tcl
+	! CHECK_LEVEL=d2d_top CHECK_ODB=$(TOP_BAD) \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(TOP_BAD:.odb=.log)
+	grep -q "stands on a strip of" $(TOP_BAD:.odb=.log)
+	grep -q "channel of" $(TOP_BAD:.odb=.log)
+	grep -q "PHY pins not above their top pins" $(TOP_BAD:.odb=.log)
+	grep "CHECK FLOORPLAN FAIL" $(TOP_BAD:.odb=.log)
 
 clean-d2d_top:
 	rm -rf build/d2d_top
 
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF   ?= signoff
+CI_OUT     = build/ci
+FUNCTION   = lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-model ci-flow ci-early
+
+ci: ci-function ci-model ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/d2d_link.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_link
+	$(SIGNOFF) run signoff/d2d_top.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_top
+
+ci-model:
+	python3 model/d2d_ref.py --selftest
+
+ci-flow: check-place-d2d_link test-check-place-d2d_link
+ci-flow: check-floorplan-d2d_link test-check-floorplan-d2d_link
+ci-flow: synth-d2d_top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/d2d_link.toml --early $(LINK_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_link
+	$(SIGNOFF) run signoff/d2d_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_top

@@ -55,8 +55,12 @@ set scan_outputs     [get_ports scan_out*]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $phy_inputs $axi_inputs $scan_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $sideband_inputs $control_inputs]
+# Views for the top are written without driving cells, because the timing
+# model would count the clock port's driver into every arc.
+if {![info exists writing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $phy_inputs $axi_inputs $scan_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $sideband_inputs $control_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -58,8 +58,8 @@ The top's own path is estimated per interface as follows.
 ========== ============================================================ =======
 Interface  Top path between the two pins                                Allowed
 ========== ============================================================ =======
-PHY        The partition abuts the south edge, so the path is the top's  20 ps
-           port buffer alone.
+PHY        The partition stands on the port buffer strip, 4.3 um above   20 ps
+           the south edge, so the path is the top's port buffer alone.
 AXI        A port buffer, up to 25 um of wire across the strip and one   40 ps
            repeater.
 Scan       Up to 500 um of buffered wire from the pins to the outer      300 ps

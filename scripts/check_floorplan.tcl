@@ -48,6 +48,7 @@ set targets {
         lane_bits       16
         lanes           16
         eco_master      fakeregfile_128x64
+        partition       {}
     }
     d2d_top {
         utilization_pct {}
@@ -59,6 +60,7 @@ set targets {
         lane_bits       16
         lanes           128
         eco_master      {}
+        partition       {master d2d_link count 8 channel_max 10.0 strip_min 2.0 strip_max 3.0}
     }
 }
 set target [dict get $targets $level]
@@ -368,7 +370,7 @@ if {$center_pin ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan
+# Partition row
 # ----------------------------------------------------------------------------
 
 # Follows buffers back from a net to the port that drives it, counting
@@ -406,6 +408,127 @@ proc driving_port {net} {
     }
     return {}
 }
+
+# Follows buffers forward from a net to the output port that it drives.
+proc driven_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return {}
+        }
+        set net $next
+    }
+    return {}
+}
+
+proc iterm_x {iterm} {
+    set box [$iterm getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set partition [dict get $target partition]
+if {$partition ne ""} {
+    set links {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq [dict get $partition master]} {
+            lappend links [list [lindex [box_of [$inst getBBox]] 0] $inst]
+        }
+    }
+    set links [lsort -real -index 0 $links]
+    set failures_before_row $failures
+    if {[llength $links] != [dict get $partition count]} {
+        fail "[llength $links] partitions, the plan has [dict get $partition count]"
+    }
+
+    lassign [box_of $core] core_x0 core_y0 core_x1 core_y1
+    set previous_east {}
+    set previous_index -1
+    foreach entry $links {
+        set inst [lindex $entry 1]
+        set name [$inst getName]
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+
+        # Port buffer strip below the partition
+        set strip [expr {$y0 - $core_y0 - $halo_y}]
+        if {$strip < [dict get $partition strip_min] - 0.01 || $strip > [dict get $partition strip_max] + 0.01} {
+            fail [format "%s stands on a strip of %.2f um, planned %.1f to %.1f" $name $strip \
+                [dict get $partition strip_min] [dict get $partition strip_max]]
+        }
+        set strip_rows 0
+        foreach row $rows {
+            lassign $row rx0 ry0 rx1 ry1
+            if {$ry1 <= $y0 && $rx0 < $x1 && $x0 < $rx1} {
+                incr strip_rows
+            }
+        }
+        if {$strip_rows == 0} {
+            fail "$name has no cell rows below it"
+        }
+
+        # Row order and channels
+        if {$previous_east ne ""} {
+            set channel [expr {$x0 - $previous_east}]
+            if {$channel > [dict get $partition channel_max] + 0.001 || $channel <= 0.0} {
+                fail [format "channel of %.2f um west of %s, at most %.1f allowed" $channel $name \
+                    [dict get $partition channel_max]]
+            }
+        }
+        set previous_east $x1
+        set first [driving_port [[$inst findITerm {phy_rx_data[0]}] getNet]]
+        if {$first eq "" || ![regexp {\[(\d+)\]} [lindex $first 0] -> bit]} {
+            fail "$name: phy_rx_data\[0\] reaches no top port"
+            continue
+        }
+        set index [expr {$bit / 256}]
+        if {$index != $previous_index + 1} {
+            fail "$name carries link $index out of order"
+        }
+        set previous_index $index
+
+        # Top PHY pins straight below the partition pins
+        set misaligned {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match phy_* $pin] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set port [lindex [driving_port [$iterm getNet]] 0]
+            } else {
+                set port [driven_port [$iterm getNet]]
+            }
+            if {$port eq ""} {
+                lappend misaligned "$pin (no port)"
+                continue
+            }
+            lassign [pin_center [$block findBTerm $port]] port_x port_y
+            if {abs($port_x - [iterm_x $iterm]) > 0.05} {
+                lappend misaligned "$pin ($port)"
+            }
+        }
+        if {[llength $misaligned] > 0} {
+            fail "$name: [llength $misaligned] PHY pins not above their top pins, first [lindex $misaligned 0]"
+        }
+    }
+    if {$failures == $failures_before_row} {
+        pass "[llength $links] partitions in link order on port buffer strips, channels within [dict get $partition channel_max] um, PHY pins aligned"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
 
 set plain_flops 0
 set scan_flops 0

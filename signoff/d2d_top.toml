@@ -83,6 +83,95 @@ input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+#
+# Micro-bumps on a 40 um grid (columns from x = 25 um, rows at y = 30, 70
+# and 110 um), VDD and VSS alternating along both. Each bump feeds the M9
+# strap of its net under its 16 um pad at three points.
+
+[power]
+sources.VDD = [
+    ["M9", 21.8, 24.0], ["M9", 21.8, 30.0], ["M9", 21.8, 36.0],
+    ["M9", 101.8, 24.0], ["M9", 101.8, 30.0], ["M9", 101.8, 36.0],
+    ["M9", 181.8, 24.0], ["M9", 181.8, 30.0], ["M9", 181.8, 36.0],
+    ["M9", 261.8, 24.0], ["M9", 261.8, 30.0], ["M9", 261.8, 36.0],
+    ["M9", 341.8, 24.0], ["M9", 341.8, 30.0], ["M9", 341.8, 36.0],
+    ["M9", 421.8, 24.0], ["M9", 421.8, 30.0], ["M9", 421.8, 36.0],
+    ["M9", 501.8, 24.0], ["M9", 501.8, 30.0], ["M9", 501.8, 36.0],
+    ["M9", 581.8, 24.0], ["M9", 581.8, 30.0], ["M9", 581.8, 36.0],
+    ["M9", 661.8, 24.0], ["M9", 661.8, 30.0], ["M9", 661.8, 36.0],
+    ["M9", 741.8, 24.0], ["M9", 741.8, 30.0], ["M9", 741.8, 36.0],
+    ["M9", 821.8, 24.0], ["M9", 821.8, 30.0], ["M9", 821.8, 36.0],
+    ["M9", 901.8, 24.0], ["M9", 901.8, 30.0], ["M9", 901.8, 36.0],
+    ["M9", 981.8, 24.0], ["M9", 981.8, 30.0], ["M9", 981.8, 36.0],
+    ["M9", 61.8, 64.0], ["M9", 61.8, 70.0], ["M9", 61.8, 76.0],
+    ["M9", 141.8, 64.0], ["M9", 141.8, 70.0], ["M9", 141.8, 76.0],
+    ["M9", 221.8, 64.0], ["M9", 221.8, 70.0], ["M9", 221.8, 76.0],
+    ["M9", 301.8, 64.0], ["M9", 301.8, 70.0], ["M9", 301.8, 76.0],
+    ["M9", 381.8, 64.0], ["M9", 381.8, 70.0], ["M9", 381.8, 76.0],
+    ["M9", 461.8, 64.0], ["M9", 461.8, 70.0], ["M9", 461.8, 76.0],
+    ["M9", 541.8, 64.0], ["M9", 541.8, 70.0], ["M9", 541.8, 76.0],
+    ["M9", 621.8, 64.0], ["M9", 621.8, 70.0], ["M9", 621.8, 76.0],
+    ["M9", 701.8, 64.0], ["M9", 701.8, 70.0], ["M9", 701.8, 76.0],
+    ["M9", 781.8, 64.0], ["M9", 781.8, 70.0], ["M9", 781.8, 76.0],
+    ["M9", 861.8, 64.0], ["M9", 861.8, 70.0], ["M9", 861.8, 76.0],
+    ["M9", 941.8, 64.0], ["M9", 941.8, 70.0], ["M9", 941.8, 76.0],
+    ["M9", 21.8, 104.0], ["M9", 21.8, 110.0], ["M9", 21.8, 116.0],
+    ["M9", 101.8, 104.0], ["M9", 101.8, 110.0], ["M9", 101.8, 116.0],
+    ["M9", 181.8, 104.0], ["M9", 181.8, 110.0], ["M9", 181.8, 116.0],
+    ["M9", 261.8, 104.0], ["M9", 261.8, 110.0], ["M9", 261.8, 116.0],
+    ["M9", 341.8, 104.0], ["M9", 341.8, 110.0], ["M9", 341.8, 116.0],
+    ["M9", 421.8, 104.0], ["M9", 421.8, 110.0], ["M9", 421.8, 116.0],
+    ["M9", 501.8, 104.0], ["M9", 501.8, 110.0], ["M9", 501.8, 116.0],
+    ["M9", 581.8, 104.0], ["M9", 581.8, 110.0], ["M9", 581.8, 116.0],
+    ["M9", 661.8, 104.0], ["M9", 661.8, 110.0], ["M9", 661.8, 116.0],
+    ["M9", 741.8, 104.0], ["M9", 741.8, 110.0], ["M9", 741.8, 116.0],
+    ["M9", 821.8, 104.0], ["M9", 821.8, 110.0], ["M9", 821.8, 116.0],
+    ["M9", 901.8, 104.0], ["M9", 901.8, 110.0], ["M9", 901.8, 116.0],
+    ["M9", 981.8, 104.0], ["M9", 981.8, 110.0], ["M9", 981.8, 116.0],
+]
+sources.VSS = [
+    ["M9", 68.2, 24.0], ["M9", 68.2, 30.0], ["M9", 68.2, 36.0],
+    ["M9", 148.2, 24.0], ["M9", 148.2, 30.0], ["M9", 148.2, 36.0],
+    ["M9", 228.2, 24.0], ["M9", 228.2, 30.0], ["M9", 228.2, 36.0],
+    ["M9", 308.2, 24.0], ["M9", 308.2, 30.0], ["M9", 308.2, 36.0],
+    ["M9", 388.2, 24.0], ["M9", 388.2, 30.0], ["M9", 388.2, 36.0],
+    ["M9", 468.2, 24.0], ["M9", 468.2, 30.0], ["M9", 468.2, 36.0],
+    ["M9", 548.2, 24.0], ["M9", 548.2, 30.0], ["M9", 548.2, 36.0],
+    ["M9", 628.2, 24.0], ["M9", 628.2, 30.0], ["M9", 628.2, 36.0],
+    ["M9", 708.2, 24.0], ["M9", 708.2, 30.0], ["M9", 708.2, 36.0],
+    ["M9", 788.2, 24.0], ["M9", 788.2, 30.0], ["M9", 788.2, 36.0],
+    ["M9", 868.2, 24.0], ["M9", 868.2, 30.0], ["M9", 868.2, 36.0],
+    ["M9", 948.2, 24.0], ["M9", 948.2, 30.0], ["M9", 948.2, 36.0],
+    ["M9", 28.2, 64.0], ["M9", 28.2, 70.0], ["M9", 28.2, 76.0],
+    ["M9", 108.2, 64.0], ["M9", 108.2, 70.0], ["M9", 108.2, 76.0],
+    ["M9", 188.2, 64.0], ["M9", 188.2, 70.0], ["M9", 188.2, 76.0],
+    ["M9", 268.2, 64.0], ["M9", 268.2, 70.0], ["M9", 268.2, 76.0],
+    ["M9", 348.2, 64.0], ["M9", 348.2, 70.0], ["M9", 348.2, 76.0],
+    ["M9", 428.2, 64.0], ["M9", 428.2, 70.0], ["M9", 428.2, 76.0],
+    ["M9", 508.2, 64.0], ["M9", 508.2, 70.0], ["M9", 508.2, 76.0],
+    ["M9", 588.2, 64.0], ["M9", 588.2, 70.0], ["M9", 588.2, 76.0],
+    ["M9", 668.2, 64.0], ["M9", 668.2, 70.0], ["M9", 668.2, 76.0],
+    ["M9", 748.2, 64.0], ["M9", 748.2, 70.0], ["M9", 748.2, 76.0],
+    ["M9", 828.2, 64.0], ["M9", 828.2, 70.0], ["M9", 828.2, 76.0],
+    ["M9", 908.2, 64.0], ["M9", 908.2, 70.0], ["M9", 908.2, 76.0],
+    ["M9", 988.2, 64.0], ["M9", 988.2, 70.0], ["M9", 988.2, 76.0],
+    ["M9", 68.2, 104.0], ["M9", 68.2, 110.0], ["M9", 68.2, 116.0],
+    ["M9", 148.2, 104.0], ["M9", 148.2, 110.0], ["M9", 148.2, 116.0],
+    ["M9", 228.2, 104.0], ["M9", 228.2, 110.0], ["M9", 228.2, 116.0],
+    ["M9", 308.2, 104.0], ["M9", 308.2, 110.0], ["M9", 308.2, 116.0],
+    ["M9", 388.2, 104.0], ["M9", 388.2, 110.0], ["M9", 388.2, 116.0],
+    ["M9", 468.2, 104.0], ["M9", 468.2, 110.0], ["M9", 468.2, 116.0],
+    ["M9", 548.2, 104.0], ["M9", 548.2, 110.0], ["M9", 548.2, 116.0],
+    ["M9", 628.2, 104.0], ["M9", 628.2, 110.0], ["M9", 628.2, 116.0],
+    ["M9", 708.2, 104.0], ["M9", 708.2, 110.0], ["M9", 708.2, 116.0],
+    ["M9", 788.2, 104.0], ["M9", 788.2, 110.0], ["M9", 788.2, 116.0],
+    ["M9", 868.2, 104.0], ["M9", 868.2, 110.0], ["M9", 868.2, 116.0],
+    ["M9", 948.2, 104.0], ["M9", 948.2, 110.0], ["M9", 948.2, 116.0],
+]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -14,11 +14,20 @@ export FLOW_LIB        = $(FLOW_DIR)/lib
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-LINK_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+LINK_DESIGN := $(PROJECT_DIR)/designs/d2d_link.json
+LINK_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LINK_DESIGN))
+ifeq ($(strip $(LINK_RTL)),)
+$(error no RTL files read from $(LINK_DESIGN))
+endif
 
-export VERILOG_FILES   = $(LINK_RTL)
+export VERILOG_FILES   = $(addprefix $(PROJECT_DIR)/,$(LINK_RTL))
 export SDC_FILE        = $(PROJECT_DIR)/constraints/d2d_link.sdc
 export LINK_SDC        = $(SDC_FILE)
+export BLOCK_SDC       = $(SDC_FILE)
+
+# A name in the constraints that matches nothing stops the run. The platform
+# sets this variable too, so the setting is marked override.
+override export PLATFORM_TCL = $(FLOW_LIB)/platform.tcl
 
 SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46
 
@@ -52,8 +61,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 117 117
-export CORE_AREA           = 1.08 1.08 115.92 115.92
+export DIE_AREA            = 0 0 117 126
+export CORE_AREA           = 1.08 1.08 115.92 124.92
 export MAX_ROUTING_LAYER   = M6
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -67,15 +76,26 @@ export PDN_TCL             = $(FLOW_DIR)/d2d_link/pdn.tcl
 
 export PLACE_DENSITY         = 0.62
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 export HOLD_SLACK_MARGIN      = 10
+
+# Left to itself the tree builder used BUFx24 alone, 316 um2 of it. These
+# sizes gave the same insertion delay in 178 um2 and a faster tree at FF.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/d2d_link/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/d2d_link/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect.tcl
 
 # ----------------------------------------------------------------------------
 # Hooks that make does not track
@@ -83,7 +103,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/d2d_link/cts_post.tcl
 
 LINK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
+$(LINK_RESULTS)/1_synth.odb: $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl
 $(LINK_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(LINK_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
 $(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE)
+$(LINK_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
+$(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

@@ -4,13 +4,23 @@
 
 attach_sram_clocks
 
+# Port register window
+#
+# The PHY and AXI port registers are free running and reached well before
+# the gated bulk of the registers, while their budgets count from the mean.
+# Their leaf nets are delayed until each is within 12 ps of the mean.
+set_propagated_clock [all_clocks]
+balance_port_registers {phy_* axi_*} BUFx2_ASAP7_75t_L 12
+
 # Port budgets count from the registers' mean arrival, which exists only
 # now, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
-source $::env(LINK_SDC)
+source_constraints $::env(LINK_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+source $::env(FLOW_LIB)/connect.tcl

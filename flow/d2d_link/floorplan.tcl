@@ -13,9 +13,11 @@ source $::env(FLOW_LIB)/floorplan.tcl
 # Macros of one memory share their address nets, which tells the AW and AR
 # pairs apart without relying on instance names.
 
+set core         [[ord::get_db_block] getCoreArea]
+set core_north   [microns [$core yMax]]
 set channel_west 43.0
 set channel_east 61.0
-set queue_top    104.0
+set queue_top    [expr {$core_north - 11.92}]
 set macro_gap    1.08
 
 lassign [macros_of fakeregfile_128x64] write_west write_middle write_east
@@ -39,7 +41,6 @@ set queue_bottom [stack_column [lrange $split_pair 1 1] $channel_east $pair_top 
 # Flush with the east edge of the core, so that no short rows remain beside
 # it, with its pins facing west into a channel down to the TX pipeline.
 
-set core [[ord::get_db_block] getCoreArea]
 set core_east [microns [$core xMax]]
 set replay_bottom 12.0
 

@@ -14,8 +14,18 @@ export FLOW_LIB        = $(FLOW_DIR)/lib
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+TOP_DESIGN := $(PROJECT_DIR)/designs/d2d_top.json
+TOP_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+ifeq ($(strip $(TOP_RTL)),)
+$(error no RTL files read from $(TOP_DESIGN))
+endif
+TOP_RTL    := $(addprefix $(PROJECT_DIR)/,$(TOP_RTL))
+
 export SDC_FILE        = $(PROJECT_DIR)/constraints/d2d_top.sdc
+
+# A name in the constraints that matches nothing stops the run. The platform
+# sets this variable too, so the setting is marked override.
+override export PLATFORM_TCL = $(FLOW_LIB)/platform.tcl
 
 # ----------------------------------------------------------------------------
 # Link partition
@@ -71,11 +81,15 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/d2d_top/synth_canonicalize.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 1010 140
-export CORE_AREA           = 1.08 1.08 1008.92 138.92
+export DIE_AREA            = 0 0 1010 148
+export CORE_AREA           = 1.08 1.08 1008.92 146.92
 export MAX_ROUTING_LAYER   = M7
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+
+# The partitions are placed by script. The stock macro placer still checks
+# that each fits the core with its halo, so the halo is the rows' one.
+export MACRO_PLACE_HALO    = 1.08 1.08
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/d2d_top/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/d2d_top/floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/d2d_top/pdn.tcl
@@ -86,11 +100,14 @@ export PDN_TCL             = $(FLOW_DIR)/d2d_top/pdn.tcl
 
 export PLACE_DENSITY         = 0.55
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
+$(TOP_RESULTS)/1_synth.odb: $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl
 $(TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE)
+$(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)

@@ -10,12 +10,24 @@ set block [ord::get_db_block]
 # Partitions
 # ----------------------------------------------------------------------------
 #
-# Eight partitions in a row, flush with the south edge, 10 um apart. Link k
+# Eight partitions in a row, channels of at most 10 um between them. Link k
 # is the one whose phy_rx_data[0] reaches top bit 256 k, so the row follows
 # the packing of the top's buses whatever the instances are called.
+#
+# The row stands a strip of eight cell rows (2.16 um) above the core's south
+# edge. Every top port gets a buffer, and the strip keeps the 4,096 PHY port
+# buffers straight under the partition pins that they serve. Without it they
+# land in the channels or the north strip, up to 120 um from their pins.
 
-set edge_margin 2.0
-set channel     10.0
+set channel_limit [ord::microns_to_dbu 10.0]
+set strip_rows    8
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_halo      [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+
+# Partition pins are on the partition's own M5 tracks, so the partitions go
+# on the top's M5 track pitch to keep every pin on a top track.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] \
+    track_origin track_count track_pitch
 
 proc link_index {inst} {
     set net [[$inst findITerm {phy_rx_data[0]}] getNet]
@@ -34,14 +46,24 @@ foreach inst [macros_of d2d_link] {
 if {[llength $links] != 8} {
     error "expected eight link partitions, found [llength $links]"
 }
+set links [lsort -integer -index 0 $links]
 
-foreach entry [lsort -integer -index 0 $links] {
+set link_master [[lindex $links 0 1] getMaster]
+set link_width  [$link_master getWidth]
+set link_step   [expr {($link_width + $channel_limit) / $track_pitch * $track_pitch}]
+set row_width   [expr {7 * $link_step + $link_width}]
+set row_west    [expr {([[$block getDieArea] dx] - $row_width) / 2 / $track_pitch * $track_pitch}]
+set row_south   [expr {[[$block getCoreArea] yMin] + $strip_rows * $row_height + $row_halo}]
+
+foreach entry $links {
     lassign $entry index inst
-    lassign [macro_size $inst] link_width link_height
-    set x [expr {$edge_margin + $index * ($link_width + $channel)}]
-    place_macro -macro_name [$inst getName] -location [list $x 0.0] -orientation R0
+    set x [expr {$row_west + $index * $link_step}]
+    place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $row_south]] \
+        -orientation R0
     $inst setPlacementStatus FIRM
 }
+puts [format "link row: x %.3f, step %.3f, channel %.3f, y %.3f" [microns $row_west] \
+    [microns $link_step] [microns [expr {$link_step - $link_width}]] [microns $row_south]]
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -49,13 +71,14 @@ foreach entry [lsort -integer -index 0 $links] {
 
 # The channels carry only wires and repeaters down to the PHY edge, so they
 # stay out of global placement.
-foreach entry [lsort -integer -index 0 $links] {
+foreach entry $links {
     lassign $entry index inst
     if {$index == 7} {
         continue
     }
     lassign [macro_box $inst] x0 y0 x1 y1
-    create_blockage -soft -region [list $x1 0.0 [expr {$x1 + $channel}] $y1]
+    set next_west [expr {$x1 + [microns [expr {$link_step - $link_width}]]}]
+    create_blockage -soft -region [list $x1 $y0 $next_west $y1]
 }
 
 # ----------------------------------------------------------------------------

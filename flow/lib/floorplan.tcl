@@ -43,13 +43,23 @@ proc macro_size {inst} {
 # Macro placement
 # ----------------------------------------------------------------------------
 
+# The SRAM pins lie on M4 at multiples of the M4 track pitch from the
+# macro's origin, so an origin on that pitch puts every pin on a track.
+proc snap_down_to_track {layer_name y} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set index [expr {int(floor([ord::microns_to_dbu $y] / double($step)))}]
+    return [microns [expr {$index * $step}]]
+}
+
 # Stacks macros downward from top with their pin edge on pin_x. In R0 the
 # pins face west, in MY they face east. Returns the y below the last one.
 proc stack_column {instances pin_x top orient gap} {
     set y $top
     foreach inst $instances {
         lassign [macro_size $inst] width height
-        set y [expr {$y - $height}]
+        set y [snap_down_to_track M4 [expr {$y - $height}]]
         set x [expr {$orient eq "MY" ? $pin_x - $width : $pin_x}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
