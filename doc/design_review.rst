@@ -12,6 +12,7 @@ Specification, whose sections and rules the table cites. Each finding is listed
 in the following table with its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The last row is a case
 that the message model of the specification found against the link rules.
+A cover marked (planned) has not been run yet.
 
 ==== ============================ ======== ============================ ==========================
 ID   Failing case                 Severity Fix, or reason for none      Covered by
@@ -70,12 +71,12 @@ R5   A core reset arrives while   medium   The clock-gate wrapper       ``d2d_li
      a beat with AWREADY low. The          is asserted (section 3.1).   (stalled slice, every
      gated slice sees no clock                                          valid low in reset),
      edge in reset, AWVALID stays                                       four-state reset
-     high, and the stale AW goes                                        simulation
+     high, and the stale AW goes                                        simulation (planned)
      out afterwards.
 R6   With the clock entering at   high     Fixed as a clarification.    flat timing at SS and
      the north center, insertion           Budgets count from the mean  FF with port-register
      to a far TX output register           clock arrival, so insertion  arrival per partition,
-     is 310 to 500 ps, more than           delay is not spent from      clock report
+     is 310 to 500 ps, more than           delay is not spent from      clock report (planned)
      the 284 ps that the 578 ps            them. The spread does
      output delay leaves.                  count, so the port
                                            registers of all partitions
@@ -90,7 +91,7 @@ R6   With the clock entering at   high     Fixed as a clarification.    flat tim
                                            reason.
 R7   (4,200 + 2,807) / (115 x     medium   The outline is sized for     floorplan check script
      115) is 53.0%, and the late           the design after the late    on the frozen and ECO
-     change adds about 270 um2 in          change at 53%, about 117 x   databases, ECO sign-off
+     change adds about 270 um2 in          change at 53%, about 117 x   databases, ECO sign-off (planned)
      an outline that the ECO may           117 um, so the frozen
      not change, giving 55%.               design sits near 51% and
                                            the area beside the
@@ -99,7 +100,7 @@ R7   (4,200 + 2,807) / (115 x     medium   The outline is sized for     floorpla
 R8   Every macro has its signal   medium   Macros in R0 or MY only.     floorplan check script
      pins on its west edge in M4           The queues stand as          (orientation, halos),
      (521 on the replay buffer,            mirrored columns facing a    global route overflow
-     210 on each W-queue macro,            north to south channel to    of the first floorplan
+     210 on each W-queue macro,            north to south channel to    of the first floorplan (planned)
      152 on each AW or AR macro).          the AXI slices, and the
      Facing them north or south            replay buffer's pin edge
      needs R90, which turns the            faces a channel down to
@@ -142,7 +143,7 @@ C4   When the chiplet alone is    high     TS1 words on a running lane, ``d2d_li
                                            have locked (rule 10).
 CE1  After a retrain the sender   medium   Whenever ``far_ack``         ``d2d_link_tb
      rewinds to ``far_ack`` + 1,           advances, a replay pointer   +test=retrain``
-     and then an acknowledge               outside ``far_ack`` + 1 to   (CE1 case), message
+     and then an acknowledge               outside ``far_ack`` + 1 to   (CE1 case, planned),
      arrives that releases the             next_seq moves up to         model
      entry at its replay                   ``far_ack`` + 1 (rule 6).
      pointer. The sender replays
