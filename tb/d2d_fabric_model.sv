@@ -130,6 +130,7 @@ module d2d_fabric_model
   longint       cycle;
   bit           reset_seen;
   int unsigned  reset_samples;
+  int unsigned  release_samples;
   int unsigned  aw_count;
   int unsigned  w_burst_count;
   int unsigned  w_beat;
@@ -154,6 +155,7 @@ module d2d_fabric_model
     cycle         = 0;
     reset_seen    = 0;
     reset_samples = 0;
+    release_samples = 0;
     read_current  = -1;
     read_beat     = 0;
     aw_count      = 0;
@@ -214,15 +216,18 @@ module d2d_fabric_model
     cycle++;
 
     // Reset, which is this port's ARESETn
-    // The manager's outputs are checked from the sample numbered RESET_LAG on.
-    // A manager that resets on the edge that first samples rst_n low needs 1,
-    // and one that resets on the edge where rst_n itself falls needs 0.
+    // The manager's outputs are checked from the sample numbered RESET_LAG on,
+    // and for RESET_LAG samples after rst_n rises. A manager that resets on
+    // the edge that first samples rst_n low needs 1, and one that resets on
+    // the edge where rst_n itself falls needs 0.
+    if (reset_seen && (rst_n ? release_samples < RESET_LAG : reset_samples >= RESET_LAG)
+        && (awvalid || wvalid || arvalid || bready || rready)) begin
+      fail(where, $sformatf("valid or ready high in reset: aw %b w %b ar %b b %b r %b",
+                            awvalid, wvalid, arvalid, bready, rready));
+    end
     if (!rst_n) begin
-      if (reset_samples >= RESET_LAG && (awvalid || wvalid || arvalid || bready || rready)) begin
-        fail(where, $sformatf("valid or ready high in reset: aw %b w %b ar %b b %b r %b",
-                              awvalid, wvalid, arvalid, bready, rready));
-      end
       reset_samples++;
+      release_samples = 0;
       reset_seen = 1;
       write_bursts.delete();
       write_responses.delete();
@@ -243,6 +248,7 @@ module d2d_fabric_model
       rlast   <= 0;
     end else if (reset_seen) begin
       reset_samples = 0;
+      release_samples++;
       step();
     end
   end

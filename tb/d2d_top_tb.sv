@@ -409,10 +409,10 @@ module d2d_top_tb;
   always @(posedge clk) begin
     int unsigned training;
     fabric_rst_n_q <= fabric_rst_n;
+    if (fabric_reset_seen && !fabric_rst_n_q && phy_tx_data != '0) begin
+      fail("bench", "TX lanes not zero in core reset");
+    end
     if (!fabric_rst_n) begin
-      if (!fabric_rst_n_q && phy_tx_data != '0) begin
-        fail("bench", "TX lanes not zero in core reset");
-      end
       foreach (training_now[k]) training_now[k] = 0;
       fabric_reset_seen = 1;
     end else if (fabric_reset_seen) begin
@@ -774,8 +774,8 @@ module d2d_top_tb;
     apb_psel    <= 0;
     apb_penable <= 0;
 
-    // PREADY low from the second edge after presetn falls to the second after it rises
-    repeat (2) @(posedge pclk);
+    // PREADY low from the third edge after presetn falls to the third after it rises
+    repeat (3) @(posedge pclk);
     repeat (20) begin
       @(negedge pclk);
       if (apb_pready) begin
@@ -784,7 +784,7 @@ module d2d_top_tb;
     end
     @(posedge pclk);
     presetn <= 1;
-    repeat (2) begin
+    repeat (3) begin
       @(negedge pclk);
       if (apb_pready) begin
         fail("apb", "PREADY high before the APB reset has ended");
