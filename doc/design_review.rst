@@ -143,7 +143,7 @@ C4   When the chiplet alone is    high     TS1 words on a running lane, ``d2d_li
                                            have locked (rule 10).
 CE1  After a retrain the sender   medium   Whenever ``far_ack``         ``d2d_link_tb
      rewinds to ``far_ack`` + 1,           advances, a replay pointer   +test=retrain``
-     and then an acknowledge               outside ``far_ack`` + 1 to   (CE1 case, planned),
+     and then an acknowledge               outside ``far_ack`` + 1 to   (CE1 case),
      arrives that releases the             next_seq moves up to         model
      entry at its replay                   ``far_ack`` + 1 (rule 6).
      pointer. The sender replays

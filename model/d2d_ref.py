@@ -333,7 +333,9 @@ class Endpoint:
             return Flit(type=TYPE_IDLE, **header)
 
         if self.send_seq != self.next_seq:
-            message = self.replay[self.send_seq]
+            message = self.replay.get(self.send_seq)
+            if message is None:
+                raise ModelError(f"{self.name}: replay of released payload {self.send_seq}")
             flit = Flit(type=TYPE_WBEAT, seq=self.send_seq, payload=message.index, **header)
             flit.message = message
             self.send_seq = (self.send_seq + 1) % 256
@@ -439,10 +441,14 @@ class Endpoint:
         if self.state == INIT_ANSWER:
             self.state = ACTIVE
 
-        # Rule 2
+        # Rule 2, and rule 6 for a replay pointer behind the new acknowledge
         if flit.ack != self.far_ack:
-            self.far_ack = flit.ack
+            for _ in range((flit.ack - self.far_ack) % 256):
+                self.far_ack = (self.far_ack + 1) % 256
+                self.replay.pop(self.far_ack, None)
             self.timer = self.replay_timeout if self.unacknowledged() else None
+            if (self.send_seq - (self.far_ack + 1)) % 256 > self.unacknowledged():
+                self.send_seq = (self.far_ack + 1) % 256
         self.far_freed = list(flit.credit)
         if flit.epoch != self.far_epoch:
             self.far_epoch = flit.epoch
@@ -507,6 +513,7 @@ class Scenario:
     error_rate: float = 0.0
     corrupt_at: dict = field(default_factory=dict)
     reset_at: dict = field(default_factory=dict)
+    retrain_at: dict = field(default_factory=dict)
     reset_when: object = None
     corrupt_when: object = None
     reset_length: int = 40
@@ -562,6 +569,8 @@ def run_scenario(scenario, seed):
                 reset_until[index] = cycle + scenario.reset_length
             if side.state == IN_RESET and cycle >= reset_until[index]:
                 side.release()
+            if cycle in scenario.retrain_at.get(index, ()) and side.state == ACTIVE:
+                side.enter_training()
             if cycle < scenario.cycles and len(side.source) < 8:
                 side.offer(8)
 
@@ -701,6 +710,7 @@ def selftest():
                  reset_when=OnceWhen(600, lambda sides: window_spans_zero(sides[0]), {1}),
                  corrupt_when=LostRequests(1, 60)),
         Scenario("first payload lost", 4000, reset_at={1: {1000}}, corrupt_when=FirstPayloadAfterInit()),
+        Scenario("retrains", 5000, error_rate=0.002, retrain_at={0: {1000, 3000}, 1: {2000}}),
     ]
     for index, scenario in enumerate(scenarios):
         try:

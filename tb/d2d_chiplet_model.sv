@@ -99,6 +99,11 @@ module d2d_chiplet_model
   bit          hold_training;
   bit          hold_requests;
 
+  // Retrain from ACTIVE, and hold the sent acknowledge at ack_hold_at once
+  // reached, until the next training ends
+  bit          start_training;
+  int          ack_hold_at;
+
   // Training pattern: TS1 only, zeros in place of TS1, one fill word replaced
   // on one lane, and one marker dropped on one lane after some have passed
   bit          ts1_only;
@@ -147,6 +152,8 @@ module d2d_chiplet_model
     mute            = 0;
     hold_training   = 0;
     hold_requests   = 0;
+    start_training  = 0;
+    ack_hold_at     = -1;
     ts1_only        = 0;
     ts1_muted       = 0;
     bad_fill_lane   = -1;
@@ -220,6 +227,7 @@ module d2d_chiplet_model
   // Receiver
   logic [7:0]   expected;
   logic [7:0]   ack;
+  bit           ack_held;
   logic         epoch;
   bit           episode;
   logic [7:0]   freed_r;
@@ -412,6 +420,11 @@ module d2d_chiplet_model
       if (mute) begin
         state = STATE_DISABLED;
       end
+      if (start_training && state == STATE_ACTIVE) begin
+        start_training = 0;
+        restart_training();
+        state = STATE_TRAINING;
+      end
       drain_queues();
       receive(incoming);
       transmit(outgoing);
@@ -447,6 +460,7 @@ module d2d_chiplet_model
     last_sent_epoch   = 0;
     expected          = 0;
     ack               = 8'd255;
+    ack_held          = 0;
     epoch             = 0;
     episode           = 0;
     freed_r           = 0;
@@ -659,6 +673,10 @@ module d2d_chiplet_model
         stat_tx_acked += 32'(8'(header.ack - far_ack));
         far_ack = header.ack;
         timer   = (unacknowledged() > 0) ? int'(replay_timeout) : -1;
+        // Replay pointer behind the acknowledge moves up
+        if (8'(send_seq - far_ack - 8'd1) > 8'(next_seq - far_ack - 8'd1)) begin
+          send_seq = far_ack + 8'd1;
+        end
       end
     end
 
@@ -881,7 +899,9 @@ module d2d_chiplet_model
     end
     if (aligned && ts2_received >= 8 && ts2_sent >= 16 && !hold_training) begin
       stat_trained++;
-      bad_run = 0;
+      bad_run     = 0;
+      ack_held    = 0;
+      ack_hold_at = -1;
       foreach (ts1_run[lane]) ts1_run[lane] = 0;
       if (reset_since_init) begin
         state = STATE_INIT_WAIT;
@@ -896,11 +916,18 @@ module d2d_chiplet_model
   // Transmit
   // ==========================================================================
 
+  function automatic logic [7:0] sent_ack();
+    if (ack_hold_at >= 0 && ack == 8'(ack_hold_at)) begin
+      ack_held = 1;
+    end
+    return ack_held ? 8'(ack_hold_at) : ack;
+  endfunction
+
   function automatic flit_t header_flit(logic [2:0] kind);
     flit_t flit;
     flit                = '0;
     flit.header.kind    = kind;
-    flit.header.ack     = ack;
+    flit.header.ack     = sent_ack();
     flit.header.epoch   = epoch;
     flit.header.credit0 = freed_r;
     flit.header.credit1 = freed_b;
@@ -1118,7 +1145,7 @@ module d2d_chiplet_model
         end
 
         // Fresh header on every flit, replays included
-        flit.header.ack     = ack;
+        flit.header.ack     = sent_ack();
         flit.header.epoch   = epoch;
         flit.header.credit0 = freed_r;
         flit.header.credit1 = freed_b;

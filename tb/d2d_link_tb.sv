@@ -402,6 +402,58 @@ module d2d_link_tb;
   end
 
   // ==========================================================================
+  // Acknowledge passing the replay pointer
+  // ==========================================================================
+
+  // Payloads old_first to old_last must stop within 12 cycles of their
+  // acknowledge at the RX pins, and the next payload after them follows on.
+  bit          ack_watch;
+  logic [7:0]  old_first;
+  logic [7:0]  old_last;
+  longint      watch_clock;
+  longint      old_acked_at;
+  longint      old_latest;
+  int unsigned old_resent;
+  bit          next_seen;
+
+  always @(posedge clk) begin
+    flit_t received;
+    flit_t sent;
+    received = phy_rx_data;
+    sent     = phy_tx_data;
+    watch_clock++;
+    if (ack_watch && rst_n) begin
+      if (old_acked_at < 0 && sts_state == STATE_ACTIVE && crc_good(received) && !all_training(received)
+          && received.header.kind != TYPE_INIT && received.header.ack == old_last) begin
+        old_acked_at = watch_clock;
+      end
+
+      if (sent != '0 && !all_training(sent) && crc_good(sent) && is_payload(sent.header.kind)) begin
+        if (8'(sent.header.seq - old_first) <= 8'(old_last - old_first)) begin
+          if (sts_state == STATE_ACTIVE) begin
+            old_resent++;
+          end
+          if (old_acked_at >= 0 && watch_clock - old_acked_at > old_latest) begin
+            old_latest = watch_clock - old_acked_at;
+          end
+          if (old_acked_at >= 0 && watch_clock - old_acked_at > 12) begin
+            fail("bench", $sformatf("payload %0d sent %0d cycles after ack %0d at the RX pins", sent.header.seq,
+                                    watch_clock - old_acked_at, old_last));
+          end
+          if (next_seen) begin
+            fail("bench", $sformatf("payload %0d sent after payload %0d", sent.header.seq, 8'(old_last + 1)));
+          end
+        end else if (old_acked_at >= 0 && !next_seen) begin
+          next_seen = 1;
+          if (sent.header.seq != 8'(old_last + 1)) begin
+            fail("bench", $sformatf("payload %0d follows acknowledged payload %0d", sent.header.seq, old_last));
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Common tasks
   // ==========================================================================
 
@@ -434,6 +486,18 @@ module d2d_link_tb;
     u_chiplet.read_len_min  = 15;
     u_chiplet.read_len_max  = 31;
     u_chiplet.traffic       = 1;
+  endtask
+
+  task automatic single_read(int unsigned beats);
+    int unsigned sent;
+    u_chiplet.write_percent = 0;
+    u_chiplet.read_percent  = 100;
+    u_chiplet.read_len_min  = beats - 1;
+    u_chiplet.read_len_max  = beats - 1;
+    sent = u_chiplet.stat_tx_new;
+    u_chiplet.traffic = 1;
+    `WAIT_FOR(u_chiplet.stat_tx_new != sent, 20, "the read request")
+    u_chiplet.traffic = 0;
   endtask
 
   task automatic drain(int unsigned limit);
@@ -827,9 +891,46 @@ module d2d_link_tb;
     expect_count(5, 0, 0);
   endtask
 
+  // The chiplet holds back the acknowledge of the partition's last RBEATs, then
+  // retrains and acknowledges all of them in its first flit after training.
+  task automatic ack_after_retrain(int unsigned beats, int unsigned acknowledged);
+    phase($sformatf("%0d RBEATs, %0d acknowledged before a chiplet retrain", beats, acknowledged));
+    old_first    = u_chiplet.expected;
+    old_last     = 8'(old_first + beats - 1);
+    old_acked_at = -1;
+    old_latest   = -1;
+    next_seen    = 0;
+    u_chiplet.ack_hold_at = int'(8'(old_first + acknowledged - 1));
+    ack_watch    = 1;
+    single_read(beats);
+    `WAIT_FOR(u_chiplet.expected == 8'(old_last + 1), 200, "the RBEATs at the chiplet")
+
+    u_chiplet.start_training = 1;
+    `WAIT_FOR(sts_state == STATE_WAIT_TRAIN || sts_state == STATE_TRAINING, 40, "link loss on the chiplet's TS1")
+    old_resent = 0;
+    `WAIT_FOR(link_up(), 4000, "the link coming up after the chiplet's retrain")
+    wait_cycles(100);
+    single_read(1);
+    `WAIT_FOR(next_seen, 400, $sformatf("payload %0d", 8'(old_last + 1)))
+    ack_watch = 0;
+    phase($sformatf("payloads %0d to %0d resent %0d times after training, the last %0d cycles after their ack",
+                    old_first, old_last, old_resent, old_latest));
+    if (old_acked_at < 0) begin
+      fail("bench", $sformatf("ack %0d never at the RX pins after training", old_last));
+    end
+    if (u_chiplet.ack_hold_at >= 0) begin
+      fail("bench", "acknowledge still held after training");
+    end
+    `WAIT_FOR(u_chiplet.drained(), 400, "the reads answered")
+  endtask
+
   task automatic run_retrain();
     set_far_depths(128, 128);
     power_up();
+    ack_after_retrain(10, 5);
+    ack_after_retrain(30, 5);
+    ack_after_retrain(1, 0);
+
     full_traffic();
     wait_cycles(800);
 
@@ -1061,6 +1162,10 @@ module d2d_link_tb;
     train_timeout      = 32'hFFFF_FFFF;
     train_fails        = 0;
     measure_ack        = 0;
+    ack_watch          = 0;
+    watch_clock        = 0;
+    old_acked_at       = -1;
+    next_seen          = 0;
     ack_clock          = 0;
     ack_loop_max       = 0;
     ack_loop_samples   = 0;
