@@ -71,7 +71,9 @@
       "+test=apb_reset",
       "+test=core_reset",
       "+test=error_counters",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=link_stress",
+      "+test=training"
     ],
     "timescale": "1ns/1ps"
   },

@@ -963,7 +963,24 @@ d2d_top_tb     error_counters  injected errors counted per link, ERR_CLEAR of
 d2d_top_tb     sequencer       round-robin order after reset, LINK_ENABLE,
                                RETRAIN, TRAIN_FAILS after a timeout while
                                other links still train
+d2d_top_tb     link_stress     small chiplet R and B depths filled exactly,
+                               requests held at every fabric port then
+                               released into stalls, all chiplets reset in
+                               mid-traffic with bursts begun
+d2d_top_tb     training        chiplets sending TS1 only, zeros in place of
+                               TS1, a skew of ``DESKEW_DEPTH`` on one link,
+                               three and four TS1 words on every lane, a lost
+                               marker
 ============== =============== ===============================================
+
+Mutants drawn by the sign-off command that no run catches are listed here,
+since each still wants a better test. In the partition they are the reset value
+of the packer's R and B turn, which the specification leaves free because it
+orders each channel separately, and a lane's pattern counter stuck below its
+wrap, which changes no lock decision. At the top they are the same R and B
+turn, a configuration value that exists only in reset, the W read register
+loading in every cycle, ``link_clear`` outside ACTIVE, and the read-valid
+reset of the core registers.
 
 The workload run of ``d2d_top_tb`` also gives the activity for the power
 analysis. The workload run of ``d2d_link_tb`` measures 1.0 payload flits per
@@ -978,9 +995,10 @@ configuration (``signoff/d2d_link.toml``, ``signoff/d2d_top.toml``, and
 rebuilds every level from a clean checkout to GDS, the ECO included, and runs
 the command and the project's own scripts. It takes hours and runs outside CI.
 The design is signed off when one such run gives SIGNOFF PASS at every level and
-the scripts pass. CI runs ``signoff run --only lock,design,bench``, the flow
-through global placement of ``d2d_link``, ``signoff run --early`` on each level
-and the floorplan check script.
+the scripts pass. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on
+both levels, the reference model's self-test, the flow of ``d2d_link`` through
+placement with the placement and floorplan check scripts, the top's synthesis
+and ``signoff run --early`` on each level.
 
 The project's own scripts cover what the command does not check. They are
 listed in the following table.

@@ -33,11 +33,11 @@ set to that of the rows (1.08 um).
 ==========
 
 With the partition's insertion delay in its views, the paths from the top
-into the partitions no longer miss, and the status read paths of the core
-registers, which missed by 54 ps in run 005, met after a different global
-placement. The top's clocks are still ideal, so these figures hold only
-once the top's registers are balanced to the partitions' insertion delay,
-as planned.
+into the partitions no longer miss. The status read paths of the core
+registers, which missed by 54 ps in run 005, now pass through the read
+multiplexer pipelined over three stages in the RTL. The top's clocks are
+still ideal, so these figures hold only once the top's registers are
+balanced to the partitions' insertion delay, as planned.
 
 The following table compares run 005 with this run, at the slow corner for
 setup and the fast corner for hold.
@@ -47,6 +47,7 @@ Figure                         Run 005             Run 008
 ============================== =================== ===================
 Partition outline              117 x 117 um        117 x 126 um
 Partition views from           placement           clock tree
+Core register read             one stage           three stages
 Top outline                    1,010 x 140 um      1,010 x 148 um
 Top cells after synthesis      13,231              13,123
 Top cells after placement      20,952 (2,392 um2)  20,912 (2,389 um2)

@@ -12,7 +12,7 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 **Status: not signed off.** The design has been taken through placement at both levels. Clock trees, routing,
 GDS and the full `signoff run` at both levels and flat have not been run to completion yet; the items that are
-open are listed in `signoff/pending` and below.
+open are listed below and in the run table.
 
 ## Targets and results
 
@@ -33,10 +33,20 @@ on the typical-only SRAM views (with a 10% derate) and on estimated wires, so th
 | Channels between partitions | at most 10 um | 9.96 um | run 005 |
 | SLVT share | at most 35% of cells | 26.1% of placed cells | run 007 |
 | Port registers against the top's mean | within 30 ps | within 12 ps at SS and FF after balancing (partition alone) | run 006 |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 99.1% (partition) | `signoff run --only coverage` in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 96.7% / 95% (partition) | `signoff run --only mutants` in CI |
+| Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | `signoff run --only coverage` in CI |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | `signoff run --only mutants` in CI |
 | Static IR drop | 0.6% partition, 2.4% top | not run | |
 | Sign-off at both levels and flat | SIGNOFF PASS | not run | |
+
+## Open items
+
+- Clock tree of the top, routing, GDS and the abstract and timing views of both levels have not been run to the
+  end; the partition has been through trial clock trees (runs 003 and 006).
+- The full `signoff run` at both levels, flat timing across the levels, static IR drop and the project's own
+  scripts for the scan shift simulation, the four-state reset simulation and the targets that the command does not
+  measure have not been run.
+- Scan chains are not stitched yet: the scan flip-flops are in place, each SI tied to its own flop's output until the chains are stitched.
+- The late change (SEC-DED on the W queue) has not been started.
 
 ## Building and testing
 
@@ -66,7 +76,7 @@ Verilator, Icarus Verilog, Python 3, and rumur for the models.
 | `model/` | reference model (`d2d_ref.py`) and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks per level, and the Tcl library |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | the project's own checks and picture scripts |
 | `doc/` | specification (`plan.rst`), interface manual, review table, port budgets |
 | `runs/` | run table and records |
