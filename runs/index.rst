@@ -24,4 +24,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 006   link, port register window clock tree      -27.1      -5.68      -19.8     --       --    53.9% (7,098 um2)
 007   link, DESKEW_DEPTH 6       placement       -5.45      -0.18      --        --       --    47.4% of 14,197 um2
 008   top, clock tree views      placement       0          0          +4.4      --       --    82.1% utilization
+009   link, first routing        detailed route  +0.14      --         -20.0     0        0     51.4% (7,294 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
