@@ -17,8 +17,10 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-LINK_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk
-LINK_RESULTS = build/d2d_link/results/asap7/d2d_link/base
+# A trial of the partition can run in a folder of its own under build/.
+LINK_WORK    ?= build/d2d_link
+LINK_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk WORK_HOME=$(CURDIR)/$(LINK_WORK)
+LINK_RESULTS  = $(LINK_WORK)/results/asap7/d2d_link/base
 
 # ----------------------------------------------------------------------------
 # d2d_link
@@ -51,7 +53,7 @@ final-d2d_link:
 	$(LINK_FLOW) finish
 
 LINK_PLACED = $(LINK_RESULTS)/3_place.odb
-LINK_BAD    = build/d2d_link/checks/floorplan_bad.odb
+LINK_BAD    = $(LINK_WORK)/checks/floorplan_bad.odb
 
 check-floorplan-d2d_link: place-d2d_link
 	CHECK_LEVEL=d2d_link CHECK_ODB=$(LINK_PLACED) \
@@ -68,12 +70,13 @@ test-check-floorplan-d2d_link: place-d2d_link
 	grep -q "placed R90" $(LINK_BAD:.odb=.log)
 	grep -q "out of lane order" $(LINK_BAD:.odb=.log)
 	grep -q "clk at x" $(LINK_BAD:.odb=.log)
+	grep -q "forks or breaks" $(LINK_BAD:.odb=.log)
 	grep "CHECK FLOORPLAN FAIL" $(LINK_BAD:.odb=.log)
 
 # Constraints, macros and supplies of the placed partition, checked in the
 # flow's environment for its libraries.
-LINK_LOGS   = build/d2d_link/logs/asap7/d2d_link/base
-LINK_CASES  = build/d2d_link/checks
+LINK_LOGS   = $(LINK_WORK)/logs/asap7/d2d_link/base
+LINK_CASES  = $(LINK_WORK)/checks
 LINK_CHECK  = $(LINK_FLOW) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl run
 LINK_SDC    = $(CURDIR)/constraints/d2d_link.sdc
 
@@ -117,19 +120,26 @@ views-d2d_link:
 	$(LINK_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
 
 clean-d2d_link:
-	rm -rf build/d2d_link
+	rm -rf $(LINK_WORK)
 
 # ----------------------------------------------------------------------------
 # d2d_top
 # ----------------------------------------------------------------------------
 
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk
-TOP_RESULTS = build/d2d_top/results/asap7/d2d_top/base
+# The top takes the partition's views from its results, or from LINK_VIEWS,
+# and its routed database and GDS from beside the views, or from
+# LINK_ROUTED.
+LINK_VIEWS  ?= $(CURDIR)/$(LINK_RESULTS)
+LINK_ROUTED ?= $(LINK_VIEWS)
+TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk LINK_VIEWS=$(LINK_VIEWS) \
+               LINK_ROUTED=$(LINK_ROUTED)
+TOP_RESULTS  = build/d2d_top/results/asap7/d2d_top/base
 
-.PHONY: synth-d2d_top floorplan-d2d_top place-d2d_top check-floorplan-d2d_top test-check-floorplan-d2d_top
-.PHONY: clean-d2d_top
+.PHONY: synth-d2d_top floorplan-d2d_top place-d2d_top cts-d2d_top route-d2d_top final-d2d_top
+.PHONY: check-floorplan-d2d_top test-check-floorplan-d2d_top clean-d2d_top
 
-# Until the partition's abstract exists, the top stops at its netlist.
+# The netlist alone, which early sign-off reads. Without the partition's
+# views, the partition is a black box with its RTL's ports.
 synth-d2d_top:
 	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 
@@ -138,6 +148,15 @@ floorplan-d2d_top:
 
 place-d2d_top:
 	$(TOP_FLOW) place
+
+cts-d2d_top:
+	$(TOP_FLOW) cts
+
+route-d2d_top:
+	$(TOP_FLOW) route
+
+final-d2d_top:
+	$(TOP_FLOW) finish
 
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_BAD    = build/d2d_top/checks/floorplan_bad.odb
@@ -157,6 +176,7 @@ test-check-floorplan-d2d_top: place-d2d_top
 	grep -q "stands on a strip of" $(TOP_BAD:.odb=.log)
 	grep -q "channel of" $(TOP_BAD:.odb=.log)
 	grep -q "PHY pins not above their top pins" $(TOP_BAD:.odb=.log)
+	grep -q "leaves synchronizer u_reset_sync/u_apb_reset" $(TOP_BAD:.odb=.log)
 	grep "CHECK FLOORPLAN FAIL" $(TOP_BAD:.odb=.log)
 
 clean-d2d_top:

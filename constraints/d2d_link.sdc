@@ -74,8 +74,15 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival core_clk]
 
 # PHY, south edge
+#
+# The flow passes PHY_HOLD_MARGIN to hold the PHY inputs to more than the
+# budget, because its hold repair on estimated wires came out short there.
+set phy_hold_margin 0
+if {[info exists ::env(PHY_HOLD_MARGIN)]} {
+    set phy_hold_margin $::env(PHY_HOLD_MARGIN)
+}
 set_input_delay  {*}$outside -max 628 $phy_inputs
-set_input_delay  {*}$outside -min -30 $phy_inputs
+set_input_delay  {*}$outside -min [expr {-30 - $phy_hold_margin}] $phy_inputs
 set_output_delay {*}$outside -max 628 $phy_outputs
 set_output_delay {*}$outside -min -30 $phy_outputs
 

@@ -49,6 +49,8 @@ set targets {
         lanes           16
         eco_master      fakeregfile_128x64
         partition       {}
+        aspect          {}
+        chains          {ports {0 1 2 3 4 5 6 7 8 9} max_length 625}
     }
     d2d_top {
         utilization_pct {}
@@ -61,6 +63,8 @@ set targets {
         lanes           128
         eco_master      {}
         partition       {master d2d_link count 8 channel_max 10.0 strip_min 2.0 strip_max 3.0}
+        aspect          {6.5 7.5}
+        chains          {ports {80 81 82 83 84 85 86 87} max_length 625}
     }
 }
 set target [dict get $targets $level]
@@ -143,6 +147,38 @@ if {$planned eq ""} {
     pass [format "utilization %.1f%% of %.0f um2, planned %.1f%%" $utilization $core_area $planned]
 } else {
     fail [format "utilization %.1f%% of %.0f um2 exceeds the planned %.1f%%" $utilization $core_area $planned]
+}
+
+# Vt mix, as a share of the standard cells without fill and taps
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_pct [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 0.0}]
+if {$cells > 0 && $slvt_pct <= 35.0} {
+    pass [format "SLVT %.1f%% of %d cells, at most 35%%" $slvt_pct $cells]
+} else {
+    fail [format "SLVT %.1f%% of %d cells, above 35%%" $slvt_pct $cells]
+}
+
+# Block aspect along the die edge
+set aspect_range [dict get $target aspect]
+if {$aspect_range ne ""} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    lassign $aspect_range aspect_min aspect_max
+    if {$aspect >= $aspect_min && $aspect <= $aspect_max} {
+        pass [format "die %.0f x %.0f um, aspect %.2f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+    } else {
+        fail [format "die aspect %.2f:1 outside %s to %s" $aspect $aspect_min $aspect_max]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -559,6 +595,128 @@ if {$bad_enable == 0 && $open_input == 0} {
     pass "every scan flip-flop has SE from scan_en and a connected SI"
 } else {
     fail "$bad_enable scan flip-flops without SE from scan_en, $open_input with SI open"
+}
+
+# Chains, traced from each scan_in port through buffers and the QN of each
+# flop to its scan_out port. A synchronizer's stages must follow each other,
+# so that its first stage drives no other flop.
+proc scan_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+        set next_nets {}
+        foreach current $nets {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                    lappend sinks [$bterm getName]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} {
+                    lappend sinks $inst
+                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                    set output [[$inst getMaster] findMTerm Y]
+                    if {$output ne "NULL"} {
+                        set output_net [[$inst findITerm Y] getNet]
+                        if {$output_net ne "NULL"} {
+                            lappend next_nets $output_net
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $sinks
+}
+
+set chain_targets [dict get $target chains]
+set chained [dict create]
+set chain_faults 0
+set longest 0
+foreach index [dict get $chain_targets ports] {
+    set in_bterm [$block findBTerm "scan_in\[$index\]"]
+    set out_name "scan_out\[$index\]"
+    if {$in_bterm eq "NULL" || [$in_bterm getNet] eq "NULL"} {
+        fail "scan_in\[$index\] is missing or unconnected"
+        incr chain_faults
+        continue
+    }
+    set sinks [scan_sinks [$in_bterm getNet]]
+    set order {}
+    set ended 0
+    while {!$ended} {
+        if {[llength $sinks] != 1} {
+            fail "chain $index forks or breaks after [llength $order] flops: [llength $sinks] scan loads"
+            incr chain_faults
+            break
+        }
+        set sink [lindex $sinks 0]
+        if {$sink eq $out_name} {
+            set ended 1
+            break
+        }
+        if {[string match scan_out* $sink]} {
+            fail "chain $index ends on $sink"
+            incr chain_faults
+            break
+        }
+        if {[dict exists $chained [$sink getName]]} {
+            fail "chain $index loops back to [$sink getName]"
+            incr chain_faults
+            break
+        }
+        dict set chained [$sink getName] $index
+        lappend order [$sink getName]
+        set qn [[$sink findITerm QN] getNet]
+        set sinks [expr {$qn eq "NULL" ? {} : [scan_sinks $qn]}]
+    }
+    if {!$ended} {
+        continue
+    }
+    set longest [expr {max($longest, [llength $order])}]
+    if {[llength $order] > [dict get $chain_targets max_length]} {
+        fail "chain $index holds [llength $order] flops, above [dict get $chain_targets max_length]"
+        incr chain_faults
+    }
+
+    # Synchronizer stages in a row, the last stage leaving
+    set seen_groups {}
+    set previous_group ""
+    set previous_name ""
+    foreach name [concat $order [list {}]] {
+        set group [expr {[regexp {^(.+)/stage\\\[} $name -> prefix] ? $prefix : ""}]
+        if {$previous_group ne "" && $group ne $previous_group} {
+            set stages [lsort -dictionary [lsearch -all -inline -glob $order "$previous_group/stage*"]]
+            if {$previous_name ne [lindex $stages end]} {
+                fail "chain $index leaves synchronizer $previous_group at $previous_name"
+                incr chain_faults
+            }
+        }
+        if {$group ne "" && $group ne $previous_group} {
+            if {$group in $seen_groups} {
+                fail "chain $index enters synchronizer $group twice"
+                incr chain_faults
+            }
+            lappend seen_groups $group
+        }
+        set previous_group $group
+        set previous_name $name
+    }
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained != 0} {
+    fail "$unchained scan flip-flops on no chain"
+    incr chain_faults
+}
+if {$chain_faults == 0} {
+    pass "[llength [dict get $chain_targets ports]] chains hold all $scan_flops scan flip-flops, longest $longest"
 }
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,14 @@
 include = "signoff/d2d_link.limits.toml"
 design  = "designs/d2d_link.json"
 
+# A trial run elsewhere under build/ is judged with -D results=FOLDER.
+[vars]
+results = "build/d2d_link/results/asap7/d2d_link/base"
+
 [files]
-synth = "build/d2d_link/results/asap7/d2d_link/base/1_2_yosys.v"
-odb   = "build/d2d_link/results/asap7/d2d_link/base/6_final.odb"
-gds   = "build/d2d_link/results/asap7/d2d_link/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Memories

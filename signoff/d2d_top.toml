@@ -5,6 +5,11 @@
 include = "signoff/d2d_top.limits.toml"
 design  = "designs/d2d_top.json"
 
+# Views of a trial partition elsewhere under build/ are named with
+# -D link_results=FOLDER.
+[vars]
+link_results = "build/d2d_link/results/asap7/d2d_link/base"
+
 [files]
 synth = "build/d2d_top/results/asap7/d2d_top/base/1_2_yosys.v"
 odb   = "build/d2d_top/results/asap7/d2d_top/base/6_final.odb"
@@ -16,9 +21,9 @@ gds   = "build/d2d_top/results/asap7/d2d_top/base/6_final.gds"
 
 [[macro]]
 name = "d2d_link"
-lef  = "build/d2d_link/results/asap7/d2d_link/base/d2d_link.lef"
-gds  = "build/d2d_link/results/asap7/d2d_link/base/6_final.gds"
-lib  = { slow = "build/d2d_link/results/asap7/d2d_link/base/d2d_link_slow.lib", fast = "build/d2d_link/results/asap7/d2d_link/base/d2d_link_fast.lib" }
+lef  = "$link_results/d2d_link.lef"
+gds  = "$link_results/6_final.gds"
+lib  = { slow = "$link_results/d2d_link_slow.lib", fast = "$link_results/d2d_link_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -61,8 +61,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 117 126
-export CORE_AREA           = 1.08 1.08 115.92 124.92
+export DIE_AREA            = 0 0 117 128
+export CORE_AREA           = 1.08 1.08 115.92 126.92
 export MAX_ROUTING_LAYER   = M6
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -76,6 +76,12 @@ export PDN_TCL             = $(FLOW_DIR)/d2d_link/pdn.tcl
 
 export PLACE_DENSITY         = 0.62
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/d2d_link/chains.tcl
+
+# The routed trial kept one header merge net above the 320 ps slew limit,
+# which repair had judged on estimated wires.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 # ----------------------------------------------------------------------------
@@ -84,9 +90,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 export HOLD_SLACK_MARGIN      = 10
 
-# Left to itself the tree builder used BUFx24 alone, 316 um2 of it. These
-# sizes gave the same insertion delay in 178 um2 and a faster tree at FF.
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Sign-off read the PHY input hold 20 ps worse at FF after routing than the
+# flow did after the tree, so the flow's constraints hold those inputs to
+# 25 ps more.
+export PHY_HOLD_MARGIN        = 25
+
+# Left to itself the tree builder used BUFx24 alone, 316 um2 of it. BUFx8
+# and BUFx12f gave the same insertion delay in about 180 um2. BUFx4 leaves
+# drove clusters at 83 ps of clock slew at TT, over the 60 ps limit.
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/d2d_link/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/d2d_link/cts_post.tcl
@@ -106,7 +118,7 @@ LINK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(LINK_RESULTS)/1_synth.odb: $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl
 $(LINK_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(LINK_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
-$(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE)
+$(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIB)/scan.tcl
 $(LINK_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
 $(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

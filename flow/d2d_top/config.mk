@@ -81,8 +81,8 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/d2d_top/synth_canonicalize.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 1010 148
-export CORE_AREA           = 1.08 1.08 1008.92 146.92
+export DIE_AREA            = 0 0 1010 150
+export CORE_AREA           = 1.08 1.08 1008.92 148.92
 export MAX_ROUTING_LAYER   = M7
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -100,6 +100,7 @@ export PDN_TCL             = $(FLOW_DIR)/d2d_top/pdn.tcl
 
 export PLACE_DENSITY         = 0.55
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/d2d_top/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -107,7 +108,7 @@ TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(TOP_RESULTS)/1_synth.odb: $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl
 $(TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
-$(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE)
+$(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)

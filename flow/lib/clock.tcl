@@ -70,9 +70,9 @@ proc attach_sram_clocks {} {
 # reaches the free-running port registers well before the gated bulk, so
 # their leaf nets get buffers in series, one round at a time, until every
 # port register is within the tolerance of the mean. A port register later
-# than twice the tolerance moves up one level, onto the net that feeds its
-# leaf buffer, which keeps it behind the same clock gate, and may then stay
-# up to twice the tolerance early.
+# than twice the tolerance moves up the tree a level at a time, and may then
+# stay up to twice the tolerance early. A move that makes it later, because
+# the upper net slows under the added load, is taken back.
 
 # Late arrival of the rising clock edge, which every flip-flop here samples
 proc late_clock_arrival {pin} {
@@ -129,31 +129,105 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The net at the input of the buffer that drives a leaf net, if it is one
-proc leaf_buffer_input_net {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
+# The cell pin that drives the clock net of a pin, if a cell drives it
+proc clock_driver {pin} {
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            return $other
         }
-        set master [[$iterm getInst] getMaster]
-        if {![string match BUF* [$master getName]]} {
-            return {}
-        }
-        return [[[$iterm getInst] findITerm A] getNet]
     }
     return {}
+}
+
+proc input_pin_named {inst name} {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    return {}
+}
+
+# The clock pin of the gate ahead of a register, through buffers only
+proc gate_clock_pin {pin} {
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [clock_driver $pin]
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver instance]
+        set cell [get_property $inst ref_name]
+        if {[string match ICG* $cell]} {
+            return [input_pin_named $inst CLK]
+        }
+        if {![string match BUF* $cell]} {
+            return {}
+        }
+        set pin [input_pin_named $inst A]
+    }
+    return {}
+}
+
+# The net one level up: the input net of the buffer that drives the pin's
+# net. A net that a port or a clock gate drives has no level above it here.
+proc upper_clock_net {pin} {
+    set driver [clock_driver $pin]
+    if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+        return {}
+    }
+    set input [input_pin_named [$driver instance] A]
+    if {[clock_driver $input] eq ""} {
+        return {}
+    }
+    return [get_nets -of_objects $input]
+}
+
+proc move_clock_pin {pin net} {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $net $pin
+}
+
+proc worst_arrival {arrivals pins} {
+    set worst -1e9
+    foreach pin $pins {
+        set worst [expr {max($worst, [dict get $arrivals $pin])}]
+    }
+    return $worst
 }
 
 proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
     set port_pins [port_register_clock_pins $port_patterns]
     puts "balance_port_registers: [llength $port_pins] port register clock pins"
     set inserted 0
-    set moved_up {}
+
+    # A late register moves up itself, or by its clock gate when a gate
+    # stands ahead of it. Each moved pin keeps its earlier nets, the worst
+    # arrival of its late registers before each move, and those registers.
+    set moves {}
+    set moved_registers {}
+    set last_moved {}
+    set settled {}
 
     for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
         set arrivals [register_clock_arrivals]
         set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+        # A move that made its registers later is taken back for good.
+        set reverted 0
+        foreach mover $last_moved {
+            lassign [lindex [dict get $moves $mover] end] old_net old_worst registers
+            if {[worst_arrival $arrivals $registers] > $old_worst} {
+                move_clock_pin $mover $old_net
+                dict set settled $mover 1
+                incr reverted
+            }
+        }
+        set last_moved {}
+        if {$reverted > 0} {
+            puts "balance_port_registers: round $round, $reverted moves taken back"
+            continue
+        }
 
         set early {}
         set late {}
@@ -163,31 +237,37 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
             set arrival [dict get $arrivals $pin]
             set earliest [expr {min($earliest, $arrival)}]
             set latest [expr {max($latest, $arrival)}]
-            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-            set early_limit [expr {[dict exists $moved_up $pin] ? 2 * $tolerance : $tolerance}]
+            set early_limit [expr {[dict exists $moved_registers $pin] ? 2 * $tolerance : $tolerance}]
             if {$arrival < $mean - $early_limit} {
+                set iterm [lindex [sta::sta_to_db_pin $pin] 0]
                 dict lappend early [[$iterm getNet] getName] [list $iterm $pin]
             } elseif {$arrival > $mean + 2 * $tolerance} {
-                lappend late [list $iterm $pin]
+                set gate [gate_clock_pin $pin]
+                dict lappend late [expr {$gate ne "" ? $gate : $pin}] $pin
             }
         }
-        puts [format "balance_port_registers: round %d, mean %.1f ps, port registers %.1f to %.1f ps, %d nets early, %d registers late" \
-            $round $mean $earliest $latest [dict size $early] [llength $late]]
+        puts [format "balance_port_registers: round %d, mean %.1f ps, port registers %.1f to %.1f ps, %d nets early, %d pins late" \
+            $round $mean $earliest $latest [dict size $early] [dict size $late]]
 
-        # Moved through the timer, which keeps the parasitics in step
-        set moved 0
-        foreach entry $late {
-            lassign $entry iterm pin
-            set net [$iterm getNet]
-            set parent [leaf_buffer_input_net $net]
-            if {$parent ne ""} {
-                disconnect_pin [sta::find_net [$net getName]] $pin
-                connect_pin [sta::find_net [$parent getName]] $pin
-                dict set moved_up $pin 1
-                incr moved
+        # One level a round, three at most for each pin
+        dict for {mover registers} $late {
+            set levels [expr {[dict exists $moves $mover] ? [llength [dict get $moves $mover]] : 0}]
+            if {[dict exists $settled $mover] || $levels >= 3} {
+                continue
             }
+            set upper [upper_clock_net $mover]
+            if {$upper eq ""} {
+                continue
+            }
+            dict lappend moves $mover [list [get_nets -of_objects $mover] \
+                [worst_arrival $arrivals $registers] $registers]
+            move_clock_pin $mover $upper
+            foreach pin $registers {
+                dict set moved_registers $pin 1
+            }
+            lappend last_moved $mover
         }
-        if {$moved > 0} {
+        if {[llength $last_moved] > 0} {
             continue
         }
         if {[dict size $early] == 0} {

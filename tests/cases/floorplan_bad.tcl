@@ -3,8 +3,9 @@
 # ============================================================================
 #
 # Reads the placed database named by CASE_ODB and writes CASE_OUT with the
-# replay buffer turned to R90, the clock pin moved off the center and two
-# PHY pins of lane 0 swapped. The floorplan check must fail on it.
+# replay buffer turned to R90, the clock pin moved off the center, two PHY
+# pins of lane 0 swapped and one scan chain cut. The floorplan check must
+# fail on it.
 
 read_db $::env(CASE_ODB)
 set block [ord::get_db_block]
@@ -42,6 +43,16 @@ foreach {pin box from to} [list $first $first_box $first_x $second_x $second $se
     set y1 [$box yMax]
     odb::dbBox_destroy $box
     odb::dbBox_create $pin $layer $to $y0 [expr {$to + $dx}] $y1
+}
+
+# Scan chain cut: one scan flop takes its own output
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect [[$inst findITerm QN] getNet]
+        break
+    }
 }
 
 write_db $::env(CASE_OUT)
