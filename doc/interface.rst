@@ -36,7 +36,7 @@ test_mode      in    1     1 in mode ``shift``, 0 in mode ``func``
 scan_en        in    1     scan shift enable; also the test enable of every
                            clock gate
 scan_in        in    10    scan chain inputs
-scan_out       out   10    scan chain outputs (0 until the chains are stitched)
+scan_out       out   10    scan chain outputs
 ============== ===== ===== ==================================================
 
 2.2 PHY Interface

@@ -641,8 +641,9 @@ planned, and a scan flop takes four times the area of an average other cell.
 The trial clock tree of run 006 brought the 117 x 117 um partition to 53.9%
 before the late change, above the target. The outline was therefore grown by
 9 um in height to 117 x 126 um (core 14,197 um2), where the placement of run 007
-sits at 47.4%. The clock tree, hold repair and the late change are expected to
-bring it near the 53% target; the routed figure will be recorded in its run.
+sits at 47.4%. The first routing of run 009 reached 51.4% there, or 53.3%
+with the late change's 270 um2, so the outline was grown by 2 um more to
+117 x 128 um (core 14,445 um2). The routed figure is recorded in its run.
 
 7.2 Block Outline
 -----------------
@@ -654,8 +655,8 @@ the partition pin that it drives or is driven by, because every top port that
 switches needs a buffer. Above the partitions a strip of about 15.5 um holds the
 top's logic. Each register slice and counter set is placed above its
 partition, and the APB block, the training sequencer and the reset
-synchronizers at the center. The block is 1,010 x 148 um, an aspect ratio of
-6.8:1, and 0.149 mm2 (run 008).
+synchronizers at the center. The block is 1,010 x 150 um, an aspect ratio of
+6.7:1, and 0.152 mm2.
 
 7.3 Pins
 --------
@@ -724,6 +725,15 @@ apb_clk  pclk   10 ns                 APB block, asynchronous to core_clk
 
 In mode ``shift`` (``scan_en`` and ``test_mode`` both 1) every clock runs at
 10 ns. Each partition has 10 scan chains and the top 8 of its own, 88 in all.
+
+The chains are stitched by location after global placement. The flops of each
+clock are cut into stripes of equal count from west to east, and each stripe is
+walked from north to south in rows of about 2.7 um. A partition's chains hold
+621 or 622 flops. The top's hold 331 or 332 flops on ``core_clk`` (chains 80
+to 86) and 99 on ``apb_clk`` (chain 87), so no chain crosses between clocks.
+The stages of each synchronizer follow each other on a chain, so a first stage
+drives only its own second stage. ASAP7 scan flops have only an inverted output,
+so a chain of L flops returns its input L cycles later, inverted when L is odd.
 
 8.2 Clock Distribution
 ----------------------
