@@ -184,6 +184,32 @@ clean-d2d_top:
 
 
 # ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+RESET_OUT  = build/reset-check
+RESET_CASE = tests/cases/reset_d2d_axi_out_slice.sv
+
+.PHONY: reset-check test-reset-check
+
+# Every run goes, and the target fails if any of them failed.
+reset-check: synth-d2d_link
+	status=0; \
+	scripts/reset_check.sh d2d_link --out $(RESET_OUT) || status=1; \
+	scripts/reset_check.sh d2d_top --out $(RESET_OUT) || status=1; \
+	scripts/reset_check.sh d2d_link --netlist $(LINK_RESULTS)/1_2_yosys.v --out $(RESET_OUT) || status=1; \
+	exit $$status
+
+# The check must fail on an output slice whose valid has no reset.
+test-reset-check:
+	mkdir -p $(RESET_OUT)
+	! scripts/reset_check.sh d2d_link --case $(RESET_CASE) --out $(RESET_OUT) > $(RESET_OUT)/case.log 2>&1
+	grep -q "axi_awvalid = x in reset" $(RESET_OUT)/case.log
+	grep -q "axi_awvalid = x in cycle 1 after reset" $(RESET_OUT)/case.log
+	grep "RESET CHECK FAIL" $(RESET_OUT)/case.log
+
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -191,9 +217,9 @@ SIGNOFF   ?= signoff
 CI_OUT     = build/ci
 FUNCTION   = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-model ci-flow ci-early
+.PHONY: ci ci-function ci-model ci-flow ci-early ci-reset
 
-ci: ci-function ci-model ci-flow ci-early
+ci: ci-function ci-model ci-flow ci-early ci-reset
 
 ci-function:
 	$(SIGNOFF) run signoff/d2d_link.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_link
@@ -201,6 +227,8 @@ ci-function:
 
 ci-model:
 	python3 model/d2d_ref.py --selftest
+
+ci-reset: reset-check test-reset-check
 
 ci-flow: check-place-d2d_link test-check-place-d2d_link
 ci-flow: check-floorplan-d2d_link test-check-floorplan-d2d_link

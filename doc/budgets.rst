@@ -94,7 +94,8 @@ ports, the control group ``rst_n`` and ``test_mode``, and the scan group
 =============== ============ ============ ============ =================
 Group           Input max    Output max   Minimum      Derived from
 =============== ============ ============ ============ =================
-PHY             628 ps       628 ps       -30 ps       578 + 20 + 30
+PHY inputs      628 ps                    -22 ps       578 + 20 + 30
+PHY outputs                  628 ps       -30 ps       578 + 20 + 30
 AXI inputs      426 ps                    -30 ps       356 + 40 + 30
 AXI outputs                  470 ps       -30 ps       400 + 40 + 30
 Register slice  300 ps       300 ps       -30 ps       section 3.2
@@ -104,7 +105,12 @@ Scan, func      430 ps       430 ps       -30 ps       100 + 300 + 30
 =============== ============ ============ ============ =================
 
 The minimum of -30 ps is the top's minimum of 0 ps less the window, and
-asks for hold margin at the partition's port registers.
+asks for hold margin at the partition's port registers. A PHY input also
+passes the top's port buffer on its way to the partition pin, at least 8 ps
+at FF, so its minimum is -22 ps. The PHY input registers have the narrowest
+window of the partition (231 ps between the maximum and the minimum, less
+uncertainty and 5% OCV on about 340 ps of clock at SS and 190 ps at FF,
+which no common path takes back), so those 8 ps are counted.
 
 4. Crossings
 ============

@@ -289,10 +289,14 @@ module d2d_axi_manager
   // Beats not yet on the port when the link is cleared lose their strobes.
   localparam logic [WBEAT_BITS-1:0] STROBE_MASK = {1'b0, 16'hFFFF, 128'd0};
 
+  // WLAST is known from reset on, like the valids.
+  localparam logic [WBEAT_BITS-1:0] LAST_MASK = {1'b1, 144'd0};
+
   d2d_axi_out_slice #(
     .WIDTH      (WBEAT_BITS),
     .SPARES     (W_CLAIMS - 1),
-    .CLEAR_MASK (STROBE_MASK)
+    .CLEAR_MASK (STROBE_MASK),
+    .RESET_MASK (LAST_MASK)
   ) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),

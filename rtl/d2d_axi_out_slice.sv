@@ -5,7 +5,8 @@
 module d2d_axi_out_slice #(
   parameter int               WIDTH      = 8,
   parameter int               SPARES     = 2,
-  parameter logic [WIDTH-1:0] CLEAR_MASK = '0
+  parameter logic [WIDTH-1:0] CLEAR_MASK = '0,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -134,8 +135,14 @@ module d2d_axi_out_slice #(
     .gated_clk    (output_clk)
   );
 
+  logic [WIDTH-1:0] next_data;
+
+  assign next_data = take_spare ? (spare_data[spare_read_q] & spare_keep) : push_data;
+
+  // Only the RESET_MASK bits are cleared in reset, through the gate that
+  // reset holds open. The other bits are data and stay unreset.
   always_ff @(posedge output_clk) begin
-    data_q <= take_spare ? (spare_data[spare_read_q] & spare_keep) : push_data;
+    data_q <= rst_n ? next_data : (next_data & ~RESET_MASK);
   end
 
   assign data = data_q;
