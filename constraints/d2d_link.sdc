@@ -73,38 +73,66 @@ set_load 5 [all_outputs]
 
 set outside [at_mean_arrival core_clk]
 
+# Reference offsets in the flow
+#
+# Sign-off times each corner in a session of its own, against a register at
+# that corner's mean. The flow loads SS and FF together, and the register
+# that it gets is the one nearest the mean at both, up to about 20 ps off
+# each. With FLOW_REFERENCE_OFFSETS set, every budget is moved by that
+# offset, the maximum by the SS one and the minimum by the FF one, so the
+# flow times the ports as sign-off does.
+set slow_offset 0.0
+set fast_offset 0.0
+if {[info exists ::env(FLOW_REFERENCE_OFFSETS)] && [llength $outside] == 4} {
+    lassign [::clock_arrival::measure core_clk] clock_name register_arrivals mean_arrivals
+    set reference_arrivals [dict get [::clock_arrival::at_vertex [lindex [[lindex $outside 3] vertices] 0] rise 1] core_clk]
+    if {[dict exists $mean_arrivals slow] && [dict exists $mean_arrivals fast]} {
+        set slow_offset [expr {([dict get $reference_arrivals slow] - [dict get $mean_arrivals slow]) * 1e12}]
+        set fast_offset [expr {([dict get $reference_arrivals fast] - [dict get $mean_arrivals fast]) * 1e12}]
+        puts [format "port budgets: reference register %.1f ps (SS) and %.1f ps (FF) from the mean" $slow_offset $fast_offset]
+    }
+}
+
+# Inputs launch from the reference, so its offset comes off the delay, and
+# outputs are captured by it, so it is added.
+set input_max_shift  [expr {-$slow_offset}]
+set input_min_shift  [expr {-$fast_offset}]
+set output_max_shift $slow_offset
+set output_min_shift $fast_offset
+
 # PHY, south edge
 #
+# The minimum input delay counts the top's port buffer, at least 8 ps at FF.
 # The flow passes PHY_HOLD_MARGIN to hold the PHY inputs to more than the
 # budget, because its hold repair on estimated wires came out short there.
 set phy_hold_margin 0
 if {[info exists ::env(PHY_HOLD_MARGIN)]} {
     set phy_hold_margin $::env(PHY_HOLD_MARGIN)
 }
-set_input_delay  {*}$outside -max 628 $phy_inputs
-set_input_delay  {*}$outside -min [expr {-30 - $phy_hold_margin}] $phy_inputs
-set_output_delay {*}$outside -max 628 $phy_outputs
-set_output_delay {*}$outside -min -30 $phy_outputs
+set_input_delay  {*}$outside -max [expr {628 + $input_max_shift}] $phy_inputs
+set_input_delay  {*}$outside -min [expr {-22 + $input_min_shift - $phy_hold_margin}] $phy_inputs
+set_output_delay {*}$outside -max [expr {628 + $output_max_shift}] $phy_outputs
+set_output_delay {*}$outside -min [expr {-30 + $output_min_shift}] $phy_outputs
 
 # AXI manager port, north edge
-set_input_delay  {*}$outside -max 426 $axi_inputs
-set_input_delay  {*}$outside -min -30 $axi_inputs
-set_output_delay {*}$outside -max 470 $axi_outputs
-set_output_delay {*}$outside -min -30 $axi_outputs
+set_input_delay  {*}$outside -max [expr {426 + $input_max_shift}]  $axi_inputs
+set_input_delay  {*}$outside -min [expr {-30 + $input_min_shift}]  $axi_inputs
+set_output_delay {*}$outside -max [expr {470 + $output_max_shift}] $axi_outputs
+set_output_delay {*}$outside -min [expr {-30 + $output_min_shift}] $axi_outputs
 
 # Register slice at the top
-set_input_delay  {*}$outside -max 300 $sideband_inputs
-set_input_delay  {*}$outside -min -30 $sideband_inputs
-set_output_delay {*}$outside -max 300 $sideband_outputs
-set_output_delay {*}$outside -min -30 $sideband_outputs
+set_input_delay  {*}$outside -max [expr {300 + $input_max_shift}]  $sideband_inputs
+set_input_delay  {*}$outside -min [expr {-30 + $input_min_shift}]  $sideband_inputs
+set_output_delay {*}$outside -max [expr {300 + $output_max_shift}] $sideband_outputs
+set_output_delay {*}$outside -min [expr {-30 + $output_min_shift}] $sideband_outputs
 
 # Reset and test controls
-set_input_delay  {*}$outside -max 350 $control_inputs
-set_input_delay  {*}$outside -min -30 $control_inputs
+set_input_delay  {*}$outside -max [expr {350 + $input_max_shift}] $control_inputs
+set_input_delay  {*}$outside -min [expr {-30 + $input_min_shift}] $control_inputs
 
 # Scan
 set scan_budget [dict get {func 430 shift 3330} $link_mode]
-set_input_delay  {*}$outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$outside -min -30          $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min -30          $scan_outputs
+set_input_delay  {*}$outside -max [expr {$scan_budget + $input_max_shift}]  $scan_inputs
+set_input_delay  {*}$outside -min [expr {-30 + $input_min_shift}]           $scan_inputs
+set_output_delay {*}$outside -max [expr {$scan_budget + $output_max_shift}] $scan_outputs
+set_output_delay {*}$outside -min [expr {-30 + $output_min_shift}]          $scan_outputs

@@ -56,7 +56,7 @@ sdc  = ["constraints/d2d_link_shift.sdc"]
 
 [[timing.port]]
 name      = "phy_*"
-input_ns  = [-0.030, 0.628]
+input_ns  = [-0.022, 0.628]
 output_ns = [-0.030, 0.628]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5

@@ -90,10 +90,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 export HOLD_SLACK_MARGIN      = 10
 
-# Sign-off read the PHY input hold 20 ps worse at FF after routing than the
-# flow did after the tree, so the flow's constraints hold those inputs to
-# 25 ps more.
-export PHY_HOLD_MARGIN        = 25
+# The port budgets count from each corner's mean arrival, as sign-off's do.
+# The PHY inputs are held to 10 ps more, for the change from estimated to
+# extracted wires.
+export FLOW_REFERENCE_OFFSETS = 1
+export PHY_HOLD_MARGIN        = 10
 
 # Left to itself the tree builder used BUFx24 alone, 316 um2 of it. BUFx8
 # and BUFx12f gave the same insertion delay in about 180 um2. BUFx4 leaves

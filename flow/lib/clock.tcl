@@ -195,6 +195,20 @@ proc worst_arrival {arrivals pins} {
     return $worst
 }
 
+# Offset of every register's clock arrival from the mean, in ps, at each
+# corner, midway between early and late, as sign-off measures it
+proc corner_clock_offsets {} {
+    set clock [sta::get_name [lindex [all_clocks] 0]]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offsets {}
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict set offsets $pin $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+    }
+    return $offsets
+}
+
 proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
     set port_pins [port_register_clock_pins $port_patterns]
     puts "balance_port_registers: [llength $port_pins] port register clock pins"
@@ -211,7 +225,6 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
     for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
         set arrivals [register_clock_arrivals]
-        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
         # A move that made its registers later is taken back for good.
         set reverted 0
@@ -229,25 +242,31 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
             continue
         }
 
+        # Each register is judged at every corner against that corner's
+        # mean, because a buffer chain and a gated branch scale differently
+        # from SS to FF.
+        set offsets [corner_clock_offsets]
         set early {}
         set late {}
-        set earliest $mean
-        set latest $mean
+        set earliest 0.0
+        set latest 0.0
         foreach pin $port_pins {
-            set arrival [dict get $arrivals $pin]
-            set earliest [expr {min($earliest, $arrival)}]
-            set latest [expr {max($latest, $arrival)}]
+            set pin_offsets [dict values [dict get $offsets $pin]]
+            set low [tcl::mathfunc::min {*}$pin_offsets]
+            set high [tcl::mathfunc::max {*}$pin_offsets]
+            set earliest [expr {min($earliest, $low)}]
+            set latest [expr {max($latest, $high)}]
             set early_limit [expr {[dict exists $moved_registers $pin] ? 2 * $tolerance : $tolerance}]
-            if {$arrival < $mean - $early_limit} {
+            if {$low < -$early_limit && $high < $tolerance} {
                 set iterm [lindex [sta::sta_to_db_pin $pin] 0]
                 dict lappend early [[$iterm getNet] getName] [list $iterm $pin]
-            } elseif {$arrival > $mean + 2 * $tolerance} {
+            } elseif {$high > 2 * $tolerance} {
                 set gate [gate_clock_pin $pin]
                 dict lappend late [expr {$gate ne "" ? $gate : $pin}] $pin
             }
         }
-        puts [format "balance_port_registers: round %d, mean %.1f ps, port registers %.1f to %.1f ps, %d nets early, %d pins late" \
-            $round $mean $earliest $latest [dict size $early] [dict size $late]]
+        puts [format "balance_port_registers: round %d, port registers %.1f to %.1f ps from the mean at any corner, %d nets early, %d pins late" \
+            $round $earliest $latest [dict size $early] [dict size $late]]
 
         # One level a round, three at most for each pin
         dict for {mover registers} $late {
