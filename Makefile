@@ -210,10 +210,56 @@ test-reset-check:
 
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+#
+# make signoff rebuilds both levels to GDS from the checkout, runs the
+# command in full on each level and then the project's own scripts. Every
+# step runs, and the target fails if any of them failed. The partition's
+# run stays in build/signoff/d2d_link, where the top's levels check reads
+# it.
+
+SIGNOFF      ?= signoff
+SIGNOFF_LOG   = build/signoff/steps.txt
+SIGNOFF_STEPS = signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top \
+                reset-check scan-check flat-timing
+
+.PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top
+
+signoff:
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	: > $(SIGNOFF_LOG)
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS  $$step" >> $(SIGNOFF_LOG); \
+	    else \
+	        echo "FAIL  $$step" >> $(SIGNOFF_LOG); status=1; \
+	    fi; \
+	done; \
+	cat $(SIGNOFF_LOG); \
+	exit $$status
+
+signoff-d2d_link: final-d2d_link
+	$(MAKE) --no-print-directory views-d2d_link
+	$(SIGNOFF) run signoff/d2d_link.toml -j $(NUM_CORES)
+
+signoff-d2d_top: final-d2d_top
+	$(SIGNOFF) run signoff/d2d_top.toml -j $(NUM_CORES)
+
+# Floorplan, scan and Vt targets on the finished databases
+targets-d2d_link: final-d2d_link
+	CHECK_LEVEL=d2d_link CHECK_ODB=$(LINK_RESULTS)/6_final.odb \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+targets-d2d_top: final-d2d_top
+	CHECK_LEVEL=d2d_top CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF   ?= signoff
 CI_OUT     = build/ci
 FUNCTION   = lock,design,bench,coverage,mutants
 

@@ -643,7 +643,11 @@ before the late change, above the target. The outline was therefore grown by
 9 um in height to 117 x 126 um (core 14,197 um2), where the placement of run 007
 sits at 47.4%. The first routing of run 009 reached 51.4% there, or 53.3%
 with the late change's 270 um2, so the outline was grown by 2 um more to
-117 x 128 um (core 14,445 um2). The routed figure is recorded in its run.
+117 x 128 um. With the scan chains stitched, hold repair added about 3,700
+buffers on scan inputs, and the partition reached 52.5% after global route
+(run 011), or 54.3% with the late change. The outline is therefore
+117 x 131 um (core 14,786 um2), where that design sits at 51.3% and at
+53.0% with the late change. The routed figure is recorded in its run.
 
 7.2 Block Outline
 -----------------

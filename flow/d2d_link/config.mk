@@ -61,8 +61,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 117 128
-export CORE_AREA           = 1.08 1.08 115.92 126.92
+export DIE_AREA            = 0 0 117 131
+export CORE_AREA           = 1.08 1.08 115.92 129.92
 export MAX_ROUTING_LAYER   = M6
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08

@@ -196,7 +196,13 @@ proc worst_arrival {arrivals pins} {
 }
 
 # Offset of every register's clock arrival from the mean, in ps, at each
-# corner, midway between early and late, as sign-off measures it
+# corner, midway between early and late, as sign-off measures it. The
+# measure comes with the constraints' helper, which the stage's saved
+# constraints do not source.
+if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+}
+
 proc corner_clock_offsets {} {
     set clock [sta::get_name [lindex [all_clocks] 0]]
     lassign [::clock_arrival::measure $clock] name pins means
