@@ -210,6 +210,33 @@ test-reset-check:
 
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Both levels from their sign-off runs' outputs, one session a mode and corner.
+FLAT_TOP_OUT  ?= build/signoff/d2d_top
+FLAT_LINK_OUT ?= build/signoff/d2d_link
+FLAT_RESULTS  ?= build/flat
+FLAT_CASE      = $(FLAT_RESULTS)/spef_cut
+
+.PHONY: flat-timing test-flat-timing
+
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_TOP_OUT)/layout/final.v $(FLAT_TOP_OUT)/parasitics \
+	    $(FLAT_LINK_OUT)/layout/final.v $(FLAT_LINK_OUT)/parasitics $(FLAT_RESULTS)
+
+# The check must fail on a partition SPEF that lost its clock tree nets.
+test-flat-timing:
+	mkdir -p $(FLAT_CASE)/parasitics
+	CASE_SPEF=$(FLAT_LINK_OUT)/parasitics/SS.spef CASE_OUT=$(FLAT_CASE)/parasitics/SS.spef \
+	    tclsh tests/cases/flat_spef_cut.tcl
+	! FLAT_MODES=func FLAT_CORNERS=SS scripts/flat_timing.sh \
+	    $(FLAT_TOP_OUT)/layout/final.v $(FLAT_TOP_OUT)/parasitics \
+	    $(FLAT_LINK_OUT)/layout/final.v $(FLAT_CASE)/parasitics $(FLAT_CASE) > $(FLAT_CASE).log
+	grep -q "loaded nets unannotated by the SPEF" $(FLAT_CASE).log
+	grep "FLAT TIMING FAIL" $(FLAT_CASE).log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 #
@@ -222,7 +249,7 @@ test-reset-check:
 SIGNOFF      ?= signoff
 SIGNOFF_LOG   = build/signoff/steps.txt
 SIGNOFF_STEPS = signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top \
-                reset-check scan-check flat-timing
+                reset-check test-reset-check scan-check test-scan-check flat-timing test-flat-timing
 
 .PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top
 
