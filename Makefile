@@ -210,6 +210,53 @@ test-reset-check:
 
 
 # ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_STAGE   ?= 3_place
+SCAN_OUT      = build/scan-check
+SCAN_CHECK    = python3 scripts/scan_check.py
+LINK_REPORTS  = $(LINK_WORK)/reports/asap7/d2d_link/base
+TOP_REPORTS   = build/d2d_top/reports/asap7/d2d_top/base
+LINK_SCAN_ODB = $(LINK_RESULTS)/$(SCAN_STAGE).odb
+LINK_CHAINS   = $(LINK_REPORTS)/scan_chains.txt
+
+.PHONY: scan-check scan-check-d2d_link scan-check-d2d_top test-scan-check
+
+scan-check: scan-check-d2d_link scan-check-d2d_top
+
+scan-check-d2d_link:
+	$(SCAN_CHECK) --odb $(LINK_SCAN_ODB) --chains $(LINK_CHAINS) --out $(SCAN_OUT)/d2d_link
+
+# The top holds eight copies of the partition's netlist.
+scan-check-d2d_top:
+	$(SCAN_CHECK) --odb $(TOP_RESULTS)/$(SCAN_STAGE).odb --chains $(TOP_REPORTS)/scan_chains.txt \
+	    --link-odb $(LINK_SCAN_ODB) --link-chains $(LINK_CHAINS) --out $(SCAN_OUT)/d2d_top
+
+# The check must fail on a partition with one flop skipped and one SI on
+# another chain, and must not pass without its report or on a report that
+# names a flop the netlist lacks.
+SCAN_CASES = $(SCAN_OUT)/cases
+
+test-scan-check:
+	mkdir -p $(SCAN_CASES)
+	CASE_ODB=$(LINK_SCAN_ODB) CASE_CHAINS=$(LINK_CHAINS) \
+	    CASE_OUT=$(SCAN_CASES)/scan_broken.odb $(OPENROAD) -exit -no_init -no_splash tests/cases/scan_broken.tcl
+	! $(SCAN_CHECK) --odb $(SCAN_CASES)/scan_broken.odb --chains $(LINK_CHAINS) \
+	    --out $(SCAN_CASES)/scan_broken > $(SCAN_CASES)/scan_broken.log
+	grep -q "^FAIL chain 2 .* returns the pattern \(inverted \)\?after" $(SCAN_CASES)/scan_broken.log
+	grep -q "^FAIL chain 7 .* returns the pattern at no delay" $(SCAN_CASES)/scan_broken.log
+	grep -q "2 of 10 chains do not return the pattern" $(SCAN_CASES)/scan_broken.log
+	grep "SCAN CHECK FAIL" $(SCAN_CASES)/scan_broken.log
+	! $(SCAN_CHECK) --odb $(LINK_SCAN_ODB) --chains $(SCAN_CASES)/none.txt \
+	    --out $(SCAN_CASES)/scan_none > $(SCAN_CASES)/scan_none.log
+	grep "no chain report" $(SCAN_CASES)/scan_none.log
+	sed '2s/.*/  no_such_flop/' $(LINK_CHAINS) > $(SCAN_CASES)/scan_stranger.txt
+	! $(SCAN_CHECK) --odb $(LINK_SCAN_ODB) --chains $(SCAN_CASES)/scan_stranger.txt \
+	    --out $(SCAN_CASES)/scan_stranger > $(SCAN_CASES)/scan_stranger.log
+	grep "no_such_flop is not a scan flop" $(SCAN_CASES)/scan_stranger.log
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 
@@ -249,9 +296,12 @@ test-flat-timing:
 SIGNOFF      ?= signoff
 SIGNOFF_LOG   = build/signoff/steps.txt
 SIGNOFF_STEPS = signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top \
-                reset-check test-reset-check scan-check test-scan-check flat-timing test-flat-timing
+                reset-check test-reset-check scan-check-final test-scan-check flat-timing test-flat-timing
 
-.PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top
+.PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top scan-check-final
+
+scan-check-final:
+	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final
 
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
@@ -306,6 +356,12 @@ ci-reset: reset-check test-reset-check
 ci-flow: check-place-d2d_link test-check-place-d2d_link
 ci-flow: check-floorplan-d2d_link test-check-floorplan-d2d_link
 ci-flow: synth-d2d_top
+ci-flow: ci-scan
+
+# Scan shift through the placed partition's chains
+.PHONY: ci-scan
+ci-scan: place-d2d_link
+	$(MAKE) --no-print-directory scan-check-d2d_link test-scan-check
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/d2d_link.toml --early $(LINK_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_link
