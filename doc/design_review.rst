@@ -71,8 +71,8 @@ R5   A core reset arrives while   medium   The clock-gate wrapper       ``d2d_li
      a beat with AWREADY low. The          is asserted (section 3.1).   (stalled slice, every
      gated slice sees no clock                                          valid low in reset),
      edge in reset, AWVALID stays                                       four-state reset
-     high, and the stale AW goes                                        simulation (planned)
-     out afterwards.
+     high, and the stale AW goes                                        simulation (``make
+     out afterwards.                                                    reset-check``)
 R6   With the clock entering at   high     Fixed as a clarification.    flat timing at SS and
      the north center, insertion           Budgets count from the mean  FF with port-register
      to a far TX output register           clock arrival, so insertion  arrival per partition,
@@ -100,7 +100,7 @@ R7   (4,200 + 2,807) / (115 x     medium   The outline is sized for     floorpla
 R8   Every macro has its signal   medium   Macros in R0 or MY only.     floorplan check script
      pins on its west edge in M4           The queues stand as          (orientation, halos),
      (521 on the replay buffer,            mirrored columns facing a    global route overflow
-     210 on each W-queue macro,            north to south channel to    of the first floorplan (planned)
+     210 on each W-queue macro,            north to south channel to    (run 011: none)
      152 on each AW or AR macro).          the AXI slices, and the
      Facing them north or south            replay buffer's pin edge
      needs R90, which turns the            faces a channel down to
