@@ -43,8 +43,20 @@ set axi_inputs     [get_ports -filter "direction == input" axi_*]
 set axi_outputs    [get_ports -filter "direction == output" axi_*]
 set apb_inputs     [get_ports -filter "direction == input" apb_*]
 set apb_outputs    [get_ports -filter "direction == output" apb_*]
-set scan_inputs    [get_ports {scan_in* scan_en}]
-set scan_outputs   [get_ports scan_out*]
+set apb_scan_in    [get_ports {scan_in[87]}]
+set apb_scan_out   [get_ports {scan_out[87]}]
+set scan_inputs    {}
+foreach port [get_ports {scan_in* scan_en}] {
+    if {[get_full_name $port] ne {scan_in[87]}} {
+        lappend scan_inputs $port
+    }
+}
+set scan_outputs   {}
+foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne {scan_out[87]}} {
+        lappend scan_outputs $port
+    }
+}
 set static_inputs  [get_ports test_mode]
 set reset_inputs   [get_ports {rst_n presetn}]
 
@@ -56,7 +68,7 @@ set reset_inputs   [get_ports {rst_n presetn}]
 # every other input by BUFx4.
 set budget_inputs [dict get [dict create \
     func  [concat $phy_inputs $axi_inputs $apb_inputs] \
-    shift $scan_inputs] $top_mode]
+    shift [concat $scan_inputs $apb_scan_in]] $top_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $budget_inputs
 set_load 5 [all_outputs]
@@ -99,6 +111,12 @@ set_input_delay  {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay  {*}$apb_outside -min    0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min    0 $apb_outputs
+
+# Scan chain 87, whose flops are all on the APB clock
+set_input_delay  {*}$apb_outside -max $scan_budget $apb_scan_in
+set_input_delay  {*}$apb_outside -min 0            $apb_scan_in
+set_output_delay {*}$apb_outside -max $scan_budget $apb_scan_out
+set_output_delay {*}$apb_outside -min 0            $apb_scan_out
 
 # ----------------------------------------------------------------------------
 # Crossings

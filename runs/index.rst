@@ -25,4 +25,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 007   link, DESKEW_DEPTH 6       placement       -5.45      -0.18      --        --       --    47.4% of 14,197 um2
 008   top, clock tree views      placement       0          0          +4.4      --       --    82.1% utilization
 009   link, first routing        detailed route  +0.14      --         -20.0     0        0     51.4% (7,294 um2)
+010   top, clock tree, routing   route, stopped  -61.5      -4.74      -5.85     0        5670  81.2% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -22,6 +22,7 @@ endif
 TOP_RTL    := $(addprefix $(PROJECT_DIR)/,$(TOP_RTL))
 
 export SDC_FILE        = $(PROJECT_DIR)/constraints/d2d_top.sdc
+export TOP_SDC         = $(SDC_FILE)
 
 # A name in the constraints that matches nothing stops the run. The platform
 # sets this variable too, so the setting is marked override.
@@ -35,8 +36,14 @@ override export PLATFORM_TCL = $(FLOW_LIB)/platform.tcl
 # it is a black box, which serves synthesis and early sign-off only. The
 # SRAM views are read too, because the RTL below the partition names them.
 
-SRAMS      = fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46
-LINK_VIEWS ?= $(PROJECT_DIR)/build/d2d_link/results/asap7/d2d_link/base
+SRAMS       = fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46
+LINK_VIEWS  ?= $(PROJECT_DIR)/build/d2d_link/results/asap7/d2d_link/base
+
+# The routed partition (database, parasitics and GDS) lies beside its views
+# unless named apart.
+LINK_ROUTED ?= $(LINK_VIEWS)
+export LINK_ROUTED
+export LINK_SDC = $(PROJECT_DIR)/constraints/d2d_link.sdc
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
@@ -81,8 +88,8 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/d2d_top/synth_canonicalize.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 1010 150
-export CORE_AREA           = 1.08 1.08 1008.92 148.92
+export DIE_AREA            = 0 0 1010 153
+export CORE_AREA           = 1.08 1.08 1008.92 151.92
 export MAX_ROUTING_LAYER   = M7
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -103,12 +110,51 @@ export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/d2d_top/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+#
+# The partitions' clock pins hang on a trunk of the hooks' own. The tree
+# builder serves only the top's registers, from the nets that the hook
+# names, with the partition's tree buffers.
+
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/d2d_top/clock.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/d2d_top/clock_balance.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+#
+# Signals route on M1 to M7, and M8 and M9 carry the grid alone. The
+# partitions' fakerams have no layout, which GDS_ALLOW_EMPTY covers.
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect.tcl
+export ADDITIONAL_GDS        = $(LINK_ROUTED)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Make's own files and hooks
+# ----------------------------------------------------------------------------
+
 TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+# The partition's mean register arrival at each corner, from its routed
+# database, for the top's delay chain
+export LINK_INSERTION = $(TOP_RESULTS)/link_insertion.txt
+
+$(LINK_INSERTION): $(LINK_ROUTED)/6_final.odb $(LINK_ROUTED)/6_final.spef $(FLOW_DIR)/d2d_top/link_insertion.tcl
+	mkdir -p $(TOP_RESULTS) $(LOG_DIR)
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/d2d_top/link_insertion.tcl > $(LOG_DIR)/link_insertion.log 2>&1
 
 $(TOP_RESULTS)/1_synth.odb: $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl
 $(TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl $(FLOW_LIB)/clock.tcl \
+                            $(LINK_INSERTION)
+$(TOP_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
