@@ -184,6 +184,19 @@ clean-d2d_top:
 
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed layouts in doc/images are the flow's own final pictures,
+# scaled down.
+.PHONY: pictures
+pictures:
+	convert $(LINK_WORK)/reports/asap7/d2d_link/base/final_all.webp.png -resize 400x -colors 32 -strip \
+	    doc/images/d2d_link_routed.png
+	convert build/d2d_top/reports/asap7/d2d_top/base/final_all.webp.png -resize 960x -colors 32 -strip \
+	    doc/images/d2d_top_routed.png
+
+# ----------------------------------------------------------------------------
 # Four-state reset simulation
 # ----------------------------------------------------------------------------
 

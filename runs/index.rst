@@ -8,9 +8,10 @@ Borba-D2D Run Table
 
 Each run that decided something has a record in this folder. The following
 table gives its stage and main figures. Setup figures are at SS with 5% OCV
-and 27 ps uncertainty, hold at FF, both before routing with estimated wires
-and typical-only SRAM views, so they are estimates. A dash means that the
-run did not measure the figure.
+and 27 ps uncertainty, hold at FF, with typical-only SRAM views, so they are
+estimates. Runs that reached sign-off give its figures from extracted
+parasitics, and the others the flow's, on estimated wires. A dash means that
+the run did not measure the figure.
 
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
 Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps) Overflow DRC   Area
@@ -26,4 +27,6 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 008   top, clock tree views      placement       0          0          +4.4      --       --    82.1% utilization
 009   link, first routing        detailed route  +0.14      --         -20.0     0        0     51.4% (7,294 um2)
 010   top, clock tree, routing   route, stopped  -61.5      -4.74      -5.85     0        5670  81.2% utilization
+011   link, scan chains          global route    -5.8       --         -51.2     0        --    52.5% (7,579 um2)
+012   link, 117 x 131 um         sign-off        -8.4       -0.045     -5.1      0        0     51.4% (7,597 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

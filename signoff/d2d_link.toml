@@ -130,3 +130,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and chained after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["err_event[6]", "err_event[7]"]
+reason = "codes 6 and 7 are reserved for the W queue's SEC-DED of the late change and stay low in the frozen design"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's clock gates take scan_en as their test enable, so test_mode has no load inside the partition; the port keeps the partitions' test interface the same as the top's"
