@@ -1,0 +1,16 @@
+name,figure,value
+d2d_link,bench_ack_loop_cycles,10
+d2d_link,bench_rx_flits_per_cycle,1
+d2d_link,bench_tx_flits_per_cycle,1
+d2d_link,cell_area_um2,4707.47
+d2d_link,core_area_um2,14785.6
+d2d_link,die_area_um2,15327
+d2d_link,excepted_endpoints,0
+d2d_link,exceptions,4
+d2d_link,hold_slack_ns,-0.005068
+d2d_link,period_ns,0.889
+d2d_link,power_mw,85.9893
+d2d_link,setup_slack_ns,-0.008428
+d2d_link,synth_cells,22862
+d2d_link,timed_endpoints,27426
+d2d_link,wire_length_um,206514
