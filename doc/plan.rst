@@ -659,8 +659,8 @@ the partition pin that it drives or is driven by, because every top port that
 switches needs a buffer. Above the partitions a strip of about 15.5 um holds the
 top's logic. Each register slice and counter set is placed above its
 partition, and the APB block, the training sequencer and the reset
-synchronizers at the center. The block is 1,010 x 150 um, an aspect ratio of
-6.7:1, and 0.152 mm2.
+synchronizers at the center. The block is 1,010 x 153 um, an aspect ratio of
+6.6:1, and 0.155 mm2.
 
 7.3 Pins
 --------
@@ -1003,6 +1003,10 @@ cycle in each direction and an acknowledge loop of 10 cycles.
 9.4 Sign-off
 ------------
 
+RTL freeze stands at commit ``5c9cb9c``, after the four-state reset simulation
+found ``axi_wlast`` unknown after reset. From then on an RTL change needs a
+reason from a report, a review or a failing test.
+
 The sign-off is the installed ``signoff`` command, run on each level with its
 configuration (``signoff/d2d_link.toml``, ``signoff/d2d_top.toml``, and
 ``d2d_link_eco`` and ``d2d_top_eco`` for the late change). ``make signoff``
@@ -1011,26 +1015,39 @@ the command and the project's own scripts. It takes hours and runs outside CI.
 The design is signed off when one such run gives SIGNOFF PASS at every level and
 the scripts pass. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on
 both levels, the reference model's self-test, the flow of ``d2d_link`` through
-placement with the placement and floorplan check scripts, the top's synthesis
+placement with the placement and floorplan check scripts and the scan shift
+simulation of its chains, the four-state reset simulation, the top's synthesis
 and ``signoff run --early`` on each level.
 
-The project's own scripts cover what the command does not check. They are
-listed in the following table.
+The project's own scripts cover what the command does not check. Each is seen
+to fail on a bad case of its own in ``tests/cases/``. They are listed in the
+following table.
 
-======================== ====================================================
-Script                   Checks
-======================== ====================================================
-scan shift simulation    a pattern shifted through every chain of both levels
-four-state reset         no control output unknown after reset (Icarus)
-simulation
-flat timing              both levels with extracted parasitics at SS and FF,
-                         port-register arrival of every partition
-clock report             skew and insertion delay of the top's tree at the
-                         eight partition clock pins
-floorplan check script   utilization, halos and keep-outs, pin sides, macro
-                         orientation, scan chains, routing layers
-target checks            channel width between partitions, Vt mix
-======================== ====================================================
+======================== ======================== ==================================
+Script                   Target                   Checks
+======================== ======================== ==================================
+scan shift simulation    ``scan-check``           a pattern shifted through every
+                                                  chain of both levels in mode
+                                                  ``shift``, returned after exactly
+                                                  the chain's length (Icarus)
+four-state reset         ``reset-check``          no control output unknown after
+simulation                                        reset, RTL of both levels and the
+                                                  partition's netlist (Icarus)
+flat timing              ``flat-timing``          both levels with extracted
+                                                  parasitics, func and shift at SS
+                                                  and FF, port-register arrival and
+                                                  insertion delay of every partition
+                                                  against the top's mean
+floorplan check script   ``check-floorplan-*``,   utilization, halos and keep-outs,
+                         ``targets-*``            pin sides and lane order, macro
+                                                  orientation, channel width, block
+                                                  aspect, Vt mix, scan chains
+                                                  traced port to port, routing
+                                                  layers
+placement check script   ``check-place-d2d_link`` unconstrained endpoints,
+                                                  unmatched names, illegal macros,
+                                                  unconnected supplies
+======================== ======================== ==================================
 
 10. Late Change
 ===============

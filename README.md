@@ -6,46 +6,49 @@ Borba-D2D is the die-to-die link subsystem of a chiplet-based server processor's
 replay and credit flow control. The top (`d2d_top`) holds the APB register block, the shared training sequencer
 and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
-![Top level after placement: eight partitions on the PHY buffer strip, the top's logic in the north strip](doc/images/d2d_top_placed.png)
+![Link partition after routing (run 012), written by the flow's final report](doc/images/d2d_link_routed.png)
 
-![Link partition after placement: queue columns beside the north-south channel, replay buffer east](doc/images/d2d_link_placed.png)
-
-**Status: not signed off.** The design has been taken through placement at both levels. Clock trees, routing,
-GDS and the full `signoff run` at both levels and flat have not been run to completion yet; the items that are
-open are listed below and in the run table.
+**Status: not signed off.** Both levels have been built to GDS and judged by a full `signoff run` each. The
+partition's verdict is SIGNOFF FAIL, with 24 checks passed and its misses listed in `signoff/pending`. RTL freeze
+stands at commit `5c9cb9c`; the late change has not been started.
 
 ## Targets and results
 
-Figures are from commit `c68a1d9` (RTL) unless the run named says otherwise. Timing figures before routing rest
-on the typical-only SRAM views (with a 10% derate) and on estimated wires, so they are estimates.
+Figures name the run that made them; runs 012 and 014 were built from commit `5c9cb9c` (RTL). Timing rests on
+the typical-only SRAM views with a 10% derate, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Payload flits per cycle, RX / TX | 1.0 / 1.0 | 1.0 / 1.0 (partition), 1.0 / 1.0 (minimum of eight links) | `d2d_link_tb +test=workload`, `d2d_top_tb +test=workload` |
+| Payload flits per cycle, RX / TX | 1.0 / 1.0 | 1.0 / 1.0 (partition), 1.0 / 1.0 (minimum of eight links) | `d2d_link_tb`, `d2d_top_tb +test=workload` |
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
-| Partition cells at first synthesis | about 25,000 planned | 21,601 (`DESKEW_DEPTH` 4, serial CRC) | run 002 |
-| Partition cells after synthesis | nearest 25,000 with `DESKEW_DEPTH` 3 to 6 | 22,869 at `DESKEW_DEPTH` 6 | run 007 |
-| Top's own cells at first synthesis | about 13,000 planned | 13,231 | run 004 |
-| Partition setup at SS, placed, ideal clocks | WNS no worse than -44 ps | -5.5 ps, TNS -0.18 ns | run 007 |
-| Top setup at SS, placed | reported | -4.0 ps / -0.06 ns after global placement, 0 / 0 after detailed placement (partition views from its clock tree database) | run 008 |
-| Partition utilization | 53% | 47.4% placed in 117 x 126 um (run 007); 53.9% after the trial clock tree in 117 x 117 um (run 006) | runs 006, 007 |
-| Block outline and aspect | about 7:1 | 1,010 x 148 um, 6.8:1; partition 117 x 126 um | run 008 |
-| Channels between partitions | at most 10 um | 9.96 um | run 005 |
-| SLVT share | at most 35% of cells | 26.1% of placed cells | run 007 |
-| Port registers against the top's mean | within 30 ps | within 12 ps at SS and FF after balancing (partition alone) | run 006 |
-| Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | `signoff run --only coverage` in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | `signoff run --only mutants` in CI |
-| Static IR drop | 0.6% partition, 2.4% top | not run | |
-| Sign-off at both levels and flat | SIGNOFF PASS | not run | |
+| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 012 |
+| Top's own cells after synthesis | about 13,000 | TOPCELLS | run 014 |
+| Partition setup at SS / hold at FF | 0 / 0 | -8.4 ps (13 endpoints) / -5.1 ps (19 endpoints) | run 012, sign-off |
+| Top setup at SS / hold at FF | 0 / 0 | TOPSLACK | run 014, sign-off |
+| Flat setup / hold across both levels | 0 / 0 | FLATSLACK | `make flat-timing`, run 014 |
+| Port registers against the top's mean | within 30 ps | FLATWINDOW | `make flat-timing`, run 014 |
+| Partition utilization | 53% | 51.4% of a 14,786 um2 core (53.2% with the late change's 270 um2) | run 012 |
+| Partition outline | | die 117 x 131 um, core 114.84 x 128.84 um | run 012 |
+| Block outline and aspect | about 7:1 | die 1,010 x 153 um (6.6:1), core 1,007.84 x 150.84 um | run 014 |
+| Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top` |
+| SLVT share | at most 35% of cells | partition 18.9%, top TOPSLVT | `make targets-d2d_link`, `targets-d2d_top` |
+| Static IR drop | 0.6% partition, 2.4% top | partition 1.53% (VDD), top TOPIR | runs 012, 014, sign-off |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift | `make scan-check` |
+| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check` |
+| Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF FAIL, top TOPVERDICT | runs 012, 014 |
 
 ## Open items
 
-- Clock tree of the top, routing, GDS and the abstract and timing views of both levels have not been run to the
-  end; the partition has been through trial clock trees (runs 003 and 006).
-- The full `signoff run` at both levels, flat timing across the levels, static IR drop and the project's own
-  scripts for the scan shift simulation, the four-state reset simulation and the targets that the command does not
-  measure have not been run.
-- Scan chains are not stitched yet: the scan flip-flops are in place, each SI tied to its own flop's output until the chains are stitched.
+The misses of the command stand in `signoff/pending` with their figures and causes. In short:
+
+- Partition: setup -8.4 ps on the W slice's ready into its spare-entry clock gates; hold -5.1 ps at FF on the PHY
+  input registers, whose window is a few ps wide after 5% OCV; a static drop of 1.5% over the queue macros
+  against 0.6%; and one clock leaf net that carried four SRAM clock pins, which breaks clock slew, data slew and
+  the port-register window on its 31 registers. The flow now gives each SRAM clock pin a leaf buffer of its own
+  (run 013, through global route); the routed partition of run 012 predates that change.
+- TOPOPEN
 - The late change (SEC-DED on the W queue) has not been started.
 
 ## Building and testing
@@ -55,17 +58,29 @@ The test command is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the reference model's self-test,
-the flow of `d2d_link` through placement at 889 ps with the project's placement and floorplan checks (each also
-shown failing on its bad cases in `tests/cases/`), the top's synthesis, and `signoff run --early` on the placed
-partition and on the top's netlist. `.ci/run` installs what it needs and calls it.
+the flow of `d2d_link` through placement at 889 ps with the project's placement and floorplan checks and the scan
+shift simulation of its chains, the four-state reset simulation, the top's synthesis, and `signoff run --early`
+on the placed partition and on the top's netlist. Each of the project's checks is also shown failing on its bad
+case in `tests/cases/`. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes);
-`make synth-d2d_link`, `floorplan-`, `place-`, `cts-`, `views-d2d_link`; `make synth-d2d_top`, `place-d2d_top`.
-Every stage keeps its database under `build/`, which is a folder of its own and never committed.
+`make signoff` rebuilds both levels from the checkout to GDS, writes the partition's views, runs `signoff run` in
+full on each level, and then the project's own scripts: the floorplan and target checks on the finished
+databases (`targets-d2d_link`, `targets-d2d_top`), `reset-check`, `scan-check` on the final databases and
+`flat-timing`, each with its failing case. Every step runs, and `build/signoff/steps.txt` lists which passed. It
+takes about five hours on 8 threads.
+
+Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
+`synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
+one corner a session); `pictures` (the routed pictures in `doc/images`). The top takes the partition's views and
+GDS from the partition's results folder. Every stage keeps its database under `build/`, which is a folder of its
+own and never committed.
 
 Tools the project needs, all installed with the machine: `signoff` (the sign-off command; only its SIGNOFF PASS
 signs the design off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, Python 3, and rumur for the models.
+Verilator, Icarus Verilog, Python 3, rumur for the models and ImageMagick for the pictures. Icarus cannot parse
+two constructs of the CRC units (a packed-array package parameter and a two-dimensional packed register), so
+the four-state reset simulation runs on copies of `d2d_rx_crc.sv` and `d2d_tx_crc.sv` in which they are written
+as a flat parameter with the same bits and an unpacked array, and prints the difference.
 
 ## Repository
 
