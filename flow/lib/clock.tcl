@@ -53,12 +53,45 @@ proc detach_sram_clocks {} {
     puts "detach_sram_clocks: [llength $::sram_clock_partners] SRAM clock pins detached"
 }
 
+# Each SRAM clock pin (25 fF) gets a leaf buffer of its own, fed from the
+# net above its partner's leaf, so the SRAM is clocked at the registers'
+# level. Put straight on a leaf net, four of them made one leaf 40 um long
+# at 297 ps of slew.
 proc attach_sram_clocks {} {
+    set block [ord::get_db_block]
+    set buffered 0
     foreach pair $::sram_clock_partners {
         lassign $pair iterm partner
-        $iterm connect [$partner getNet]
+        set leaf_net [$partner getNet]
+        set leaf_driver ""
+        foreach term [$leaf_net getITerms] {
+            if {[$term isOutputSignal]} {
+                set leaf_driver [$term getInst]
+            }
+        }
+        set upper_net ""
+        if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL"} {
+            set upper_net [[$leaf_driver findITerm A] getNet]
+        }
+        if {$upper_net eq "" || $upper_net eq "NULL"} {
+            $iterm connect $leaf_net
+            continue
+        }
+
+        set name "sram_clock_buffer_$buffered"
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+        lassign [box_center [$iterm getBBox]] x y
+        $buffer setLocation [expr {$x - [[$leaf_driver getMaster] getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set sram_net [odb::dbNet_create $block "sram_clock_$buffered"]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm A] connect $upper_net
+        [$buffer findITerm Y] connect $sram_net
+        $iterm connect $sram_net
+        incr buffered
     }
-    puts "attach_sram_clocks: [llength $::sram_clock_partners] SRAM clock pins on register leaves"
+    global_connect
+    puts "attach_sram_clocks: [llength $::sram_clock_partners] SRAM clock pins, $buffered with a leaf buffer of their own"
 }
 
 # ----------------------------------------------------------------------------
