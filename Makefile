@@ -118,6 +118,7 @@ views-d2d_link:
 	mkdir -p $(LINK_VIEWS_DIR)
 	$(LINK_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(LINK_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(LINK_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 
 clean-d2d_link:
 	rm -rf $(LINK_WORK)

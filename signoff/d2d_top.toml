@@ -23,7 +23,7 @@ gds   = "build/d2d_top/results/asap7/d2d_top/base/6_final.gds"
 name = "d2d_link"
 lef  = "$link_results/d2d_link.lef"
 gds  = "$link_results/6_final.gds"
-lib  = { slow = "$link_results/d2d_link_slow.lib", fast = "$link_results/d2d_link_fast.lib" }
+lib  = { slow = "$link_results/d2d_link_slow.lib", fast = "$link_results/d2d_link_fast.lib", typical = "$link_results/d2d_link_typical.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
