@@ -191,12 +191,6 @@ reason = "scan flip-flops are swapped in after floorplan and chained after place
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "presetn"]
-reason = "in shift the reset synchronizers are scan flip-flops on the shift clock, and the resets are held inactive"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "presetn"]
@@ -204,20 +198,29 @@ reason = "raw resets, asserted asynchronously and released through two-stage syn
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["request"]
-reason = "APB to core request toggle of the configuration handshake"
+from   = ["u_apb_regs.request", "u_core_regs.acknowledge"]
+reason = "request and acknowledge toggles of the configuration and snapshot handshakes between apb_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["request_addr", "request_wdata", "request_write"]
+from   = ["u_apb_regs.request_addr", "u_apb_regs.request_wdata", "u_apb_regs.request_write"]
 reason = "held by the APB side from the request toggle until its acknowledge"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["acknowledge"]
-reason = "core to APB acknowledge toggle of the configuration and snapshot handshakes"
+scheme = "qualified"
+from   = ["u_core_regs.read_data"]
+reason = "status snapshot, held by the core side from the acknowledge toggle until the next request"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["read_data"]
-reason = "status snapshot, held by the core side from the acknowledge toggle until the next request"
+scheme = "other"
+from   = ["g_link[*].u_link.err_event"]
+reason = "err_event leaves a register on core_clk inside the partition, and the register slice samples it on core_clk; the hardened partition is seen only through its timing view, which times these paths"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the two low address bits select nothing"
