@@ -111,7 +111,17 @@ top's core reset synchronizer into a partition's clock gate, whose
 reset-active input opens the gate, as run 010 found for the reset into the
 outer partitions.
 
-6. Causes and Next Steps
+6. The Project's Other Scripts
+==============================
+
+The floorplan and target check passed on both finished databases (top:
+82.6% with the partitions, aspect 6.60:1, 9.96 um channels, SLVT 16.8% of
+23,286 cells, 8 chains of at most 332 flops traced port to port; partition:
+51.4%, SLVT 18.9%, 10 chains of at most 622 flops). The scan shift
+simulation of the final databases returned the pattern on all 88 chains
+(940 s in Icarus) and on the partition's 10 alone (122 s).
+
+7. Causes and Next Steps
 ========================
 
 * The drop of 10.4% sits over the partitions, each of which draws 86 mW in
