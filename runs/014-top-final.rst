@@ -82,6 +82,12 @@ again. Its misses are listed below.
    fail drop/VSS: 8.6783 % (at most 2.4), 60.7 mV at g_link[3].u_link
    fail slew/func/TT: 83.281 ps (at most 60), g_slice[5].u_slice/err_count[12]$_SDFFE_PP0P_/CLK; 17 of 2417 pins over
 
+The verdict was SIGNOFF FAIL with 22 checks passed, among them
+equivalence, LVS, routing, DRC (on 324 of the die's 1,616 windows), the
+benches on the netlist, coverage and mutants. The levels check fails
+because the partition's own run does not pass. The power of the workload
+was 695 mW for the block.
+
 The unread address bits and the crossings were faults of the
 configuration. The crossing entries named registers without their
 hierarchy, and a shift-mode entry matched nothing, since shift is not
