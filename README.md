@@ -55,6 +55,8 @@ The misses of the command stand in `signoff/pending` with their figures and caus
 - Flat: the reset from the top's synchronizer into the partitions' clock gates misses setup by 36.6 ps at SS,
   and the partitions' clock arrives about 20 ps ahead of the top's registers at SS, which puts their port
   registers up to 40.9 ps from the top's mean.
+- `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one in runs
+  012 to 014.
 - The late change (SEC-DED on the W queue) has not been started.
 
 ## Building and testing
