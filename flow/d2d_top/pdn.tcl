@@ -16,20 +16,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pattern. M7 crosses the whole block, M8 and M9 carry the power from the
 # bumps, and the supply pins are the M9 straps.
 #
+# M7 is almost free of signals in the top (0.02% of its tracks in the global
+# route of run 014), so its stripes stand at 2.7 um and feed the partitions'
+# M6 pins at every crossing. M8 and M9 straps are 2 um wide, the deck's
+# widest, at 1 um spacing.
+#
 # The bumps stand on a 40 um grid, columns from x = 25 um and rows from
-# y = 30 um, with VDD and VSS alternating along both. Every column has bumps
-# of both nets, so a VDD strap 3.2 um west and a VSS strap 3.2 um east of
-# the bump's center run on M9 under each column, inside its 16 um pad.
+# y = 30 um, with VDD and VSS alternating along both. M9 straps alternate
+# VDD and VSS at 3 um, with VDD centers at x = 3 + 6k um, so two or three
+# straps of each net lie under every bump's 16 um pad. The sign-off's
+# sources in signoff/d2d_top.toml follow this pattern.
 
-set bump_pitch       40.0
-set first_bump_x     25.0
-set m9_width         1.6
-set m9_half_distance 3.2
+set m9_width       2.0
+set m9_pitch       6.0
+set first_vdd_x    3.0
 
-# The stripe offset locates the first strap's center line.
-set core_west  [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-set m9_offset  [expr {$first_bump_x - $m9_half_distance - $core_west}]
-set m9_spacing [expr {2.0 * $m9_half_distance - $m9_width}]
+# The stripe offset locates the first VDD strap's edge.
+set core_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m9_offset [expr {$first_vdd_x - $m9_width / 2.0 - $core_west}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -37,17 +41,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch \
     -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Stock via arrays between these layers break the deck's cut spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Stock via arrays between these layers break the deck's cut spacing of
+# 45 nm, so the arrays are laid at 80 nm, its densest legal pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -60,4 +65,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name links -voltage_domains CORE -macro -cells d2d_link \
     -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid links -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid links -layers {M6 M7} -cut_pitch {0.08 0.08}
