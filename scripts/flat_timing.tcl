@@ -201,11 +201,46 @@ source [file join [file dirname [info script]] .. flow lib sdc.tcl]
 # The top's port budgets count from the mean arrival at the registers after
 # the tree, so the clocks are propagated before the SDC is read.
 set ::clock_tree_built 1
+
+# The top's sign-off sees each partition as a macro, whose registers take no
+# part in the mean that the top's port budgets refer to. Flattened, they would
+# pull the reference register toward the partitions' tree, so all_registers
+# leaves them out while the constraints are read.
+set partition_prefixes {}
+foreach partition $partitions {
+    lappend partition_prefixes "[get_full_name $partition]/"
+}
+set ::top_registers_only 0
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set found [uplevel 1 [list ::sta::all_registers_flat {*}$args]]
+    if {!$::top_registers_only} {
+        return $found
+    }
+    set kept {}
+    foreach object $found {
+        set name [get_full_name $object]
+        set inside 0
+        foreach prefix $::partition_prefixes {
+            if {[string first $prefix $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend kept $object
+        }
+    }
+    return $kept
+}
+
+set ::top_registers_only 1
 foreach file [dict get $inputs sdc] {
     if {[catch {source_constraints $file} message]} {
         stop "constraints $file: $message"
     }
 }
+set ::top_registers_only 0
 
 # The top's constraints reach no SRAM, so the partition's derate of their
 # typical-only views is repeated here.
