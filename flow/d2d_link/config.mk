@@ -111,7 +111,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/d2d_link/cts_post.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Hooks that make does not track
@@ -125,4 +125,4 @@ $(LINK_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
 $(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIB)/scan.tcl
 $(LINK_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
-$(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl

@@ -7,6 +7,15 @@ source $::env(FLOW_LIB)/top_clock.tcl
 # The constraints' own measure of the mean register arrival
 source /opt/signoff/sdc.tcl
 
+# ----------------------------------------------------------------------------
+# Wide leaf nets
+# ----------------------------------------------------------------------------
+#
+# Leaf nets up to 60 um wide kept the clock slew under 35 ps at TT on
+# estimated wires, against the 60 ps limit.
+
+split_clock_leaves 60.0
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -138,6 +147,13 @@ puts [format "reset synchronizer: %d levels up, worst slack into the partitions 
 # The top's registers on port paths must lie within 30 ps of their clock's
 # mean at every corner. A core clock register more than 20 ps late moves
 # up its tree a level at a time while that brings it nearer the mean.
+#
+# A register moved onto a net of the tree's own buffers sees that net's
+# whole width, and one port register reached 83 ps of clock slew at TT. A
+# move that takes its clock slew over 60 ps on estimated wires, at the
+# slowest corner, is taken back.
+
+set max_clock_slew 60.0
 
 proc core_offset {pin corner} {
     set arrival [dict get [rising_clock_arrival $pin] $corner]
@@ -165,7 +181,7 @@ foreach pin $port_pins {
         move_clock_pin $pin $upper
         estimate_parasitics -placement
         set moved [core_offset $pin slow]
-        if {abs($moved) >= abs($offset)} {
+        if {abs($moved) >= abs($offset) || [clock_pin_slew $pin] > $max_clock_slew} {
             move_clock_pin $pin $lower
             estimate_parasitics -placement
             break

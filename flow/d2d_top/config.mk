@@ -108,7 +108,13 @@ export PDN_TCL             = $(FLOW_DIR)/d2d_top/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/d2d_top/chains.tcl
+
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
+
+# Repair judges slew and capacitance on estimated wires, which the routed
+# top exceeded, as the partition did.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -131,7 +137,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/d2d_top/clock_balance.tcl
 # Signals route on M1 to M7, and M8 and M9 carry the grid alone. The
 # partitions' fakerams have no layout, which GDS_ALLOW_EMPTY covers.
 
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl
 export ADDITIONAL_GDS        = $(LINK_ROUTED)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -155,6 +161,6 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TC
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl $(FLOW_LIB)/clock.tcl \
                             $(LINK_INSERTION)
-$(TOP_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(TOP_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)

@@ -222,10 +222,34 @@ proc scan_remove_tie {net} {
     odb::dbNet_destroy $net
 }
 
+# The flow buffers the ports before the chains exist, while the scan outputs
+# are still tied off, so each chain gets a buffer of its own that drives its
+# output port alone, in place of the tie cell.
+proc scan_port_buffer {bterm chain_net index} {
+    set block [ord::get_db_block]
+    set tie_net [$bterm getNet]
+    if {$tie_net ne "NULL"} {
+        $bterm disconnect
+        scan_remove_tie $tie_net
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$index]
+    set port_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    set port_net [odb::dbNet_create $block scan_chain_${index}_out]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $chain_net
+}
+
 # Chains by location: the flops of each clock are cut into stripes of equal
 # count from west to east, one a chain, and chain k runs from scan_in[k] to
-# scan_out[k] in the order of the ports from west to east. The ports come
-# tied off from synthesis, so each output is taken from its tie cell.
+# scan_out[k] in the order of the ports from west to east.
 proc stitch_scan_chains {in_port out_port indexes chains_by_clock sync_pattern report} {
     set block [ord::get_db_block]
 
@@ -296,12 +320,7 @@ proc stitch_scan_chains {in_port out_port indexes chains_by_clock sync_pattern r
                 }
             }
 
-            set tie_net [$out_bterm getNet]
-            if {$tie_net ne "NULL"} {
-                $out_bterm disconnect
-                scan_remove_tie $tie_net
-            }
-            $out_bterm connect $previous_net
+            scan_port_buffer $out_bterm $previous_net $index
 
             puts $channel "chain $index clock $clock in ${in_port}\[$index\] out ${out_port}\[$index\] length $length"
             foreach name $names {

@@ -70,6 +70,102 @@ proc trunk_branch {net x y pins segment master} {
 }
 
 # ----------------------------------------------------------------------------
+# Wide leaf nets
+# ----------------------------------------------------------------------------
+#
+# The top's registers stand in a strip a few rows high, so the tree builder
+# forms its clusters along the rows, and some leaf nets ran 140 um with a
+# clock slew of 83 ps at TT. A leaf net wider than the span is cut by x into
+# groups no wider than the span. Each group after the first gets a copy of
+# the leaf buffer, fed from the same net, so the tree keeps its levels. The
+# nets of the tree's own buffers are left as the tree builder balanced them.
+
+proc split_clock_leaves {span} {
+    set block [ord::get_db_block]
+    set limit [dbu $span]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set leaf_loads 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {[$master isBlock]} {
+                set leaf_loads 0
+                break
+            }
+            if {![string match BUF* [$master getName]]} {
+                incr leaf_loads
+            }
+            set box [$iterm getBBox]
+            lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $leaf_loads < 2} {
+            continue
+        }
+        set sinks [lsort -integer -index 0 $sinks]
+        if {[lindex $sinks end 0] - [lindex $sinks 0 0] > $limit} {
+            lappend leaves [list $net $driver $sinks]
+        }
+    }
+
+    set added 0
+    foreach leaf $leaves {
+        lassign $leaf net driver sinks
+        set groups {}
+        set group {}
+        foreach sink $sinks {
+            if {[llength $group] > 0 && [lindex $sink 0] - [lindex $group 0 0] > $limit} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $sink
+        }
+        lappend groups $group
+
+        set upper_net [[$driver findITerm A] getNet]
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set x 0
+            set y 0
+            foreach sink $group {
+                incr x [lindex $sink 0]
+                incr y [lindex $sink 1]
+            }
+            set x [microns [expr {$x / [llength $group]}]]
+            set y [microns [expr {$y / [llength $group]}]]
+            if {$index == 0} {
+                $driver setLocation [dbu $x] [dbu $y]
+                continue
+            }
+            set number [incr added]
+            set output [new_clock_net clock_split_$number]
+            clock_buffer clock_split_buffer_$number [[$driver getMaster] getName] $x $y $upper_net $output
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+    }
+    puts "split_clock_leaves: [llength $leaves] leaf nets over [format %.0f $span] um, $added buffers added"
+}
+
+# Worst clock slew at a pin over the corners, in ps
+proc clock_pin_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+
+# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
 
