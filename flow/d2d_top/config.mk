@@ -108,7 +108,6 @@ export PDN_TCL             = $(FLOW_DIR)/d2d_top/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/d2d_top/chains.tcl
-
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 # Repair judges slew and capacitance on estimated wires, which the routed
