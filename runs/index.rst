@@ -31,4 +31,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 012   link, 117 x 131 um         sign-off        -8.4       -0.045     -5.1      0        0     51.4% (7,597 um2)
 013   link, SRAM clock buffers   global route    --         --         -17.7     0        --    50.8% (7,511 um2)
 014   top, 1,010 x 153 um        sign-off        -9.3       -1.16      -1.8      0        0     82.6% utilization
+015   top, grid and repairs      global route    -4.3       -0.06      +9.9      0        --    82.7% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
