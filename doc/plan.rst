@@ -804,6 +804,30 @@ of the whole block (about 0.52 A, planned) from the bumps to every partition.
 A partition's grid is fed through M6 pins over its whole area and carries only
 its own 63 mA a short way down to the rails.
 
+The grid straps are given in the following table. Widths and pitches are in
+um, and the pitch is from one VDD strap to the next.
+
+===== ================ ===================== =====================================
+Layer Level            Width / pitch         Purpose
+===== ================ ===================== =====================================
+M1/M2 both             0.018 / 0.54          rails along the rows
+M5    both             0.12 / 5.4            rails to M6, plus a pair inside the
+                                             row ends beside each macro column
+M5    partition        0.216 / 1.8           over the queue macros, to their M4
+M5    partition        0.12 / 2.7            over the replay macro
+M6    both             0.288 / 5.4           partition supply pins
+M7    top              0.544 / 2.7           down to the partitions' M6 pins
+M8    top              2.0 / 6.0             spreads the bump current
+M9    top              2.0 / 6.0             under the bumps, supply pins
+===== ================ ===================== =====================================
+
+A bump feeds every M9 strap of its net that lies under its 16 um pad, two
+or three of them. The workload draws 86 mW a partition (run 012), more than
+twice the plan, because the queue macros' Liberty power comes on top of the
+figures given for them. On the rebuilt grids, estimates put the drop at
+0.43% (VDD) and 0.41% (VSS) in a partition and 1.82% and 2.15% in the top
+(runs 015 and 016). These are estimates until a routed run's sign-off.
+
 8.6 Power and Vt Mix
 --------------------
 
