@@ -8,6 +8,7 @@
 
 source /opt/signoff/sdc.tcl
 
+set flow_session [expr {![info exists link_mode] && ![info exists writing_views]}]
 if {![info exists link_mode]} {
     set link_mode func
 }
@@ -136,3 +137,16 @@ set_input_delay  {*}$outside -max [expr {$scan_budget + $input_max_shift}]  $sca
 set_input_delay  {*}$outside -min [expr {-30 + $input_min_shift}]           $scan_inputs
 set_output_delay {*}$outside -max [expr {$scan_budget + $output_max_shift}] $scan_outputs
 set_output_delay {*}$outside -min [expr {-30 + $output_min_shift}]          $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Flow only
+# ----------------------------------------------------------------------------
+#
+# scan_en and test_mode are constants in both sign-off modes, so no path from
+# them is timed there. The flow leaves them free so that shift paths get hold
+# repair, and there their paths at the functional period only drew setup
+# repair onto the scan_en tree, which removed its buffers (runs 015 and 018),
+# and hold buffers into it. Their paths are cut in the flow alone.
+if {$flow_session} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+}

@@ -8,6 +8,7 @@
 
 source /opt/signoff/sdc.tcl
 
+set flow_session [expr {![info exists top_mode] && ![info exists writing_views]}]
 if {![info exists top_mode]} {
     set top_mode func
 }
@@ -136,3 +137,16 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # acknowledge synchronizer, under the same bound.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# ----------------------------------------------------------------------------
+# Flow only
+# ----------------------------------------------------------------------------
+#
+# scan_en and test_mode are constants in both sign-off modes, so no path from
+# them is timed there. The flow leaves them free so that shift paths get hold
+# repair, and there their paths at the functional period only drew setup
+# repair onto the scan_en tree, which removed its buffers (runs 015 and 018),
+# and hold buffers into it. Their paths are cut in the flow alone.
+if {$flow_session} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+}
