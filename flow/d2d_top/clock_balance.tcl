@@ -153,8 +153,6 @@ puts [format "reset synchronizer: %d levels up, worst slack into the partitions 
 # move that takes its clock slew over 60 ps on estimated wires, at the
 # slowest corner, is taken back.
 
-set max_clock_slew 60.0
-
 proc core_offset {pin corner} {
     set arrival [dict get [rising_clock_arrival $pin] $corner]
     return [expr {$arrival - [mean_clock_arrival core_clk $corner]}]
@@ -181,7 +179,7 @@ foreach pin $port_pins {
         move_clock_pin $pin $upper
         estimate_parasitics -placement
         set moved [core_offset $pin slow]
-        if {abs($moved) >= abs($offset) || [clock_pin_slew $pin] > $max_clock_slew} {
+        if {abs($moved) >= abs($offset) || [clock_pin_slew $pin] > $::max_clock_slew} {
             move_clock_pin $pin $lower
             estimate_parasitics -placement
             break

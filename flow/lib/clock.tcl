@@ -53,45 +53,92 @@ proc detach_sram_clocks {} {
     puts "detach_sram_clocks: [llength $::sram_clock_partners] SRAM clock pins detached"
 }
 
-# Each SRAM clock pin (25 fF) gets a leaf buffer of its own, fed from the
-# net above its partner's leaf, so the SRAM is clocked at the registers'
-# level. Put straight on a leaf net, four of them made one leaf 40 um long
-# at 297 ps of slew.
+# Each SRAM clock pin (25 fF) gets a leaf buffer of its own, so the SRAM is
+# clocked at the registers' level. Put straight on a leaf net, four of them
+# made one leaf 40 um long at 297 ps of slew (run 012).
+#
+# The leaf buffers of the SRAMs whose nearest registers hang on one upper
+# net get a branch of their own: a copy of that net's driver, at the SRAM
+# pins' center and fed from the net above. Fed from the upper net itself,
+# six of them stretched it to 57 um, and its registers arrived 55 ps after
+# the mean (run 017).
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+proc buffer_input_net {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    return [$input getNet]
+}
+
+proc clock_copy {block master name x y input_net} {
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block $name]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    return $output_net
+}
+
 proc attach_sram_clocks {} {
     set block [ord::get_db_block]
-    set buffered 0
+
+    set groups {}
     foreach pair $::sram_clock_partners {
         lassign $pair iterm partner
         set leaf_net [$partner getNet]
-        set leaf_driver ""
-        foreach term [$leaf_net getITerms] {
-            if {[$term isOutputSignal]} {
-                set leaf_driver [$term getInst]
-            }
-        }
-        set upper_net ""
-        if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL"} {
-            set upper_net [[$leaf_driver findITerm A] getNet]
-        }
-        if {$upper_net eq "" || $upper_net eq "NULL"} {
+        set leaf_driver [net_driver $leaf_net]
+        set upper_net [expr {$leaf_driver eq "" ? "" : [buffer_input_net $leaf_driver]}]
+        if {$upper_net eq ""} {
             $iterm connect $leaf_net
             continue
         }
+        dict lappend groups [$upper_net getName] [list $iterm $leaf_driver $upper_net]
+    }
 
-        set name "sram_clock_buffer_$buffered"
-        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-        lassign [box_center [$iterm getBBox]] x y
-        $buffer setLocation [expr {$x - [[$leaf_driver getMaster] getWidth]}] $y
-        $buffer setPlacementStatus PLACED
-        set sram_net [odb::dbNet_create $block "sram_clock_$buffered"]
-        $sram_net setSigType CLOCK
-        [$buffer findITerm A] connect $upper_net
-        [$buffer findITerm Y] connect $sram_net
-        $iterm connect $sram_net
-        incr buffered
+    set buffered 0
+    set branches 0
+    dict for {name members} $groups {
+        set upper_net [lindex $members 0 2]
+        set upper_driver [net_driver $upper_net]
+        set above_net [expr {$upper_driver eq "" ? "" : [buffer_input_net $upper_driver]}]
+
+        set feed $upper_net
+        if {$above_net ne ""} {
+            set x 0
+            set y 0
+            foreach member $members {
+                lassign [box_center [[lindex $member 0] getBBox]] pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set count [llength $members]
+            set feed [clock_copy $block [$upper_driver getMaster] sram_clock_branch_$branches \
+                [expr {$x / $count}] [expr {$y / $count}] $above_net]
+            incr branches
+        }
+
+        foreach member $members {
+            lassign $member iterm leaf_driver
+            lassign [box_center [$iterm getBBox]] x y
+            set sram_net [clock_copy $block [$leaf_driver getMaster] sram_clock_buffer_$buffered $x $y $feed]
+            $iterm connect $sram_net
+            incr buffered
+        }
     }
     global_connect
-    puts "attach_sram_clocks: [llength $::sram_clock_partners] SRAM clock pins, $buffered with a leaf buffer of their own"
+    puts "attach_sram_clocks: [llength $::sram_clock_partners] SRAM clock pins, $buffered with a leaf buffer of their own, on $branches branches"
 }
 
 # ----------------------------------------------------------------------------
@@ -105,7 +152,17 @@ proc attach_sram_clocks {} {
 # port register is within the tolerance of the mean. A port register later
 # than twice the tolerance moves up the tree a level at a time, and may then
 # stay up to twice the tolerance early. A move that makes it later, because
-# the upper net slows under the added load, is taken back.
+# the upper net slows under the added load, is taken back, and so is one
+# that takes a moved register's clock slew over 60 ps on estimated wires:
+# moved flops on a 57 um upper net reached 119 ps at TT in run 017.
+
+set ::max_clock_slew 60.0
+
+# Worst clock slew at a pin over the corners, in ps
+proc clock_pin_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
 
 # Late arrival of the rising clock edge, which every flip-flop here samples
 proc late_clock_arrival {pin} {
@@ -269,7 +326,11 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
         set reverted 0
         foreach mover $last_moved {
             lassign [lindex [dict get $moves $mover] end] old_net old_worst registers
-            if {[worst_arrival $arrivals $registers] > $old_worst} {
+            set slew 0.0
+            foreach register $registers {
+                set slew [expr {max($slew, [clock_pin_slew $register])}]
+            }
+            if {[worst_arrival $arrivals $registers] > $old_worst || $slew > $::max_clock_slew} {
                 move_clock_pin $mover $old_net
                 dict set settled $mover 1
                 incr reverted

@@ -159,12 +159,6 @@ proc split_clock_leaves {span} {
     puts "split_clock_leaves: [llength $leaves] leaf nets over [format %.0f $span] um, $added buffers added"
 }
 
-# Worst clock slew at a pin over the corners, in ps
-proc clock_pin_slew {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-}
-
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
