@@ -33,5 +33,6 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 014   top, 1,010 x 153 um        sign-off        -9.3       -1.16      -1.8      0        0     82.6% utilization
 015   top, grid and repairs      global route    -4.3       -0.06      +9.9      0        --    82.7% utilization
 016   link, grid over macros     global route    -24.3      -0.49      -15.6     0        --    50.9% utilization
-017   both, make signoff         sign-off        +0.6/+1.0  0/0        -9.1/-20.7 0        0     50.8% / 82.6%
+017   link, make signoff         sign-off        +0.6       0          -9.1      0        0     50.8% (7,511 um2)
+017   top, make signoff          sign-off        +1.0       0          -20.7     0        0     82.6% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
