@@ -8,9 +8,11 @@ attach_sram_clocks
 #
 # The PHY and AXI port registers are free running and reached well before
 # the gated bulk of the registers, while their budgets count from the mean.
-# Their leaf nets are delayed until each is within 12 ps of the mean.
+# Their leaf nets are delayed until each is within 12 ps of the mean. A
+# delay buffer drives a whole leaf, and a BUFx2 with 17 flops reached 78 ps
+# of clock slew on estimated wires (run 018), so the delay cell is a BUFx4.
 set_propagated_clock [all_clocks]
-balance_port_registers {phy_* axi_*} BUFx2_ASAP7_75t_L 12
+balance_port_registers {phy_* axi_*} BUFx4_ASAP7_75t_L 12
 
 # Port budgets count from the registers' mean arrival, which exists only
 # now, so the constraints are read again before timing repair.
