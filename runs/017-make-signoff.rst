@@ -108,13 +108,16 @@ again from this run (``--only routing`` and ``--only slack`` with
    PASS  targets-d2d_top
    PASS  reset-check
    PASS  test-reset-check
+   PASS  scan-check-final
 
 The target checks passed on both finished databases: partition 50.8% of
 14,786 um2, SLVT 19.6% of 32,155 cells, 10 chains of 621 or 622 flops
 traced port to port; top 82.6%, aspect 6.60:1, SLVT 16.0% of 23,325 cells,
 channels within 10 um, 8 chains of at most 332 flops. The four-state reset
 simulation passed on both levels' RTL and on the partition's netlist, and
-failed on its bad case as it must.
+failed on its bad case as it must. The scan shift simulation of the final
+databases returned the pattern on the partition's 10 chains (80 s) and on
+all 88 chains of the block (937 s in Icarus).
 
 The flat timing step of the run used the script of ``04e530b``, which
 took the reference register for the top's port budgets from the

@@ -35,4 +35,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 016   link, grid over macros     global route    -24.3      -0.49      -15.6     0        --    50.9% utilization
 017   link, make signoff         sign-off        +0.6       0          -9.1      0        0     50.8% (7,511 um2)
 017   top, make signoff          sign-off        +1.0       0          -20.7     0        0     82.6% utilization
+018   link, SRAM clock branches  global route    -0.14      -0.14      -23.7     0        --    51% (7,521 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
