@@ -14,7 +14,7 @@ with a home folder of its own and an empty ``build/``. It rebuilt the
 partition from its RTL to GDS, wrote its views (LEF, and SS, FF and TT
 Liberty, one corner a session), ran the sign-off on it, built the top on
 those views to GDS, ran the sign-off on the top, and then the project's own
-scripts. The run took 5 h 25 min. Its flow holds the SRAM clock buffers of
+scripts. The run took 4 h 47 min. Its flow holds the SRAM clock buffers of
 run 013, so this is the first routed partition with them; everything else
 is the flow of runs 012 and 014.
 
@@ -109,6 +109,9 @@ again from this run (``--only routing`` and ``--only slack`` with
    PASS  reset-check
    PASS  test-reset-check
    PASS  scan-check-final
+   PASS  test-scan-check
+   FAIL  flat-timing
+   PASS  test-flat-timing
 
 The target checks passed on both finished databases: partition 50.8% of
 14,786 um2, SLVT 19.6% of 32,155 cells, 10 chains of 621 or 622 flops
@@ -121,8 +124,9 @@ all 88 chains of the block (937 s in Icarus).
 
 The flat timing step of the run used the script of ``04e530b``, which
 took the reference register for the top's port budgets from the
-partitions' registers too. It was run again with the corrected script on
-this run's sign-off outputs:
+partitions' registers too. It failed with the same worst figures at SS
+(setup -76.7 ps, hold -2.1 ps) and at FF (hold -20.7 ps). It was run again
+with the corrected script on this run's sign-off outputs:
 
 =========== ============ ============ ============== ================
 Mode/corner Setup WNS    Hold WNS     Failing        Port window

@@ -74,7 +74,7 @@ case in `tests/cases/`. `.ci/run` installs what it needs and calls it.
 full on each level, and then the project's own scripts: the floorplan and target checks on the finished
 databases (`targets-d2d_link`, `targets-d2d_top`), `reset-check`, `scan-check` on the final databases and
 `flat-timing`, each with its failing case. Every step runs, and `build/signoff/steps.txt` lists which passed. It
-took 5 h 25 min with 12 threads (run 017).
+took 4 h 47 min with 12 threads (run 017).
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
