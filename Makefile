@@ -74,11 +74,13 @@ test-check-floorplan-d2d_link: place-d2d_link
 	grep "CHECK FLOORPLAN FAIL" $(LINK_BAD:.odb=.log)
 
 # Constraints, macros and supplies of the placed partition, checked in the
-# flow's environment for its libraries.
-LINK_LOGS   = $(LINK_WORK)/logs/asap7/d2d_link/base
-LINK_CASES  = $(LINK_WORK)/checks
-LINK_CHECK  = $(LINK_FLOW) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl run
-LINK_SDC    = $(CURDIR)/constraints/d2d_link.sdc
+# flow's environment for its libraries. The constraints are those of mode
+# func, because the flow's own reading cuts scan_en and test_mode, which
+# leaves every scan-enable pin without a timed path.
+LINK_LOGS     = $(LINK_WORK)/logs/asap7/d2d_link/base
+LINK_CASES    = $(LINK_WORK)/checks
+LINK_CHECK    = $(LINK_FLOW) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl run
+LINK_SDC      = $(CURDIR)/constraints/d2d_link_func.sdc
 
 check-place-d2d_link: place-d2d_link
 	CHECK_ODB=$(CURDIR)/$(LINK_PLACED) CHECK_SDC=$(LINK_SDC) \
