@@ -80,11 +80,14 @@ proc buffer_input_net {inst} {
     return [$input getNet]
 }
 
+# The output net must not share the buffer's name: a netlist that names a
+# net and a cell alike fails to read, and the SPEF's pins become ambiguous
+# (run 019).
 proc clock_copy {block master name x y input_net} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$x - [$master getWidth]}] $y
     $buffer setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_clk]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $output_net
