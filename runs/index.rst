@@ -10,8 +10,10 @@ Each run that decided something has a record in this folder. The following
 table gives its stage and main figures. Setup figures are at SS with 5% OCV
 and 27 ps uncertainty, hold at FF, with typical-only SRAM views, so they are
 estimates. Runs that reached sign-off give its figures from extracted
-parasitics, and the others the flow's, on estimated wires. A dash means that
-the run did not measure the figure.
+parasitics, and the others the flow's, on estimated wires. DRC counts the
+violations after detailed route, and where sign-off's deck found more, its
+markers in the windows drawn. A dash means that the run did not measure the
+figure.
 
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
 Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps) Overflow DRC   Area
@@ -36,4 +38,7 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 017   link, make signoff         sign-off        +0.6       0          -9.1      0        0     50.8% (7,511 um2)
 017   top, make signoff          sign-off        +1.0       0          -20.7     0        0     82.6% utilization
 018   link, SRAM clock branches  global route    -0.14      -0.14      -23.7     0        --    51% (7,521 um2)
+019   link, make signoff         sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
+019   top, make signoff          sign-off        -39.8      -0.39      -11.5     0        2804  83% utilization
+020   link, net names apart      sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -21,11 +21,11 @@ d2d_top,core_area_um2,151835
 d2d_top,die_area_um2,154530
 d2d_top,excepted_endpoints,248
 d2d_top,exceptions,10
-d2d_top,hold_slack_ns,-0.020664
+d2d_top,hold_slack_ns,-0.011522
 d2d_top,max_delays_ns,0.889
 d2d_top,period_ns,0.889
 d2d_top,power_mw,695.381
-d2d_top,setup_slack_ns,0.00098
+d2d_top,setup_slack_ns,-0.039805
 d2d_top,synth_cells,13115
 d2d_top,timed_endpoints,26374
 d2d_top,wire_length_um,233657
