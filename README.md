@@ -6,56 +6,56 @@ Borba-D2D is the die-to-die link subsystem of a chiplet-based server processor's
 replay and credit flow control. The top (`d2d_top`) holds the APB register block, the shared training sequencer
 and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
-![The block after routing (run 017): eight partitions under the top's M8 and M9 grid, the shared logic in the north strip](doc/images/d2d_top_routed.png)
+![The block after routing (run 019): eight partitions under the top's M7, M8 and M9 grid, the shared logic in the north strip](doc/images/d2d_top_routed.png)
 
 **Status: not signed off.** `make signoff` has rebuilt both levels from a clean checkout to GDS and run the
-sign-off on each, and flat timing across them (run 017). Neither level passes; every miss stands in
-`signoff/pending` with its figure and cause. The flow has changed since that run (runs 015, 016 and 018), and
-those changes have been taken only through global route. RTL freeze stands at commit `5c9cb9c`; the late change
-has not been started.
+sign-off on each, and flat timing across them (runs 017 and 019). Neither level passes; every miss stands in
+`signoff/pending` with its figure and cause. Run 019's partition netlist could not be read, because two of its
+nets shared their buffers' names; the partition was rebuilt with the names apart (run 020) and the top judged
+again against it, but a full `make signoff` from that commit has not been run. RTL freeze stands at commit
+`5c9cb9c`; the late change has not been started.
 
 ## Targets and results
 
-Figures name the run that made them. Run 017 was built by `make signoff` from commit `04e530b` (RTL of
-`5c9cb9c`). Timing rests on the typical-only SRAM views with a 10% derate, and power and drop on their typical
+Figures name the run that made them. Run 019 was built by `make signoff` from commit `3644ea3`, and run 020
+rebuilt its partition from commit `191bd35` (both with the RTL of `5c9cb9c`). Timing rests on the typical-only SRAM views with a 10% derate, and power and drop on their typical
 power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Payload flits per cycle, RX / TX | 1.0 / 1.0 | 1.0 / 1.0 (partition), 1.0 / 1.0 (minimum of eight links) | `d2d_link_tb`, `d2d_top_tb +test=workload` |
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
-| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 017 |
-| Top's own cells after synthesis | about 13,000 | 13,115 | run 017 |
-| Partition setup at SS / hold at FF | 0 / 0 | +0.6 ps / -9.1 ps (113 endpoints, PHY inputs) | run 017, sign-off |
-| Top setup at SS / hold at FF | 0 / 0 | +1.0 ps / -20.7 ps (33 endpoints) | run 017, sign-off |
-| Flat setup / hold across both levels | 0 / 0 | -76.7 ps at SS (reset into the partitions) / -20.7 ps at FF | `make flat-timing` on run 017 |
-| Port registers against the top's mean | within 30 ps | -36.7 to +3.1 ps at SS, within 26.5 ps at FF | `make flat-timing` on run 017 |
-| Partition utilization | 53% | 50.8% of a 14,786 um2 core | run 017 |
-| Partition outline | | die 117 x 131 um, core 114.84 x 128.84 um | run 017 |
-| Block outline and aspect | about 7:1 | die 1,010 x 153 um (6.6:1), core 1,007.84 x 150.84 um | run 017 |
-| Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 017 |
-| SLVT share | at most 35% of cells | partition 19.6%, top 16.0% | `make targets-d2d_link`, `targets-d2d_top`, run 017 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 1.53%, top 10.36% (VDD); new grids estimated at 0.43% and 2.15% (worst rail) | run 017, sign-off; runs 015, 016 |
-| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift | `make scan-check`, run 017 |
-| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 017 |
+| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 020 |
+| Top's own cells after synthesis | about 13,000 | 13,115 | run 019 |
+| Partition setup at SS / hold at FF | 0 / 0 | -2.8 ps (5 endpoints) / -13.4 ps (153 endpoints), PHY inputs | run 020, sign-off |
+| Top setup at SS / hold at FF | 0 / 0 | -39.8 ps (95 endpoints) / -11.5 ps (22 endpoints) | run 019, sign-off |
+| Flat setup / hold across both levels | 0 / 0 | -42.0 ps at SS (reset into the partitions) / -11.5 ps at FF | `make flat-timing`, runs 019 and 020 |
+| Port registers against the top's mean | within 30 ps | -39.2 to +28.1 ps at SS, within 23.9 ps at FF | `make flat-timing`, runs 019 and 020 |
+| Partition utilization | 53% | 50.9% of a 14,786 um2 core | run 019 |
+| Partition outline | | die 117 x 131 um, core 114.84 x 128.84 um | run 019 |
+| Block outline and aspect | about 7:1 | die 1,010 x 153 um (6.6:1), core 1,007.84 x 150.84 um | run 019 |
+| Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
+| SLVT share | at most 35% of cells | partition 19.3%, top 15.5% | `make targets-d2d_link`, `targets-d2d_top`, run 019 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.43% (VDD), top 2.14% (VSS) | runs 020 and 019, sign-off |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift | `make scan-check`, runs 019 and 020 |
+| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 019 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF FAIL, top SIGNOFF FAIL, flat timing FAIL | run 017 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF FAIL, top SIGNOFF FAIL, flat timing FAIL | runs 019 and 020 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Partition: hold at FF on the PHY input registers, whose clock branch scales from SS to FF unlike the gated bulk
-  that sets the mean, so that they are 33 ps early at SS and 32 ps late at FF; the static drop over the queue
-  macros; and one upper clock net that carried six SRAM clock buffers and eight moved flops over 57 um, which
-  broke the port-register skew and clock slew. The denser grid (run 016) and the SRAM clock branches (run 018)
-  have been taken through global route only.
-- Top: the static drop over the partitions (a denser grid, run 015, is estimated at 1.82% and 2.15%); hold from
-  the register slices into the core register block; clock slew on leaf nets strung along the strip; data slew
-  and two scan outputs without a port buffer. The fixes of run 015 have been taken through global route only.
-- Flat: the reset reaches the partitions' pins with a 236 ps edge, which the partition's view does not count, and
-  the partitions' port registers lie up to 36.7 ps from the top's mean at SS.
+- Partition: setup at SS and hold at FF on the PHY input registers. Their clock branch arrives 33 ps before the
+  mean at SS and 48 ps after it at FF, most likely because it has more wire delay than the gated bulk that sets
+  the mean.
+- Top: setup from the core register block's capture_addr registers, behind a clock gate whose branch launches
+  them 108 ps late; hold from the register slices into the same block; data slew on two pins; and DRC rule
+  M4.W.3 at the via arrays from M5 to M4 under the partition's M5 straps.
+- Flat: the reset reaches the partitions' pins with a slow edge, which the partition's view does not count, and
+  the partitions' port registers lie up to 39.2 ps from the top's mean at SS.
+- A full `make signoff` from the commit that names the SRAM clock branch nets apart has not been run.
 - The late change (SEC-DED on the W queue) has not been started.
 
 ## Building and testing
@@ -74,7 +74,7 @@ case in `tests/cases/`. `.ci/run` installs what it needs and calls it.
 full on each level, and then the project's own scripts: the floorplan and target checks on the finished
 databases (`targets-d2d_link`, `targets-d2d_top`), `reset-check`, `scan-check` on the final databases and
 `flat-timing`, each with its failing case. Every step runs, and `build/signoff/steps.txt` lists which passed. It
-took 4 h 47 min with 12 threads (run 017).
+took 4 h 20 min with 12 threads (run 019).
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
