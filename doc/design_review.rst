@@ -77,7 +77,7 @@ R6   With the clock entering at   high     Fixed as a clarification.    flat tim
      the north center, insertion           Budgets count from the mean  FF with port-register
      to a far TX output register           clock arrival, so insertion  arrival per partition
      is 310 to 500 ps, more than           delay is not spent from      (``make flat-timing``,
-                                                                        runs 014 and 017)
+                                                                        runs 014, 017 and 020)
      the 284 ps that the 578 ps            them. The spread does
      output delay leaves.                  count, so the port
                                            registers of all partitions
@@ -92,7 +92,7 @@ R6   With the clock entering at   high     Fixed as a clarification.    flat tim
                                            reason.
 R7   (4,200 + 2,807) / (115 x     medium   The outline is sized for     floorplan check script
      115) is 53.0%, and the late           the design after the late    on the frozen and ECO
-     change adds about 270 um2 in          change at 53%, about 117 x   databases (run 017: 50.8%),
+     change adds about 270 um2 in          change at 53%, about 117 x   databases (run 019: 50.9%),
                                                                         ECO sign-off (planned)
      an outline that the ECO may           117 um, so the frozen
      not change, giving 55%.               design sits near 51% and
