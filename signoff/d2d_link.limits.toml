@@ -37,3 +37,9 @@ min = 1.0
 [[goal]]
 figure = "bench_tx_flits_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 117 x 131 um, where the partition with the late
+# change stands at the specified 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15327

@@ -82,3 +82,10 @@ min = 1.0
 [[goal]]
 figure = "bench_tx_flits_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: eight partitions of 117 x 131 um with 10 um
+# channels along a 1,010 um edge, at the specified aspect of about 7:1
+# (1,010 x 145.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 147000
