@@ -72,6 +72,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/d2d_link/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/d2d_link/floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/d2d_link/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/d2d_link/pdn_vias.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -122,6 +123,7 @@ LINK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(LINK_RESULTS)/1_synth.odb: $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl
 $(LINK_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(LINK_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
+$(LINK_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIB)/scan.tcl
 $(LINK_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
