@@ -60,7 +60,8 @@ check-floorplan-d2d_link: place-d2d_link
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a turned macro, a moved
-# clock pin and two PHY pins swapped.
+# clock pin and two PHY pins swapped, and on a partition after the late
+# change at 50% and at 55% utilization.
 test-check-floorplan-d2d_link: place-d2d_link
 	mkdir -p $(dir $(LINK_BAD))
 	CASE_ODB=$(LINK_PLACED) CASE_OUT=$(LINK_BAD) \
@@ -72,6 +73,14 @@ test-check-floorplan-d2d_link: place-d2d_link
 	grep -q "clk at x" $(LINK_BAD:.odb=.log)
 	grep -q "forks or breaks" $(LINK_BAD:.odb=.log)
 	grep "CHECK FLOORPLAN FAIL" $(LINK_BAD:.odb=.log)
+	for pct in 50 55; do \
+	    CASE_ODB=$(LINK_PLACED) CASE_PCT=$$pct CASE_OUT=$(LINK_WORK)/checks/utilization_$$pct.odb \
+	        $(OPENROAD) -exit -no_init -no_splash tests/cases/utilization_bad.tcl || exit 1; \
+	    ! CHECK_LEVEL=d2d_link_eco CHECK_STAGE=final CHECK_ODB=$(LINK_WORK)/checks/utilization_$$pct.odb \
+	        $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	        > $(LINK_WORK)/checks/utilization_$$pct.log || exit 1; \
+	    grep "FAIL  utilization $$pct\.[0-9]% .* outside 52.0 to 54.0%" $(LINK_WORK)/checks/utilization_$$pct.log || exit 1; \
+	done
 
 # Constraints, macros and supplies of the placed partition, checked in the
 # flow's environment for its libraries. The constraints are those of mode
@@ -342,11 +351,11 @@ signoff-d2d_top: final-d2d_top
 
 # Floorplan, scan and Vt targets on the finished databases
 targets-d2d_link: final-d2d_link
-	CHECK_LEVEL=d2d_link CHECK_ODB=$(LINK_RESULTS)/6_final.odb \
+	CHECK_LEVEL=d2d_link CHECK_STAGE=final CHECK_ODB=$(LINK_RESULTS)/6_final.odb \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 targets-d2d_top: final-d2d_top
-	CHECK_LEVEL=d2d_top CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	CHECK_LEVEL=d2d_top CHECK_STAGE=final CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------

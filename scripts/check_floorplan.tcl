@@ -7,6 +7,10 @@
 
 set level    $::env(CHECK_LEVEL)
 set odb_file $::env(CHECK_ODB)
+
+# A placed database has no clock tree or repair buffers yet, so only the
+# finished one is held to the lower end of the utilization window.
+set finished [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 set failures 0
 
 proc fail {message} {
@@ -39,7 +43,7 @@ proc setting {file name} {
 
 set targets {
     d2d_link {
-        utilization_pct 53.0
+        utilization     {planned 51.0 late_change_um2 270 window {52.0 54.0}}
         macro_orients   {R0 MY}
         west_pin_macros {fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46}
         south_pins      {phy_*}
@@ -53,7 +57,7 @@ set targets {
         chains          {ports {0 1 2 3 4 5 6 7 8 9} max_length 625}
     }
     d2d_top {
-        utilization_pct {}
+        utilization     {}
         macro_orients   {R0 MY}
         west_pin_macros {}
         south_pins      {phy_*}
@@ -67,10 +71,17 @@ set targets {
         chains          {ports {80 81 82 83 84 85 86 87} max_length 625}
     }
 }
+
+# The partition after the late change keeps the frozen one's targets and
+# settings, and is held to the specified 53% itself.
+dict set targets d2d_link_eco [dict get $targets d2d_link]
+dict set targets d2d_link_eco utilization {planned 53.0 late_change_um2 0 window {52.0 54.0}}
+set settings_level [expr {$level eq "d2d_link_eco" ? "d2d_link" : $level}]
+
 set target [dict get $targets $level]
 
-set config_file flow/$level/config.mk
-set limits_file signoff/$level.limits.toml
+set config_file flow/$settings_level/config.mk
+set limits_file signoff/$settings_level.limits.toml
 set top_layer   [setting $limits_file top_layer]
 set supply_layer [setting $limits_file top_supply_layer]
 
@@ -140,13 +151,29 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-set planned [dict get $target utilization_pct]
-if {$planned eq ""} {
+set utilization_target [dict get $target utilization]
+if {$utilization_target eq ""} {
     pass [format "utilization %.1f%% of %.0f um2, no target at this level" $utilization $core_area]
-} elseif {$utilization <= $planned} {
-    pass [format "utilization %.1f%% of %.0f um2, planned %.1f%%" $utilization $core_area $planned]
 } else {
-    fail [format "utilization %.1f%% of %.0f um2 exceeds the planned %.1f%%" $utilization $core_area $planned]
+    set late_area [dict get $utilization_target late_change_um2]
+    set planned [dict get $utilization_target planned]
+    lassign [dict get $utilization_target window] low high
+    set judged [expr {100.0 * ($cell_area + $late_area) / $core_area}]
+    set figure [format "utilization %.1f%% of %.0f um2, planned %.1f%%" $utilization $core_area $planned]
+    if {$late_area > 0} {
+        append figure [format ", %.1f%% with the late change's %.0f um2" $judged $late_area]
+    }
+    if {!$finished} {
+        if {$judged <= $high} {
+            pass "$figure, at most $high% before the tree and repairs"
+        } else {
+            fail "$figure, above $high% before the tree and repairs"
+        }
+    } elseif {$judged >= $low && $judged <= $high} {
+        pass "$figure, within $low to $high%"
+    } else {
+        fail "$figure, outside $low to $high%"
+    }
 }
 
 # Vt mix, as a share of the standard cells without fill and taps
