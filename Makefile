@@ -363,15 +363,44 @@ targets-d2d_top: final-d2d_top
 # ----------------------------------------------------------------------------
 
 CI_OUT     = build/ci
+CI_TIMES   = $(CI_OUT)/times.txt
 FUNCTION   = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-reset
+# The function checks of both levels and the flow run side by side, each
+# with a third of the threads. Each step's time goes to CI_TIMES.
+CI_SHARE   = $(shell echo $$(( $(NUM_CORES) / 3 > 1 ? $(NUM_CORES) / 3 : 1 )))
+CI_BRANCHES = ci-function-d2d_link ci-function-d2d_top ci-chain
 
-ci: ci-function ci-model ci-flow ci-early ci-reset
+define timed
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); status=0; $(2) || status=$$?; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_TIMES); exit $$status
+endef
 
-ci-function:
-	$(SIGNOFF) run signoff/d2d_link.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_link
-	$(SIGNOFF) run signoff/d2d_top.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_top
+.PHONY: ci ci-function ci-function-d2d_link ci-function-d2d_top ci-chain ci-model ci-flow ci-early ci-reset
+
+ci:
+	mkdir -p $(CI_OUT)
+	: > $(CI_TIMES)
+	status=0; \
+	$(MAKE) --no-print-directory --output-sync=target -j 3 $(CI_BRANCHES) NUM_CORES=$(CI_SHARE) || status=1; \
+	cat $(CI_TIMES); \
+	exit $$status
+
+ci-function: ci-function-d2d_link ci-function-d2d_top
+
+ci-function-d2d_link:
+	$(call timed,$@,$(SIGNOFF) run signoff/d2d_link.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_link)
+
+ci-function-d2d_top:
+	$(call timed,$@,$(SIGNOFF) run signoff/d2d_top.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_top)
+
+# The flow's steps share one partition folder, so they run in order.
+ci-chain:
+	$(call timed,ci-model,$(MAKE) --no-print-directory ci-model)
+	$(call timed,ci-flow,$(MAKE) --no-print-directory ci-flow)
+	$(call timed,ci-early,$(MAKE) --no-print-directory ci-early)
+	$(call timed,ci-reset,$(MAKE) --no-print-directory ci-reset)
 
 ci-model:
 	python3 model/d2d_ref.py --selftest
