@@ -1076,35 +1076,86 @@ placement check script   ``check-place-d2d_link`` unconstrained endpoints,
 10. Late Change
 ===============
 
+10.1 Function
+-------------
+
 After the first full sign-off the W queue gets SEC-DED protection. A Hsiao code
-covers the 145 stored bits of a W beat with 9 check bits, which go into bits
-153:145 of the W-queue word, in the spare columns. Nine check bits are the
-fewest that suffice, since the 84 columns of weight 3 and 126 of weight 5 give
-210 odd-weight columns for 145 data bits, where 8 check bits give only 120. The
-data bits take the 84 columns of weight 3 and 61 of weight 5. The encoder fits
-in the queue's write stage. The decoder and the correction take one added cycle
-between the W-queue read register and the AXI W register slice, ahead of the
-fabric port. The W path may gain that cycle, and the acknowledge loop of
-section 3.2 is not touched. The outcomes of the decoder are given in the
-following table.
+covers the 145 stored bits of a W beat (data 128, strobe 16, last 1) with 9
+check bits, which go into bits 153:145 of the W-queue word, in the spare
+columns. Nine check bits are the fewest that suffice: the odd-weight columns of
+8 check bits (56 of weight 3, 56 of weight 5, 8 of weight 7) number 120, fewer
+than 145. With 9 check bits the data bits take the 84 columns of weight 3 and
+61 of the 126 of weight 5, chosen so that no row covers more than 62 data bits.
+The reference model generates the matrix, and the RTL, the model and the
+testbench take it from that one source.
 
-=================================== ========================== ======
-Syndrome                            Action                     Code
-=================================== ========================== ======
-zero                                beat sent as read          none
-equal to a column of the code       bit corrected, beat sent   6
-any other value                     beat sent as read          7
-=================================== ========================== ======
+The encoder fits in the queue's write stage. The decoder and the correction
+take one added stage between the W-queue read register and the AXI W register
+slice, ahead of the fabric port. The outcomes are given in the following
+table.
 
-Codes 6 and 7 pulse on ``err_event`` and are counted by the top's existing
-counters, so the top's netlist stays as it is. The change is an ECO on the
-routed partition that keeps its outline, pins and macro locations. The frozen
-RTL and scripts stay unchanged, so that ``make`` rebuilds the frozen database.
-The ECO is a script on that database, with the RTL and testbench change as a
-patch that ``make`` applies to a copy. Its sign-off configurations,
-``d2d_link_eco`` and ``d2d_top_eco``, hold the same limits and a table of the
-frozen design. The change adds about 270 um2 and brings
-the partition from 51% to 53% (section 7.1). The testbench corrupts one and two
-bits of stored W beats and checks that single-bit errors are corrected and
-double-bit errors flagged. The late change is complete when the unchanged top
-assembles the changed partition and signs off.
+=============================== =============================== ======
+Syndrome                        Beat sent                       Code
+=============================== =============================== ======
+zero                            as read                         none
+equal to a data column          with that bit corrected         6
+of weight 1 (a check bit)       as read                         6
+any other value                 all strobes 0, all data 0       7
+=============================== =============================== ======
+
+A beat with an uncorrectable error keeps its WLAST, which comes from the
+burst's length as for every beat, so the burst completes and no byte of the
+beat reaches memory. The write response is passed on unchanged, since the
+ports cannot change and AXI4 here has no poison bit. The counter of code 7 is
+the only record of the loss. The last-bit check of code 5 moves to the added
+stage and compares the corrected bit, and it is not made for a beat with an
+uncorrectable error.
+
+Codes 6 and 7 pulse for one cycle when a beat read from the W queue leaves the
+added stage. A beat that a far-side INIT turns into a beat with no strobes
+still counts, and the beats that the drain makes without a read never count.
+The top counts them with its existing counters, so its netlist stays as it is.
+
+10.2 Pipeline
+-------------
+
+With the added stage a claimed beat reaches its slice three cycles after the
+claim, so one beat per cycle needs five claims (section 3.6). The fifth beat
+has a place of its own: the added stage holds its beat while the W slice has
+no free entry. Its valid, zero, read and error flags have a synchronous reset
+and no clock gate, and its data is gated through the clock-gate wrapper. Its
+zero flag is set from the previous stage's zero flag or from the clear of an
+INIT request, as in the stage before it. The W path gains one cycle, and the
+acknowledge loop of section 3.2 is unchanged at 10 cycles.
+
+10.3 Implementation
+-------------------
+
+The change is an ECO on the routed partition that keeps its outline, pins and
+macro locations, and the top's netlist. The frozen RTL and scripts stay
+unchanged, so that ``make`` rebuilds the frozen database. The ECO is a script
+on that database, with the RTL and testbench change as a patch that ``make``
+applies to a copy. Its sign-off configurations, ``d2d_link_eco`` and
+``d2d_top_eco``, hold the same limits and a table of the frozen design.
+
+The encoder is placed in the channel beside the W macros' write pins, and the
+decoder, the added stage and the flags in the area kept free beside the read
+path (section 7.5). The change adds about 300 um2 (about 1,100 XOR cells and
+160 scan flops) and brings the partition from 51% to about 53%; the floorplan
+check holds the changed partition within 52.0 to 54.0% (section 7.1). The new
+flops are scan flops on the existing ten chains, which grow to at most 640.
+
+10.4 Verification
+-----------------
+
+The errors are injected into the stored words by the W-queue macro's model,
+which flips the bits that the bench names in its plusargs as a beat is
+written, never through a port or logic of the design. Directed runs cover
+every single-bit position of the 154 stored bits, double-bit errors in data,
+strobe, last and check bits, errors on the first beat after a core reset and
+on the last beat of a 16-beat burst, and a clean workload with no error event.
+The top's bench reads the counts of codes 6 and 7 back over APB. The workload
+still gives 1.0 flits per cycle each way and an acknowledge loop of 10 cycles,
+and the W path is at most one cycle longer than in the frozen design. The late
+change is complete when the unchanged top assembles the changed partition and
+signs off.
