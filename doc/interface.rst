@@ -381,6 +381,18 @@ still issued, its write beats carry no strobes, and its response is
 discarded. A W beat that is already presented on the port when the INIT
 request arrives keeps its strobes, for the same reason.
 
+Each W beat is stored in the W queue with a Hsiao SEC-DED code of 9 check
+bits over its data, strobes and last bit, and is checked when it is read. A
+beat with a single-bit error in any of its 154 stored bits is sent as
+written. A beat with an uncorrectable error, such as two flipped bits, is
+sent with all strobes and all data 0 and with ``axi_wlast`` from the burst's
+``awlen`` like every beat, so the burst completes and no byte of the beat
+reaches memory. Its write response is passed on unchanged, because the port
+has no poison or user bit, and the counter of code 7 is the only record of
+the loss. The check adds one cycle to the W path. In the frozen design,
+before the late change, the W queue holds no check bits and every beat is
+sent as read.
+
 5.3 Error Codes
 ---------------
 
@@ -396,10 +408,23 @@ Code  Event
 3     rewind after a replay timer expiry
 4     lane error: skew beyond ``DESKEW_DEPTH`` - 1 cycles, or link loss
 5     protocol error: reserved flit type, a queue written beyond its credits,
-      or a W beat whose last bit disagrees with its burst length
-6     reserved; counted
-7     reserved; counted
+      or a W beat whose last bit, after correction, disagrees with its burst
+      length
+6     W beat read from the W queue with a corrected error, in a data, strobe
+      or last bit or in a check bit
+7     W beat read from the W queue with an uncorrectable error, sent with
+      strobes and data 0
 ===== ======================================================================
+
+Codes 6 and 7 pulse once for each beat read from the W queue, in the first
+cycle in which the beat is held in the W register slice. That is the cycle in
+which the beat is presented on the port when no earlier beat waits. A beat
+that an INIT request strips of its strobes still counts, while the beats that
+the partition makes itself to complete a burst after that request never
+count.
+Code 5 is not reported for a beat with an uncorrectable error. In the frozen
+design, before the late change, codes 6 and 7 are never reported and the top
+counts them from the start, so the change needs no change of the top.
 
 The states in which each code can be reported are given in the following
 table. The flit that ends INIT_ANSWER is processed as in ACTIVE, so codes 1,
@@ -415,7 +440,9 @@ Code  States
 4     TRAINING (skew), INIT_WAIT, INIT_ANSWER and ACTIVE (link loss)
 5     INIT_ANSWER and ACTIVE for a reserved type or a queue written beyond its
       credits, any state for a W beat with a wrong last bit
-6, 7  not reported (reserved)
+6, 7  any state, because W beats are read whenever a burst is waiting, in
+      training and after a retrain as well (never reported in the frozen
+      design)
 ===== =========================================================================
 
 An alignment attempt that fails restarts at once. The first failed attempt of a
