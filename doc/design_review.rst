@@ -155,3 +155,86 @@ CE1  After a retrain the sender   medium   Whenever ``far_ack``         ``d2d_li
      extra NAK episode can
      follow.
 ==== ============================ ======== ============================ ==========================
+
+Late Change
+===========
+
+The late change of section 10 of the specification (SEC-DED on the W queue)
+was reviewed in the same way before its patch was written, against the
+specification, the interface manual and the frozen RTL and database. The
+findings and the fixes made to section 10 are listed in the following table.
+The runs named are those of the changed design's benches, applied by ``make``
+to a copy.
+
+==== ============================ ======== ============================ ==========================
+ID   Failing case                 Severity Fix, or reason for none      Covered by
+==== ============================ ======== ============================ ==========================
+L1   The added stage makes a W    high     Five claims, and the added   ``d2d_link_tb
+     claim last five cycles. With          stage holds its beat while   +test=workload``
+     four claims the W path runs           the W slice is full, so it   (1.0 flit per cycle),
+     at 4/5 rate (0.954 flits per          is the fifth place (section  ``+test=credits``
+     cycle); with five claims and          10.2).
+     a four-beat slice, beats are
+     lost or reordered under
+     stalls.
+L2   Only the data gains the      medium   The valid, zero, last and    ``d2d_link_tb
+     stage: every beat reaches             read flags move with the     +test=workload``,
+     the port one place late.              data, and code 5 compares    ``+test=secded_double``
+     Code 5 compares the                   the corrected last bit and   (wrong last bit with bit
+     uncorrected last bit, so a            skips uncorrectable beats    144 inverted)
+     corrected error in bit 144            (section 10.1).
+     also raises code 5.
+L3   A beat in the stage before   medium   The added stage's zero flag  ``d2d_link_tb
+     the added one when an INIT            takes the clear as well      +test=secded_double``
+     request clears the link               (section 10.2).              (burst held at W across
+     keeps its strobes one cycle                                        a far-side reset)
+     later than rule 9 allows.
+L4   Every beat is encoded at     high     The W macro's model flips    ``d2d_link_tb
+     write, so nothing at the              the stored bits that the     +test=secded_single``,
+     ports can create a stored             bench names in its plusargs  ``+test=secded_double``,
+     error, and the bench may not          (section 10.4).              ``d2d_top_tb
+     reach inside the design.                                           +test=secded_counts``
+L5   Codes 6 and 7 taken from     medium   They pulse once when a beat  ``d2d_link_tb
+     the decoder unqualified are           read from the queue leaves   +test=secded_single``
+     unknown after reset and               the added stage; drain       (exact counts), ``make
+     repeat every idle cycle and           beats never count (section   reset-check`` on the
+     on drain beats.                       10.1).                       changed RTL
+L6   A double-bit error sends     high     The beat is sent with all    ``d2d_link_tb
+     known-bad data, and possibly          strobes and data 0 and       +test=secded_double``
+     byte lanes never enabled, to          WLAST from the burst         (strobes 0, data 0,
+     memory with only a counter            length; the response passes  bursts complete)
+     to show it.                           unchanged, since the ports
+                                           have no poison bit (section
+                                           10.1).
+L7   About 160 new flops: left    medium   The new flops are scan flops ECO run, ``scan-check``
+     off the chains the scan               on the ten chains, which     and the floorplan check
+     checks fail, stitched the             grow to at most 640 (section on the changed database
+     chains pass the 625 limit.            10.3).                       (planned)
+L8   The change's area with a     medium   The added stage is the fifth ECO run, floorplan check
+     fifth slice entry reaches             place, so no fifth entry;    on the changed database
+     the room left below 53%,              the encoder is placed beside (52.0 to 54.0%)
+     and only the read path has            the write pins (section      (planned)
+     room kept for it.                     10.3).
+L9   The interface manual lists   low      Codes 6 and 7 defined in the Interface manual, section
+     codes 6 and 7 as reserved,            interface manual; the        5.3; ``structure`` in
+     and the sign-off allows them          changed partition's sign-off the changed partition's
+     as constant outputs.                  drops that allowance.        sign-off (planned)
+L10  The column counts of section low      Counted on one basis (120    Reference model
+     10 mix two bases, and the             for 8 check bits), and the   self-test (columns
+     61 weight-5 columns are not           matrix generated by the      distinct and odd, rows
+     given.                                model with rows of at most   of at most 62)
+                                           62 data bits.
+L11  An error in a check bit      low      A syndrome of weight 1 is    ``d2d_link_tb
+     alone matches no data                 correctable, code 6 (section +test=secded_single``
+     column and would lose a               10.1).                       (check bits 145 to 153)
+     good beat's strobes.
+L12  Reset and gating of the      low      Flags with a synchronous     ``d2d_link_tb
+     added stage unspecified: a            reset and no clock gate;     +test=secded_single``
+     stale beat could survive a            data through the wrapper     (core reset with a beat
+     core reset behind a clock             (section 10.2).              in the added stage)
+     gate.
+L13  The frozen partition's own   low      The changed partition's      Sign-off of both levels,
+     sign-off fails, so the                sign-off carries the frozen  frozen and changed
+     change does not start from            one's open misses as pending (planned)
+     a signed-off database.                rows until they are closed.
+==== ============================ ======== ============================ ==========================
