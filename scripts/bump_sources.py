@@ -4,23 +4,26 @@
 # ============================================================================
 """Rewrite the [power] sources of signoff/d2d_top.toml between its markers.
 
-The bumps and the M9 strap pattern are those of flow/d2d_top/pdn.tcl. A bump
-feeds every strap of its net that lies wholly under its pad, at points 2 um
-apart along the strap.
+The bumps and the M9 strap pattern are those of flow/d2d_top/pdn.tcl, and
+the die is the one of flow/d2d_top/config.mk. Every bump whose pad lies on
+the die is used. A bump feeds every strap of its net that lies wholly under
+its pad, at points 2 um apart along the strap.
 """
 
 import pathlib
+import re
 import sys
 
-CONFIG = pathlib.Path(__file__).resolve().parent.parent / "signoff" / "d2d_top.toml"
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CONFIG = ROOT / "signoff" / "d2d_top.toml"
+FLOW_CONFIG = ROOT / "flow" / "d2d_top" / "config.mk"
 BEGIN = "# Sources below are written by scripts/bump_sources.py."
 END = "# End of the written sources."
 
 # Bump grid
 BUMP_PITCH = 40.0
 FIRST_COLUMN = 25.0
-ROWS = (30.0, 70.0, 110.0)
-DIE_WIDTH = 1010.0
+FIRST_ROW = 30.0
 PAD = 16.0
 
 # M9 straps
@@ -34,16 +37,27 @@ def bump_net(column, row):
     return "VDD" if (column + row) % 2 == 0 else "VSS"
 
 
-def sources(net):
+def die_size():
+    match = re.search(r"^export DIE_AREA\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$",
+                      FLOW_CONFIG.read_text(), re.MULTILINE)
+    if not match:
+        sys.exit(f"bump_sources: no DIE_AREA in {FLOW_CONFIG}")
+    x0, y0, x1, y1 = (float(value) for value in match.groups())
+    return x1 - x0, y1 - y0
+
+
+def sources(net, die_width, die_height):
     lines = []
-    for row, y in enumerate(ROWS):
+    row = 0
+    y = FIRST_ROW
+    while y + PAD / 2.0 <= die_height:
         column = 0
         x = FIRST_COLUMN
-        while x + PAD / 2.0 <= DIE_WIDTH:
+        while x + PAD / 2.0 <= die_width:
             if bump_net(column, row) == net:
                 straps = []
                 center = FIRST_STRAP[net]
-                while center < DIE_WIDTH:
+                while center < die_width:
                     if abs(center - x) + STRAP_WIDTH / 2.0 <= PAD / 2.0:
                         straps.append(center)
                     center += STRAP_PITCH
@@ -52,6 +66,8 @@ def sources(net):
                     lines.append(f"    {points},")
             column += 1
             x += BUMP_PITCH
+        row += 1
+        y += BUMP_PITCH
     return lines
 
 
@@ -61,10 +77,11 @@ def main():
         sys.exit(f"bump_sources: {CONFIG} needs one line '{BEGIN}' and one line '{END}'")
     head, rest = text.split(BEGIN + "\n")
     _, tail = rest.split(END + "\n")
+    die_width, die_height = die_size()
     block = [BEGIN]
     for net in ("VDD", "VSS"):
         block.append(f"sources.{net} = [")
-        block.extend(sources(net))
+        block.extend(sources(net, die_width, die_height))
         block.append("]")
     block.append(END)
     CONFIG.write_text(head + "\n".join(block) + "\n" + tail)

@@ -88,8 +88,8 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/d2d_top/synth_canonicalize.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 1010 153
-export CORE_AREA           = 1.08 1.08 1008.92 151.92
+export DIE_AREA            = 0 0 1010 145.26
+export CORE_AREA           = 1.08 1.08 1008.92 144.18
 export MAX_ROUTING_LAYER   = M7
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
