@@ -14,7 +14,9 @@ $(shell mkdir -p $(TMPDIR))
 # DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile fails under parallel jobs (a stage's files are
+# missed), so it always runs one job at a time.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # A trial of the partition can run in a folder of its own under build/.
@@ -397,10 +399,10 @@ ci-function-d2d_top:
 
 # The flow's steps share one partition folder, so they run in order.
 ci-chain:
-	$(call timed,ci-model,$(MAKE) --no-print-directory ci-model)
-	$(call timed,ci-flow,$(MAKE) --no-print-directory ci-flow)
-	$(call timed,ci-early,$(MAKE) --no-print-directory ci-early)
-	$(call timed,ci-reset,$(MAKE) --no-print-directory ci-reset)
+	$(call timed,ci-model,$(MAKE) -j1 --no-print-directory ci-model)
+	$(call timed,ci-flow,$(MAKE) -j1 --no-print-directory ci-flow)
+	$(call timed,ci-early,$(MAKE) -j1 --no-print-directory ci-early)
+	$(call timed,ci-reset,$(MAKE) -j1 --no-print-directory ci-reset)
 
 ci-model:
 	python3 model/d2d_ref.py --selftest
