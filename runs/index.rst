@@ -41,4 +41,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 019   link, make signoff         sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
 019   top, make signoff          sign-off        -39.8      -0.39      -11.5     0        2804  83% utilization
 020   link, net names apart      sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
+021   link, supply vias at SRAMs sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -10,10 +10,11 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 **Status: not signed off.** `make signoff` has rebuilt both levels from a clean checkout to GDS and run the
 sign-off on each, and flat timing across them (runs 017 and 019). Neither level passes; every miss stands in
-`signoff/pending` with its figure and cause. Run 019's partition netlist could not be read, because two of its
-nets shared their buffers' names; the partition was rebuilt with the names apart (run 020) and the top judged
-again against it, but a full `make signoff` from that commit has not been run. RTL freeze stands at commit
-`5c9cb9c`; the late change has not been started.
+`signoff/pending` with its figure and cause. Since then the partition was rebuilt with legal supply vias at its
+SRAMs (run 021, sign-off open on its PHY input timing alone), and the block was brought to the locked outline of
+1,010 x 145.26 um (run 022, routed, not yet signed off). RTL freeze stands at commit `5c9cb9c`. The late change
+(SEC-DED on the W queue) exists as a reviewed specification and as patches for a copy in `eco/`, whose benches
+pass on RTL and synthesis netlists; the ECO on the routed database is not yet written into the flow.
 
 ## Targets and results
 
@@ -27,13 +28,13 @@ power, so those figures are estimates.
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
 | Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 020 |
 | Top's own cells after synthesis | about 13,000 | 13,115 | run 019 |
-| Partition setup at SS / hold at FF | 0 / 0 | -2.8 ps (5 endpoints) / -13.4 ps (153 endpoints), PHY inputs | run 020, sign-off |
+| Partition setup at SS / hold at FF | 0 / 0 | -2.8 ps (5 endpoints) / -13.4 ps (153 endpoints), PHY inputs | runs 020 and 021, sign-off |
 | Top setup at SS / hold at FF | 0 / 0 | -39.8 ps (95 endpoints) / -11.5 ps (22 endpoints) | run 019, sign-off |
 | Flat setup / hold across both levels | 0 / 0 | -42.0 ps at SS (reset into the partitions) / -11.5 ps at FF | `make flat-timing`, runs 019 and 020 |
 | Port registers against the top's mean | within 30 ps | -39.2 to +28.1 ps at SS, within 23.9 ps at FF | `make flat-timing`, runs 019 and 020 |
 | Partition utilization | 53% | 50.9% of a 14,786 um2 core | run 019 |
 | Partition outline | | die 117 x 131 um, core 114.84 x 128.84 um | run 019 |
-| Block outline and aspect | about 7:1 | die 1,010 x 153 um (6.6:1), core 1,007.84 x 150.84 um | run 019 |
+| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um | run 022, flow |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
 | SLVT share | at most 35% of cells | partition 19.3%, top 15.5% | `make targets-d2d_link`, `targets-d2d_top`, run 019 |
 | Static IR drop | 0.6% partition, 2.4% top | partition 0.43% (VDD), top 2.14% (VSS) | runs 020 and 019, sign-off |
@@ -47,16 +48,21 @@ power, so those figures are estimates.
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Partition: setup at SS and hold at FF on the PHY input registers. Their clock branch arrives 33 ps before the
-  mean at SS and 48 ps after it at FF, most likely because it has more wire delay than the gated bulk that sets
-  the mean.
+- Partition: setup at SS and hold at FF on the PHY input registers. By sign-off's measure their clock arrives 5
+  to 33 ps after the mean at SS and 2 to 23 ps at FF, so the branch tracks the bulk; the misses come from hold
+  buffers put in on estimated wires (run 021). A repair after detailed routing on extracted parasitics is the
+  planned fix.
 - Top: setup from the core register block's capture_addr registers, behind a clock gate whose branch launches
-  them 108 ps late; hold from the register slices into the same block; data slew on two pins; and DRC rule
-  M4.W.3 at the via arrays from M5 to M4 under the partition's M5 straps.
+  them 108 ps late; hold from the register slices into the same block; data slew on two pins (run 019). The
+  DRC markers of rule M4.W.3 came from the partition's supply vias, which run 021 replaced; a probe of the
+  partition's GDS finds none, but the top's DRC has not been run on it.
+- Top at the locked outline (run 022): routed, not signed off. Its global route had no overflow and an estimated
+  setup slack of -5.0 ps.
 - Flat: the reset reaches the partitions' pins with a slow edge, which the partition's view does not count, and
   the partitions' port registers lie up to 39.2 ps from the top's mean at SS.
-- A full `make signoff` from the commit that names the SRAM clock branch nets apart has not been run.
-- The late change (SEC-DED on the W queue) has not been started.
+- No full `make signoff` has been run since commit `3644ea3`.
+- The late change: its ECO script on the routed partition, its sign-off configurations and its runs are not
+  yet written. The patches in `eco/` are applied by hand to a copy so far.
 
 ## Building and testing
 
@@ -68,7 +74,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 the flow of `d2d_link` through placement at 889 ps with the project's placement and floorplan checks and the scan
 shift simulation of its chains, the four-state reset simulation, the top's synthesis, and `signoff run --early`
 on the placed partition and on the top's netlist. Each of the project's checks is also shown failing on its bad
-case in `tests/cases/`. `.ci/run` installs what it needs and calls it.
+case in `tests/cases/`. The function checks of the two levels and the chain of flow steps run side by side, a
+third of the threads each, and each step's time is written to `build/ci/times.txt`. `.ci/run` installs what it
+needs and calls it with all the machine's threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, writes the partition's views, runs `signoff run` in
 full on each level, and then the project's own scripts: the floorplan and target checks on the finished
@@ -102,4 +110,5 @@ as a flat parameter with the same bits and an unpacked array, and prints the dif
 | `scripts/` | the project's own checks and picture scripts |
 | `doc/` | specification (`plan.rst`), interface manual, review table, port budgets |
 | `runs/` | run table and records |
+| `eco/` | the late change as patches to a copy of `rtl/`, `model/` and `tb/` |
 | `tests/cases/` | inputs the project wrote: CRC vectors and the checks' bad cases |
