@@ -84,3 +84,39 @@ full run.
 The port-register skew is 32.7 ps at SS (limit 44.5 ps), the clock slew
 45.4 ps, and the utilization check reads 50.9% of 14,786 um2, or 52.7% with
 the late change's planned 270 um2.
+
+4. Block at the Locked Outline
+==============================
+
+The locked limits hold the block to 147,000 um2. Run 022 places the row of
+partitions and the south strip as before and shrinks the north strip from
+about 15.5 um to about 8.5 um, for a die of 1,010 x 145.26 um (146,713 um2,
+6.95:1). The bump rows at 30, 70 and 110 um all still lie on the die, so the
+power sources of the top's sign-off are unchanged. The figures of the flow are
+given in the following table.
+
+============================== ================ ================
+Item                           Run 019          Run 022
+============================== ================ ================
+Die                            1,010 x 153 um   1,010 x 145.26 um
+Design area, utilization       125,521 um2, 83% 125,519 um2, 87%
+Global route overflow          0                0
+Setup WNS after global route   +0.5 ps          -5.0 ps
+Setup TNS after global route   0                -84 ps
+Detailed route violations      0                0
+Detailed route time            42 min 50 s      95 min 50 s
+============================== ================ ================
+
+At global route the repair's worst endpoints were the partitions' PHY input
+pins of links 1 to 3 (``g_link[3].u_link/phy_rx_data[117]`` at -10.4 ps during
+repair). Run 022 ran at 10 threads beside other work, in place of 12, so its
+repairs differ from run 019's. Its detailed route was clean, but the top's
+sign-off was not run on it before this record was written, so its timing,
+drop and DRC are not known.
+
+5. Not Run
+==========
+
+The top's sign-off and DRC on run 021's partition and run 022's outline, flat
+timing, the scan shift simulation of the final databases and the target checks
+of the finished top were not run.
