@@ -110,13 +110,44 @@ Detailed route time            42 min 50 s      95 min 50 s
 At global route the repair's worst endpoints were the partitions' PHY input
 pins of links 1 to 3 (``g_link[3].u_link/phy_rx_data[117]`` at -10.4 ps during
 repair). Run 022 ran at 10 threads beside other work, in place of 12, so its
-repairs differ from run 019's. Its detailed route was clean, but the top's
-sign-off was not run on it before this record was written, so its timing,
-drop and DRC are not known.
+repairs differ from run 019's. Its detailed route was clean.
+
+The top's sign-off then ran on run 022 and run 021's partition (signoff 1.6d,
+-j 8, 4,265 s for DRC alone). Its verdict was SIGNOFF FAIL with 24 checks
+passed. The M4.W.3 markers are gone, so DRC failed only because nothing fails
+under that pending row any more. The other misses are listed below.
+
+::
+
+    fail setup/func/SS: -0.041282 ns (at least 0), u_core_regs/capture_addr[5]$_DFF_P_/QN
+         to u_core_regs/select_read[1]$_DFF_P_/D; 238 of 8457 endpoints miss, by 1.347 ns in all
+    fail hold/func/FF: -0.006139 ns (at least 0), g_slice[7].u_slice/offset[3]$_DFFE_PP_/QN
+         to u_core_regs/g_link_regs[6].b_depth[6]$_DFF_P_/SI; 11 of 8427 endpoints miss
+    fail slew/func/SS: 7 pins over; worst g_slice[0].u_slice/_1531_/Y 0.3714 ns (at most 0.32)
+    fail slew/func/TT: 74.36 ps (at most 60), u_reset_sync/u_core_reset/stage[0][1]$_DFF_P_/CLK
+    fail die_area_um2: 1.4671e+05, recorded as 1.5453e+05 (within 3.09e+03)
+
+The record check compares with the figures of run 019's outline, and is
+renewed by the next run with ``--record``. The clock slew miss is new: the
+flow moved the core reset synchronizer three levels up its tree to bring the
+reset into the partitions from -163.5 to -17.0 ps at SS, onto a net whose
+width it estimates faster than sign-off extracts. The figures of the two
+outlines are compared in the following table.
+
+============================== ================ ================
+Sign-off figure                Run 019          Run 022
+============================== ================ ================
+Setup at SS                    -39.8 ps (95)    -41.3 ps (238)
+Hold at FF                     -11.5 ps (22)    -6.1 ps (11)
+Hold at TT                     -5.4 ps (5)      +0.3 ps
+Static IR drop                 2.14%            2.15%
+Port skew                      --               40.3 ps
+Clock slew at TT               --               74.4 ps
+DRC markers judged             2,804            0
+============================== ================ ================
 
 5. Not Run
 ==========
 
-The top's sign-off and DRC on run 021's partition and run 022's outline, flat
-timing, the scan shift simulation of the final databases and the target checks
-of the finished top were not run.
+Flat timing on run 022, the scan shift simulation of the final databases and
+the target checks of the finished top were not run.

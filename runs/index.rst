@@ -42,5 +42,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 019   top, make signoff          sign-off        -39.8      -0.39      -11.5     0        2804  83% utilization
 020   link, net names apart      sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
 021   link, supply vias at SRAMs sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
-022   top, 1,010 x 145.26 um     detailed route  -5.0       -0.084     --        0        0     87% utilization
+022   top, 1,010 x 145.26 um     sign-off        -41.3      -1.35      -6.1      0        0     87% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
