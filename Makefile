@@ -422,3 +422,192 @@ ci-scan: place-d2d_link
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/d2d_link.toml --early $(LINK_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_link
 	$(SIGNOFF) run signoff/d2d_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_top
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+#
+# make handoff writes the views of both levels into build/handoff/LEVEL from
+# their finished databases, with a manifest that names the source of every
+# file. No stage of the flow runs here, so a missing database, GDS or
+# parasitics file stops the target. HANDOFF_LEVEL=eco hands off the late
+# change's databases by the same rules.
+
+HANDOFF_LEVEL ?= frozen
+
+ifeq ($(HANDOFF_LEVEL),frozen)
+HANDOFF_LINK_WORK    ?= $(LINK_WORK)
+HANDOFF_TOP_WORK     ?= build/d2d_top
+HANDOFF_LINK_SIGNOFF ?= build/signoff/d2d_link
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/d2d_top
+else ifeq ($(HANDOFF_LEVEL),eco)
+HANDOFF_LINK_WORK    ?= build/eco/d2d_link
+HANDOFF_TOP_WORK     ?= build/eco/d2d_top
+HANDOFF_LINK_SIGNOFF ?= build/signoff/d2d_link_eco
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/d2d_top_eco
+else
+$(error HANDOFF_LEVEL is frozen or eco, not '$(HANDOFF_LEVEL)')
+endif
+
+HANDOFF_DIR     ?= build/handoff/$(HANDOFF_LEVEL)
+HANDOFF_CORNERS  = slow fast typical
+HANDOFF_MODES    = func shift
+HANDOFF_RESULTS_d2d_link = $(HANDOFF_LINK_WORK)/results/asap7/d2d_link/base
+HANDOFF_RESULTS_d2d_top  = $(HANDOFF_TOP_WORK)/results/asap7/d2d_top/base
+HANDOFF_SIGNOFF_d2d_link = $(HANDOFF_LINK_SIGNOFF)
+HANDOFF_SIGNOFF_d2d_top  = $(HANDOFF_TOP_SIGNOFF)
+
+# The top is timed with the partition's hand-off views. Its configuration
+# names no typical corner, so the list is given here.
+HANDOFF_BLOCK_SDC_d2d_link = constraints/d2d_link.sdc
+HANDOFF_BLOCK_SDC_d2d_top  = constraints/d2d_top.sdc
+
+HANDOFF_FLOW_d2d_link = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
+                        WORK_HOME=$(CURDIR)/$(HANDOFF_LINK_WORK)
+HANDOFF_FLOW_d2d_top  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk \
+                        WORK_HOME=$(CURDIR)/$(HANDOFF_TOP_WORK) \
+                        BLOCK_SDC=$(CURDIR)/constraints/d2d_top.sdc \
+                        LINK_VIEWS=$(CURDIR)/$(HANDOFF_DIR)/d2d_link \
+                        LINK_ROUTED=$(CURDIR)/$(HANDOFF_RESULTS_d2d_link) \
+                        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(LINK_VIEWS)/d2d_link_typical.lib \
+                                           $$(filter-out $$(LINK_SLOW_LIB),$$(ADDITIONAL_LIBS))'
+HANDOFF_NEEDS_d2d_link =
+HANDOFF_NEEDS_d2d_top  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/d2d_link/d2d_link_$(corner).lib) \
+                         $(HANDOFF_DIR)/d2d_link/d2d_link.lef
+
+# Sign-off's extracted parasitics are used where its run exists. Without
+# them the database is extracted here, with the flow's rules, and the one
+# extraction serves every corner.
+signoff_corner = $(patsubst slow,SS,$(patsubst fast,FF,$(patsubst typical,TT,$(1))))
+handoff_spef_source = $(if $(wildcard $(HANDOFF_SIGNOFF_$(1))/parasitics/SS.spef), \
+                          $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call signoff_corner,$(2)).spef, \
+                          $(HANDOFF_DIR)/extracted/$(1).spef)
+
+handoff_views = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+
+# One line of a level's sources: view, corner or mode, file, source
+handoff_row = printf '%s %s %s %s\n' $(strip $(1)) $(strip $(2)) $(strip $(3)) "$(strip $(4))";
+
+# $(1) is the level. Each Liberty view is written in a session of its own,
+# because with several corners loaded the fast view takes the slow clock to
+# output. Every session writes the LEF again. A failed session removes its
+# view, which may be half written, so that make runs it again.
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_RESULTS_$(1))/6_final.gds
+	install -D -m 644 $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib): $(HANDOFF_DIR)/$(1)/$(1)_%.lib: \
+        $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_RESULTS_$(1))/6_final.spef $(HANDOFF_BLOCK_SDC_$(1)) \
+        $(HANDOFF_NEEDS_$(1))
+	mkdir -p $$(@D)
+	$$(HANDOFF_FLOW_$(1)) VIEW_SOURCE=6_final VIEWS_DIR=$(CURDIR)/$$(@D) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+	    CORNERS=$$* RUN_LOG_NAME_STEM=handoff_$$* run \
+	    || { rm -f $$@; exit 1; }
+	test -s $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_slow.lib
+	test -s $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_NEEDS_$(1))
+	mkdir -p $$(@D)
+	$$(HANDOFF_FLOW_$(1)) HANDOFF_ODB=$(CURDIR)/$$< HANDOFF_DIR=$(CURDIR)/$$(@D) HANDOFF_VIEW=netlist \
+	    CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl RUN_LOG_NAME_STEM=handoff_netlist run \
+	    || { rm -f $$@; exit 1; }
+	test -s $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: $(call handoff_spef_source,$(1),$(corner))
+	install -D -m 644 $$< $$@
+)
+
+$(HANDOFF_DIR)/extracted/$(1).spef: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_NEEDS_$(1))
+	mkdir -p $$(@D)
+	$$(HANDOFF_FLOW_$(1)) HANDOFF_ODB=$(CURDIR)/$$< HANDOFF_DIR=$(CURDIR)/$$(@D) HANDOFF_VIEW=parasitics \
+	    CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl RUN_LOG_NAME_STEM=handoff_parasitics run \
+	    || { rm -f $$@; exit 1; }
+	test -s $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: \
+        $(HANDOFF_RESULTS_$(1))/6_final.odb constraints/$(1)_%.sdc constraints/$(1).sdc \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) $(HANDOFF_NEEDS_$(1))
+	$$(HANDOFF_FLOW_$(1)) HANDOFF_ODB=$(CURDIR)/$$< HANDOFF_DIR=$(CURDIR)/$$(@D) HANDOFF_VIEW=$$* \
+	    HANDOFF_CONSTRAINTS=$(CURDIR)/constraints CORNERS='$(HANDOFF_CORNERS)' \
+	    RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$* run \
+	    || { rm -f $$@; exit 1; }
+	test -s $$@
+
+$(HANDOFF_DIR)/$(1)/sources.txt: $(call handoff_views,$(1))
+	{ \
+	    $(call handoff_row,gds,-,$(1).gds,$(HANDOFF_RESULTS_$(1))/6_final.gds) \
+	    $(call handoff_row,lef,-,$(1).lef,flow/lib/views.tcl on $(HANDOFF_RESULTS_$(1))/6_final.odb) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,liberty,$(corner),$(1)_$(corner).lib, \
+	        flow/lib/views.tcl on $(HANDOFF_RESULTS_$(1))/6_final.odb and 6_final.spef \
+	        with $(firstword $(HANDOFF_BLOCK_SDC_$(1))))) \
+	    $(call handoff_row,verilog,-,$(1).v,flow/lib/handoff.tcl on $(HANDOFF_RESULTS_$(1))/6_final.odb) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,spef,$(call signoff_corner,$(corner)), \
+	        $(1)_$(corner).spef,$(call handoff_spef_source,$(1),$(corner)))) \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,sdc,$(mode),$(1)_$(mode).sdc, \
+	        flow/lib/handoff.tcl from constraints/$(1)_$(mode).sdc)) \
+	} > $$@
+endef
+
+$(foreach level,d2d_link d2d_top,$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff handoff-views test-handoff
+
+# The views of one level share a LEF and a log folder, so the sessions run
+# one at a time.
+handoff:
+	$(MAKE) -j1 --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_DIR)/d2d_link/sources.txt $(HANDOFF_DIR)/d2d_top/sources.txt
+	{ \
+	    echo "# Hand-off views of Borba-D2D, level $(HANDOFF_LEVEL), from commit $$(git describe --always --dirty)"; \
+	    echo "#"; \
+	    echo "# Each SDC is written by write_sdc from the level's mode constraints,"; \
+	    echo "# read on the finished database with the three corners' parasitics of"; \
+	    echo "# this folder. Its port budgets count from the register nearest the mean"; \
+	    echo "# clock arrival at all three corners, which it names as -reference_pin."; \
+	    echo "# Times are in ps and capacitances in fF, the units of the ASAP7 libraries."; \
+	    echo "# Sign-off's SPEF files use '|' as the hierarchy divider."; \
+	    echo "#"; \
+	    printf '%-8s %-8s %-32s %-12s  %s\n' "# view" corner file sha256 source; \
+	    for level in d2d_link d2d_top; do \
+	        while read -r view corner file source; do \
+	            sum=$$(sha256sum $(HANDOFF_DIR)/$$level/$$file | cut -c1-12); \
+	            printf '%-8s %-8s %-32s %-12s  %s\n' $$view $$corner $$level/$$file $$sum "$$source"; \
+	        done < $(HANDOFF_DIR)/$$level/sources.txt; \
+	    done; \
+	} > $(HANDOFF_DIR)/MANIFEST
+	cat $(HANDOFF_DIR)/MANIFEST
+
+# The target must stop on a level whose finished database is missing, and
+# must not fall back to estimated wires when the flow's SPEF is missing.
+HANDOFF_CASES = build/handoff/cases
+
+test-handoff:
+	mkdir -p $(HANDOFF_CASES)/link/results/asap7/d2d_link/base
+	! $(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_CASES)/views \
+	    HANDOFF_LINK_WORK=$(HANDOFF_CASES)/none > $(HANDOFF_CASES)/none.log 2>&1
+	grep "No rule to make target '$(HANDOFF_CASES)/none/results/asap7/d2d_link/base/6_final.gds'" \
+	    $(HANDOFF_CASES)/none.log
+	ln -sf $(CURDIR)/$(HANDOFF_RESULTS_d2d_link)/6_final.gds $(CURDIR)/$(HANDOFF_RESULTS_d2d_link)/6_final.odb \
+	    $(HANDOFF_CASES)/link/results/asap7/d2d_link/base
+	! $(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_CASES)/views \
+	    HANDOFF_LINK_WORK=$(HANDOFF_CASES)/link > $(HANDOFF_CASES)/no_spef.log 2>&1
+	grep "No rule to make target '$(HANDOFF_CASES)/link/results/asap7/d2d_link/base/6_final.spef'" \
+	    $(HANDOFF_CASES)/no_spef.log
+
+# Pin lists in doc/, written from the routed databases and committed
+PIN_STAGE ?= 6_final
+
+.PHONY: pin-list
+
+pin-list: $(LINK_RESULTS)/$(PIN_STAGE).odb $(TOP_RESULTS)/$(PIN_STAGE).odb
+	PIN_ODB=$(LINK_RESULTS)/$(PIN_STAGE).odb PIN_CSV=doc/pins_d2d_link.csv \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/pin_list.tcl
+	PIN_ODB=$(TOP_RESULTS)/$(PIN_STAGE).odb PIN_CSV=doc/pins_d2d_top.csv \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/pin_list.tcl

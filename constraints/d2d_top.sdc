@@ -66,12 +66,16 @@ set reset_inputs   [get_ports {rst_n presetn}]
 # ----------------------------------------------------------------------------
 
 # The interfaces that carry a budget in the mode are driven by BUFx2, and
-# every other input by BUFx4.
+# every other input by BUFx4. Views for integration are written without
+# driving cells, because the timing model would count the clock port's
+# driver into every arc.
 set budget_inputs [dict get [dict create \
     func  [concat $phy_inputs $axi_inputs $apb_inputs] \
     shift [concat $scan_inputs $apb_scan_in]] $top_mode]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $budget_inputs
+if {![info exists writing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $budget_inputs
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

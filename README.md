@@ -86,7 +86,9 @@ took 4 h 20 min with 12 threads (run 019).
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
-one corner a session); `pictures` (the routed pictures in `doc/images`). The top takes the partition's views and
+one corner a session); `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`,
+described in the integration datasheet); `pin-list` (the pin lists `doc/pins_d2d_link.csv` and
+`doc/pins_d2d_top.csv`); `pictures` (the routed pictures in `doc/images`). The top takes the partition's views and
 GDS from the partition's results folder. Every stage keeps its database under `build/`, which is a folder of its
 own and never committed.
 
@@ -108,7 +110,7 @@ as a flat parameter with the same bits and an unpacked array, and prints the dif
 | `flow/` | ORFS settings and hooks per level, and the Tcl library |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | the project's own checks and picture scripts |
-| `doc/` | specification (`plan.rst`), interface manual, review table, port budgets |
+| `doc/` | specification (`plan.rst`), interface manual, review table, port budgets, integration datasheet and pin lists |
 | `runs/` | run table and records |
 | `eco/` | the late change as patches to a copy of `rtl/`, `model/` and `tb/` |
 | `tests/cases/` | inputs the project wrote: CRC vectors and the checks' bad cases |
