@@ -319,29 +319,66 @@ test-flat-timing:
 # step runs, and the target fails if any of them failed. The partition's
 # run stays in build/signoff/d2d_link, where the top's levels check reads
 # it.
+#
+# Steps that share no files run side by side, with the threads split
+# between them: the partition's sign-off beside the top's flow, the top's
+# sign-off beside the scripts on the finished databases, and flat timing
+# beside the hand-off views. The top's flow reads the partition's views, so
+# they are written first.
 
 SIGNOFF      ?= signoff
 SIGNOFF_LOG   = build/signoff/steps.txt
-SIGNOFF_STEPS = signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top \
-                reset-check test-reset-check scan-check-final test-scan-check flat-timing test-flat-timing
+SIDE_CORES    = $(shell echo $$(( $(NUM_CORES) / 3 > 1 ? $(NUM_CORES) / 3 : 1 )))
+MAIN_CORES    = $(shell echo $$(( $(NUM_CORES) - $(SIDE_CORES) > 1 ? $(NUM_CORES) - $(SIDE_CORES) : 1 )))
+SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 2
 
 .PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top scan-check-final
+.PHONY: signoff-run-d2d_link signoff-run-d2d_top signoff-views signoff-scripts
 
 scan-check-final:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final
 
+# One step, with its verdict in the log. It never stops the others. The
+# steps beside the top's flow and sign-off take a third of the threads.
+CORES_final-d2d_top          = $(MAIN_CORES)
+CORES_signoff-run-d2d_top    = $(MAIN_CORES)
+CORES_signoff-run-d2d_link   = $(SIDE_CORES)
+CORES_signoff-scripts        = $(SIDE_CORES)
+
+step-%:
+	@if $(MAKE) --no-print-directory $* NUM_CORES=$(or $(CORES_$*),$(NUM_CORES)); then \
+	    echo "PASS  $*" >> $(SIGNOFF_LOG); \
+	else \
+	    echo "FAIL  $*" >> $(SIGNOFF_LOG); \
+	fi
+
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	: > $(SIGNOFF_LOG)
+	$(MAKE) --no-print-directory step-signoff-views
+	$(SIDE_BY_SIDE) step-final-d2d_top step-signoff-run-d2d_link \
+	    step-reset-check step-test-reset-check
+	$(SIDE_BY_SIDE) step-signoff-run-d2d_top step-signoff-scripts
+	$(SIDE_BY_SIDE) step-flat-timing step-handoff
+	$(MAKE) --no-print-directory step-test-flat-timing
+	$(MAKE) --no-print-directory step-test-handoff
+	cat $(SIGNOFF_LOG)
+	! grep -q "^FAIL" $(SIGNOFF_LOG)
+
+signoff-views: final-d2d_link
+	$(MAKE) --no-print-directory views-d2d_link
+
+signoff-run-d2d_link:
+	$(SIGNOFF) run signoff/d2d_link.toml -j $(NUM_CORES)
+
+signoff-run-d2d_top:
+	$(SIGNOFF) run signoff/d2d_top.toml -j $(NUM_CORES)
+
+signoff-scripts:
 	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "PASS  $$step" >> $(SIGNOFF_LOG); \
-	    else \
-	        echo "FAIL  $$step" >> $(SIGNOFF_LOG); status=1; \
-	    fi; \
+	for target in targets-d2d_link targets-d2d_top scan-check-final test-scan-check; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 signoff-d2d_link: final-d2d_link
