@@ -293,11 +293,16 @@ FLAT_LINK_OUT ?= build/signoff/d2d_link
 FLAT_RESULTS  ?= build/flat
 FLAT_CASE      = $(FLAT_RESULTS)/spef_cut
 
-.PHONY: flat-timing test-flat-timing
+.PHONY: flat-timing flat-timing-eco test-flat-timing
 
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_TOP_OUT)/layout/final.v $(FLAT_TOP_OUT)/parasitics \
 	    $(FLAT_LINK_OUT)/layout/final.v $(FLAT_LINK_OUT)/parasitics $(FLAT_RESULTS)
+
+# The same across the changed partition and the unchanged top
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/d2d_top_eco \
+	    FLAT_LINK_OUT=build/signoff/d2d_link_eco FLAT_RESULTS=build/flat-eco
 
 # The check must fail on a partition SPEF that lost its clock tree nets.
 test-flat-timing:
@@ -314,36 +319,43 @@ test-flat-timing:
 # Sign-off
 # ----------------------------------------------------------------------------
 #
-# make signoff rebuilds both levels to GDS from the checkout, runs the
-# command in full on each level and then the project's own scripts. Every
-# step runs, and the target fails if any of them failed. The partition's
-# run stays in build/signoff/d2d_link, where the top's levels check reads
+# make signoff rebuilds both levels to GDS from the checkout, takes the
+# late change as an ECO on the finished partition, runs the command in full
+# on the frozen and the changed levels and then the project's own scripts.
+# Every step runs, and the target fails if any of them failed. Each
+# partition run stays in build/signoff, where the top's levels check reads
 # it.
 #
 # Steps that share no files run side by side, with the threads split
-# between them: the partition's sign-off beside the top's flow, the top's
-# sign-off beside the scripts on the finished databases, and flat timing
-# beside the hand-off views. The top's flow reads the partition's views, so
-# they are written first.
+# between them. The top's flow reads the partition's views, so they are
+# written first. Beside the top's flow go the partition's sign-off and then
+# its ECO and the ECO's sign-off, and beside the top's sign-off go the
+# changed top's and the scripts on the finished databases.
 
 SIGNOFF      ?= signoff
 SIGNOFF_LOG   = build/signoff/steps.txt
 SIDE_CORES    = $(shell echo $$(( $(NUM_CORES) / 3 > 1 ? $(NUM_CORES) / 3 : 1 )))
 MAIN_CORES    = $(shell echo $$(( $(NUM_CORES) - $(SIDE_CORES) > 1 ? $(NUM_CORES) - $(SIDE_CORES) : 1 )))
-SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 2
+SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 3
 
 .PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top scan-check-final
 .PHONY: signoff-run-d2d_link signoff-run-d2d_top signoff-views signoff-scripts
+.PHONY: signoff-link-chain signoff-reset-chain signoff-eco-top-chain signoff-handoff-chain
 
 scan-check-final:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final
 
 # One step, with its verdict in the log. It never stops the others. The
-# steps beside the top's flow and sign-off take a third of the threads.
-CORES_final-d2d_top          = $(MAIN_CORES)
-CORES_signoff-run-d2d_top    = $(MAIN_CORES)
-CORES_signoff-run-d2d_link   = $(SIDE_CORES)
-CORES_signoff-scripts        = $(SIDE_CORES)
+# top's flow and sign-off take two thirds of the threads, and the steps
+# beside them a third each.
+CORES_final-d2d_top             = $(MAIN_CORES)
+CORES_signoff-run-d2d_top       = $(SIDE_CORES)
+CORES_signoff-run-d2d_link      = $(SIDE_CORES)
+CORES_eco-d2d_link              = $(SIDE_CORES)
+CORES_signoff-d2d_link_eco      = $(SIDE_CORES)
+CORES_eco-d2d_top               = $(SIDE_CORES)
+CORES_signoff-d2d_top_eco       = $(SIDE_CORES)
+CORES_signoff-scripts           = $(SIDE_CORES)
 
 step-%:
 	@if $(MAKE) --no-print-directory $* NUM_CORES=$(or $(CORES_$*),$(NUM_CORES)); then \
@@ -356,14 +368,31 @@ signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	: > $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory step-signoff-views
-	$(SIDE_BY_SIDE) step-final-d2d_top step-signoff-run-d2d_link \
-	    step-reset-check step-test-reset-check
-	$(SIDE_BY_SIDE) step-signoff-run-d2d_top step-signoff-scripts
-	$(SIDE_BY_SIDE) step-flat-timing step-handoff
+	$(SIDE_BY_SIDE) step-final-d2d_top signoff-link-chain signoff-reset-chain
+	$(SIDE_BY_SIDE) step-signoff-run-d2d_top signoff-eco-top-chain step-signoff-scripts
+	$(SIDE_BY_SIDE) step-flat-timing step-flat-timing-eco signoff-handoff-chain
 	$(MAKE) --no-print-directory step-test-flat-timing
-	$(MAKE) --no-print-directory step-test-handoff
 	cat $(SIGNOFF_LOG)
 	! grep -q "^FAIL" $(SIGNOFF_LOG)
+
+signoff-link-chain:
+	$(MAKE) --no-print-directory step-signoff-run-d2d_link
+	$(MAKE) --no-print-directory step-eco-d2d_link
+	$(MAKE) --no-print-directory step-targets-d2d_link_eco
+	$(MAKE) --no-print-directory step-signoff-d2d_link_eco
+
+signoff-reset-chain:
+	$(MAKE) --no-print-directory step-reset-check
+	$(MAKE) --no-print-directory step-test-reset-check
+
+signoff-eco-top-chain:
+	$(MAKE) --no-print-directory step-eco-d2d_top
+	$(MAKE) --no-print-directory step-signoff-d2d_top_eco
+
+signoff-handoff-chain:
+	$(MAKE) --no-print-directory step-handoff
+	$(MAKE) --no-print-directory step-test-handoff
+	$(MAKE) --no-print-directory step-handoff-eco
 
 signoff-views: final-d2d_link
 	$(MAKE) --no-print-directory views-d2d_link
@@ -593,12 +622,15 @@ endef
 
 $(foreach level,d2d_link d2d_top,$(eval $(call handoff_rules,$(level))))
 
-.PHONY: handoff handoff-views test-handoff
+.PHONY: handoff handoff-eco handoff-views test-handoff
 
 # The views of one level share a LEF and a log folder, so the sessions run
 # one at a time.
 handoff:
 	$(MAKE) -j1 --no-print-directory handoff-views
+
+handoff-eco:
+	$(MAKE) -j1 --no-print-directory handoff-views HANDOFF_LEVEL=eco
 
 handoff-views: $(HANDOFF_DIR)/d2d_link/sources.txt $(HANDOFF_DIR)/d2d_top/sources.txt
 	{ \
@@ -648,3 +680,5 @@ pin-list: $(LINK_RESULTS)/$(PIN_STAGE).odb $(TOP_RESULTS)/$(PIN_STAGE).odb
 	    $(OPENROAD) -exit -no_init -no_splash scripts/pin_list.tcl
 	PIN_ODB=$(TOP_RESULTS)/$(PIN_STAGE).odb PIN_CSV=doc/pins_d2d_top.csv \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/pin_list.tcl
+
+include eco/eco.mk

@@ -73,9 +73,11 @@ set targets {
 }
 
 # The partition after the late change keeps the frozen one's targets and
-# settings, and is held to the specified 53% itself.
+# settings, and is held to the specified 53% itself. Its added flops join
+# the ten chains, which may grow to 640.
 dict set targets d2d_link_eco [dict get $targets d2d_link]
 dict set targets d2d_link_eco utilization {planned 53.0 late_change_um2 0 window {52.0 54.0}}
+dict set targets d2d_link_eco chains {ports {0 1 2 3 4 5 6 7 8 9} max_length 640}
 set settings_level [expr {$level eq "d2d_link_eco" ? "d2d_link" : $level}]
 
 set target [dict get $targets $level]

@@ -1,0 +1,105 @@
+{
+  "top": "d2d_top",
+  "files": [
+    "build/eco/src/rtl/d2d_pkg.sv",
+    "build/eco/src/rtl/d2d_secded_pkg.sv",
+    "build/eco/src/rtl/d2d_clock_gate.sv",
+    "build/eco/src/rtl/d2d_sram_replay.sv",
+    "build/eco/src/rtl/d2d_sram_wqueue.sv",
+    "build/eco/src/rtl/d2d_sram_req.sv",
+    "build/eco/src/rtl/d2d_rx_lane.sv",
+    "build/eco/src/rtl/d2d_rx_deskew.sv",
+    "build/eco/src/rtl/d2d_rx_crc.sv",
+    "build/eco/src/rtl/d2d_rx_link.sv",
+    "build/eco/src/rtl/d2d_req_queues.sv",
+    "build/eco/src/rtl/d2d_axi_in_slice.sv",
+    "build/eco/src/rtl/d2d_axi_out_slice.sv",
+    "build/eco/src/rtl/d2d_axi_manager.sv",
+    "build/eco/src/rtl/d2d_tx_pack.sv",
+    "build/eco/src/rtl/d2d_tx_replay.sv",
+    "build/eco/src/rtl/d2d_tx_header.sv",
+    "build/eco/src/rtl/d2d_tx_crc.sv",
+    "build/eco/src/rtl/d2d_tx_lane.sv",
+    "build/eco/src/rtl/d2d_link_ctrl.sv",
+    "build/eco/src/rtl/d2d_link.sv",
+    "build/eco/src/rtl/d2d_sync.sv",
+    "build/eco/src/rtl/d2d_reset_sync.sv",
+    "build/eco/src/rtl/d2d_apb_regs.sv",
+    "build/eco/src/rtl/d2d_core_regs.sv",
+    "build/eco/src/rtl/d2d_link_slice.sv",
+    "build/eco/src/rtl/d2d_train_seq.sv",
+    "build/eco/src/rtl/d2d_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "d2d_top_tb",
+    "files": [
+      "build/eco/src/tb/d2d_flit_pkg.sv",
+      "build/eco/src/tb/d2d_fabric_model.sv",
+      "build/eco/src/tb/d2d_chiplet_model.sv",
+      "build/eco/src/tb/d2d_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=error_counters",
+      "+test=sequencer",
+      "+test=link_stress",
+      "+test=training",
+      "+test=secded_counts +wq_flip=1@3:7,1@40:130.131,3@16:153,3@17:0.145,3@18:144,6@1:144.152,6@2:64,6@100:5.6"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/d2d_ref.py",
+  "macros": [
+    "d2d_link",
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/d2d_top/config.mk",
+    "sdc": [
+      "constraints/d2d_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_flits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

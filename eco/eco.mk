@@ -1,0 +1,168 @@
+# ============================================================================
+# eco.mk : W-queue SEC-DED change on the frozen partition
+# ============================================================================
+#
+# Included at the end of the Makefile, whose ORFS, LINK_RESULTS,
+# LINK_REPORTS, TOP_RESULTS and SIGNOFF it uses.
+
+ECO_DIR       = build/eco
+ECO_SRC       = $(ECO_DIR)/src
+ECO_RTL_PATCH = eco/secded_rtl.patch
+ECO_TB_PATCH  = eco/secded_tb.patch
+
+# The changed partition and the top's stream, in ORFS's layout
+ECO_WORK        = $(ECO_DIR)/d2d_link
+ECO_RESULTS     = $(ECO_WORK)/results/asap7/d2d_link/base
+ECO_FLOW        = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK)
+ECO_TOP_WORK    = $(ECO_DIR)/d2d_top
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/d2d_top/base
+
+# The frozen partition's routed database, synthesis and chain report, and
+# the parasitics of its sign-off run
+ECO_FROZEN         ?= $(LINK_RESULTS)
+ECO_FROZEN_REPORTS ?= $(LINK_REPORTS)
+ECO_FROZEN_SIGNOFF ?= build/signoff/d2d_link
+
+.PHONY: eco-src eco-synth eco-d2d_link eco-d2d_top signoff-d2d_link_eco signoff-d2d_top_eco
+.PHONY: targets-d2d_link_eco eco-clean
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The frozen sources stay as they are. The change goes into a copy, first
+# the RTL patch, then the testbench patch on top of it.
+ECO_COPIED  = rtl tb model designs tests
+ECO_SOURCES = $(filter-out designs/%_eco.json,$(shell find $(ECO_COPIED) -type f -not -name '*.pyc'))
+
+eco-src: $(ECO_SRC)/.tb_patched
+
+$(ECO_SRC)/.rtl_patched: $(ECO_RTL_PATCH) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
+	touch $@
+
+$(ECO_SRC)/.tb_patched: $(ECO_SRC)/.rtl_patched $(ECO_TB_PATCH)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Frozen inputs
+# ----------------------------------------------------------------------------
+
+# Missing, they are rebuilt from the frozen sources.
+$(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/1_2_yosys.v:
+	$(MAKE) --no-print-directory final-d2d_link
+
+$(ECO_FROZEN_SIGNOFF)/parasitics/SS.spef:
+	$(MAKE) --no-print-directory signoff-d2d_link
+
+$(TOP_RESULTS)/6_final.def:
+	$(MAKE) --no-print-directory final-d2d_top
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The frozen flow's synthesis, in a folder of its own, on the patched copy
+ECO_SYNTH_WORK    = $(ECO_DIR)/synth
+ECO_SYNTH_RESULTS = $(ECO_SYNTH_WORK)/results/asap7/d2d_link/base
+ECO_RTL_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                        $(ECO_SRC)/designs/d2d_link.json 2>/dev/null)
+ECO_SYNTH_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
+                    WORK_HOME=$(CURDIR)/$(ECO_SYNTH_WORK) \
+                    VERILOG_FILES='$(addprefix $(CURDIR)/$(ECO_SRC)/,$(ECO_RTL_FILES))'
+
+eco-synth: $(ECO_RESULTS)/1_synth.odb
+
+# The file list is read from the patched copy, so make reads it anew.
+$(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.rtl_patched
+	$(MAKE) --no-print-directory eco-synth-run
+
+.PHONY: eco-synth-run
+eco-synth-run:
+	test -n "$(ECO_RTL_FILES)"
+	$(ECO_SYNTH_FLOW) $(CURDIR)/$(ECO_SYNTH_RESULTS)/1_2_yosys.v
+
+# ABC maps a module differently once Yosys's global numbering has moved, so
+# the modules whose RTL is unchanged are taken from the frozen netlist. The
+# spliced netlist is files.synth of the changed partition.
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_FROZEN)/1_2_yosys.v eco/splice_netlist.py
+	mkdir -p $(ECO_RESULTS)
+	python3 eco/splice_netlist.py \
+	    --frozen-rtlil $(ECO_FROZEN)/1_1_yosys_canonicalize.rtlil --frozen-netlist $(ECO_FROZEN)/1_2_yosys.v \
+	    --new-rtlil $(ECO_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil --new-netlist $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+	    --out $@ --changed $(ECO_RESULTS)/changed_modules.txt
+	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+
+$(ECO_RESULTS)/1_synth.odb: $(ECO_RESULTS)/1_2_yosys.v
+	$(ECO_FLOW) do-1_synth
+
+# ----------------------------------------------------------------------------
+# ECO on the routed partition
+# ----------------------------------------------------------------------------
+
+ECO_ENV = ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+          ECO_FROZEN_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+          ECO_OLD_NETLIST=$(CURDIR)/$(ECO_FROZEN)/1_synth.odb \
+          ECO_NEW_NETLIST=$(CURDIR)/$(ECO_RESULTS)/1_synth.odb \
+          ECO_CHANGED=$(CURDIR)/$(ECO_RESULTS)/changed_modules.txt \
+          ECO_CHAINS=$(CURDIR)/$(ECO_FROZEN_REPORTS)/scan_chains.txt \
+          ECO_PARASITICS=$(CURDIR)/$(ECO_FROZEN_SIGNOFF)/parasitics
+
+eco-d2d_link: $(ECO_RESULTS)/d2d_link_typical.lib
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/1_synth.odb $(ECO_FROZEN)/6_final.odb \
+                             $(ECO_FROZEN_SIGNOFF)/parasitics/SS.spef flow/d2d_link/eco.tcl flow/lib/eco.tcl
+	$(ECO_ENV) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	test -f $@
+
+# The flow's own final report and stream, then the views, one corner a
+# session as for the frozen partition
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+
+ECO_VIEW_RUN = $(ECO_FLOW) VIEW_SOURCE=6_final VIEWS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+               RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl
+
+$(ECO_RESULTS)/d2d_link_typical.lib: $(ECO_RESULTS)/6_final.gds
+	$(ECO_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(ECO_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(ECO_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+
+# The top is not built again. Its frozen DEF is read against the changed
+# partition's abstract, and its stream takes the changed partition's GDS.
+ECO_TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) \
+               LINK_VIEWS=$(CURDIR)/$(ECO_RESULTS) LINK_ROUTED=$(CURDIR)/$(ECO_RESULTS)
+
+eco-d2d_top: $(ECO_TOP_RESULTS)/6_final.gds
+
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_RESULTS)/d2d_link_typical.lib $(TOP_RESULTS)/6_final.def flow/d2d_top/eco.tcl
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/
+	$(ECO_TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	test -f $@
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb
+	$(ECO_TOP_FLOW) do-gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff-d2d_link_eco: eco-src eco-d2d_link
+	$(SIGNOFF) run signoff/d2d_link_eco.toml -j $(NUM_CORES)
+
+signoff-d2d_top_eco: eco-src eco-d2d_top
+	$(SIGNOFF) run signoff/d2d_top_eco.toml -j $(NUM_CORES)
+
+# Utilization of the changed partition, held to 52.0 to 54.0%
+targets-d2d_link_eco: eco-d2d_link
+	CHECK_LEVEL=d2d_link_eco CHECK_STAGE=final CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+eco-clean:
+	rm -rf $(ECO_DIR)
