@@ -127,6 +127,7 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/d2d_top/clock.tcl
+export CONTROL_TREES_TCL      = $(FLOW_DIR)/d2d_top/control_trees.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/d2d_top/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
@@ -158,8 +159,8 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_LIB)/floorplan.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIB)/scan.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl $(FLOW_LIB)/clock.tcl \
-                            $(LINK_INSERTION)
+$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(CONTROL_TREES_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl \
+                            $(FLOW_LIB)/clock.tcl $(LINK_INSERTION)
 $(TOP_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)

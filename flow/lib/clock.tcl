@@ -296,8 +296,10 @@ if {[info commands ::clock_arrival::measure] eq ""} {
     source /opt/signoff/sdc.tcl
 }
 
-proc corner_clock_offsets {} {
-    set clock [sta::get_name [lindex [all_clocks] 0]]
+proc corner_clock_offsets {{clock ""}} {
+    if {$clock eq ""} {
+        set clock [sta::get_name [lindex [all_clocks] 0]]
+    }
     lassign [::clock_arrival::measure $clock] name pins means
     set offsets {}
     dict for {pin corners} $pins {
