@@ -434,10 +434,17 @@ CI_OUT     = build/ci
 CI_TIMES   = $(CI_OUT)/times.txt
 FUNCTION   = lock,design,bench,coverage,mutants
 
-# The function checks of both levels and the flow run side by side, each
-# with a third of the threads. Each step's time goes to CI_TIMES.
-CI_SHARE   = $(shell echo $$(( $(NUM_CORES) / 3 > 1 ? $(NUM_CORES) / 3 : 1 )))
-CI_BRANCHES = ci-function-d2d_link ci-function-d2d_top ci-chain
+# The function checks of both levels and the flow run side by side. With a
+# third of five threads each, the top's checks took 3,147 s, nearly all of
+# it mutants, against 2,689 s for the flow's chain and 472 s for the
+# partition's checks, so the top's checks take half the threads, the
+# partition's a sixth and the chain the rest. Each step's time goes to
+# CI_TIMES.
+CI_TOP_CORES   = $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
+CI_LINK_CORES  = $(shell echo $$(( $(NUM_CORES) / 6 > 1 ? $(NUM_CORES) / 6 : 1 )))
+CI_CHAIN_CORES = $(shell echo $$(( $(NUM_CORES) - $(CI_TOP_CORES) - $(CI_LINK_CORES) > 1 ? \
+                     $(NUM_CORES) - $(CI_TOP_CORES) - $(CI_LINK_CORES) : 1 )))
+CI_BRANCHES    = ci-function-d2d_link ci-function-d2d_top ci-chain
 
 define timed
 	@mkdir -p $(CI_OUT)
@@ -451,24 +458,24 @@ ci:
 	mkdir -p $(CI_OUT)
 	: > $(CI_TIMES)
 	status=0; \
-	$(MAKE) --no-print-directory --output-sync=target -j 3 $(CI_BRANCHES) NUM_CORES=$(CI_SHARE) || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 3 $(CI_BRANCHES) || status=1; \
 	cat $(CI_TIMES); \
 	exit $$status
 
 ci-function: ci-function-d2d_link ci-function-d2d_top
 
 ci-function-d2d_link:
-	$(call timed,$@,$(SIGNOFF) run signoff/d2d_link.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_link)
+	$(call timed,$@,$(SIGNOFF) run signoff/d2d_link.toml --only $(FUNCTION) -j $(CI_LINK_CORES) --out $(CI_OUT)/function-d2d_link)
 
 ci-function-d2d_top:
-	$(call timed,$@,$(SIGNOFF) run signoff/d2d_top.toml --only $(FUNCTION) -j $(NUM_CORES) --out $(CI_OUT)/function-d2d_top)
+	$(call timed,$@,$(SIGNOFF) run signoff/d2d_top.toml --only $(FUNCTION) -j $(CI_TOP_CORES) --out $(CI_OUT)/function-d2d_top)
 
 # The flow's steps share one partition folder, so they run in order.
 ci-chain:
-	$(call timed,ci-model,$(MAKE) -j1 --no-print-directory ci-model)
-	$(call timed,ci-flow,$(MAKE) -j1 --no-print-directory ci-flow)
-	$(call timed,ci-early,$(MAKE) -j1 --no-print-directory ci-early)
-	$(call timed,ci-reset,$(MAKE) -j1 --no-print-directory ci-reset)
+	$(call timed,ci-model,$(MAKE) -j1 --no-print-directory ci-model NUM_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-flow,$(MAKE) -j1 --no-print-directory ci-flow NUM_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-early,$(MAKE) -j1 --no-print-directory ci-early NUM_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-reset,$(MAKE) -j1 --no-print-directory ci-reset NUM_CORES=$(CI_CHAIN_CORES))
 
 ci-model:
 	python3 model/d2d_ref.py --selftest
