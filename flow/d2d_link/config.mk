@@ -114,6 +114,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/d2d_link/cts_post.tcl
 
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl
 
+# Hold and setup are repaired again on extracted wires after detailed
+# routing. Sign-off read the PHY inputs 20 ps worse at FF than the flow's
+# estimate (run 021), and their setup at SS has little to give.
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_LIB)/route_eco.tcl
+export ROUTE_ECO_SETUP_MARGIN = 5
+export ROUTE_ECO_HOLD_MARGIN  = 5
+
 # ----------------------------------------------------------------------------
 # Hooks that make does not track
 # ----------------------------------------------------------------------------
@@ -128,3 +135,4 @@ $(LINK_RESULTS)/3_3_place_gp.odb: $(LAYER_PARASITICS_FILE) $(POST_GLOBAL_PLACE_T
 $(LINK_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
 $(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
+$(LINK_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

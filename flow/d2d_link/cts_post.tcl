@@ -12,7 +12,14 @@ attach_sram_clocks
 # delay buffer drives a whole leaf, and a BUFx2 with 17 flops reached 78 ps
 # of clock slew on estimated wires (run 018), so the delay cell is a BUFx4.
 set_propagated_clock [all_clocks]
-balance_port_registers {phy_* axi_*} BUFx4_ASAP7_75t_L 12
+balance_port_registers {phy_tx_* axi_*} BUFx4_ASAP7_75t_L 12
+
+# PHY input registers
+#
+# They are held 15 ps ahead of the mean, which opens their window across
+# corners and leaves 15 ps to the 30 ps limit.
+advance_port_registers phy_rx_* BUFx8_ASAP7_75t_L
+balance_port_registers phy_rx_* BUFx4_ASAP7_75t_L 12 10 -15
 
 # Port budgets count from the registers' mean arrival, which exists only
 # now, so the constraints are read again before timing repair.

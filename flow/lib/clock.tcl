@@ -161,6 +161,9 @@ proc attach_sram_clocks {} {
 
 set ::max_clock_slew 60.0
 
+# Delay buffers are numbered across calls.
+set ::port_clock_delays 0
+
 # Worst clock slew at a pin over the corners, in ps
 proc clock_pin_slew {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -310,7 +313,7 @@ proc corner_clock_offsets {{clock ""}} {
     return $offsets
 }
 
-proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
+proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10} {target 0.0}} {
     set port_pins [port_register_clock_pins $port_patterns]
     puts "balance_port_registers: [llength $port_pins] port register clock pins"
     set inserted 0
@@ -356,7 +359,7 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
         set earliest 0.0
         set latest 0.0
         foreach pin $port_pins {
-            set pin_offsets [dict values [dict get $offsets $pin]]
+            set pin_offsets [lmap offset [dict values [dict get $offsets $pin]] {expr {$offset - $target}}]
             set low [tcl::mathfunc::min {*}$pin_offsets]
             set high [tcl::mathfunc::max {*}$pin_offsets]
             set earliest [expr {min($earliest, $low)}]
@@ -370,8 +373,8 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
                 dict lappend late [expr {$gate ne "" ? $gate : $pin}] $pin
             }
         }
-        puts [format "balance_port_registers: round %d, port registers %.1f to %.1f ps from the mean at any corner, %d nets early, %d pins late" \
-            $round $earliest $latest [dict size $early] [dict size $late]]
+        puts [format "balance_port_registers: round %d, port registers %.1f to %.1f ps from %.1f ps after the mean at any corner, %d nets early, %d pins late" \
+            $round $earliest $latest $target [dict size $early] [dict size $late]]
 
         # One level a round, three at most for each pin
         dict for {mover registers} $late {
@@ -412,10 +415,84 @@ proc balance_port_registers {port_patterns buffer_cell tolerance {rounds 10}} {
             set count [llength $sinks]
             set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
             insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $net_name] -load_pins $loads \
-                -location $location -buffer_name port_clock_delay_$inserted \
-                -net_name port_clock_$inserted
+                -location $location -buffer_name port_clock_delay_$::port_clock_delays \
+                -net_name port_clock_$::port_clock_delays
             incr inserted
+            incr ::port_clock_delays
         }
     }
     puts "balance_port_registers: $inserted buffers inserted"
+}
+
+# ----------------------------------------------------------------------------
+# PHY input registers ahead of the mean
+# ----------------------------------------------------------------------------
+#
+# A PHY input has 231 ps between its latest and earliest budget, and it is
+# met only with data delay that grows about three times from FF to SS.
+# Each ps that the input registers are clocked ahead of the mean takes a ps
+# off the hold repair at FF, which is about 3 ps of buffer delay at SS, and
+# costs 1 to 2 ps of setup at SS. So the registers of each module instance
+# get a leaf buffer of their own, fed from the net two levels above their
+# leaf, which clocks them a tree level early. balance_port_registers then
+# trims them to its target.
+
+proc advance_port_registers {port_patterns master} {
+    set block [ord::get_db_block]
+
+    set groups {}
+    foreach pin [port_register_clock_pins $port_patterns] {
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        set name [[$iterm getInst] getName]
+        dict lappend groups [string range $name 0 [string last / $name]] $iterm
+    }
+
+    set leaves {}
+    set count 0
+    dict for {owner iterms} $groups {
+        set leaf_net [[lindex $iterms 0] getNet]
+        set feed ""
+        set leaf_driver [net_driver $leaf_net]
+        if {$leaf_driver ne ""} {
+            set upper_net [buffer_input_net $leaf_driver]
+            set upper_driver [expr {$upper_net eq "" ? "" : [net_driver $upper_net]}]
+            if {$upper_driver ne ""} {
+                set feed [buffer_input_net $upper_driver]
+            }
+        }
+        if {$feed eq ""} {
+            error "advance_port_registers: no net two levels above [$leaf_net getName] for $owner"
+        }
+
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [box_center [$iterm getBBox]] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set size [llength $iterms]
+        set net [clock_copy $block [[ord::get_db] findMaster $master] port_clock_advance_$count \
+            [expr {$x / $size}] [expr {$y / $size}] $feed]
+        foreach iterm $iterms {
+            dict set leaves [[$iterm getNet] getName] 1
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr count
+    }
+
+    # Leaf buffers left without a load
+    set removed 0
+    foreach name [dict keys $leaves] {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        odb::dbInst_destroy [net_driver $net]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    global_connect
+    puts "advance_port_registers: [dict size $groups] groups of port registers on leaf buffers of their own, $removed emptied leaf buffers removed"
 }
