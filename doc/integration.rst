@@ -389,10 +389,9 @@ of pending misses.
 =============== ============================================ ====================
 Level           Miss                                         Run
 =============== ============================================ ====================
-d2d_link        setup -2.8 ps at SS (5 endpoints) and hold   runs 020 and 021,
-                -13.4 ps at FF (153 endpoints), on the PHY   sign-off
-                input registers, from hold buffers put in
-                on estimated wires
+d2d_link        hold -0.66 ps at FF (3 endpoints) on PHY     run 025, sign-off
+                input registers, which keep too little
+                setup at SS for one more hold buffer
 d2d_top         setup -41.3 ps at SS (238 endpoints) in the   run 022, sign-off
                 core register block, hold -6.1 ps at FF,
                 data slew 371 ps on seven pins against
@@ -407,7 +406,8 @@ both, flat      setup -42.0 ps at SS (the reset into the     runs 019 and 020,
 =============== ============================================ ====================
 
 No full ``make signoff`` has been run since run 019, and the scan shift
-simulation and flat timing have not been run on the databases of
-runs 021 and 022. The late change (SEC-DED on the W queue) is not yet
-implemented on the routed partition, so the views of ``build/handoff/eco``
-cannot be built yet.
+simulation and flat timing have not been run on the databases of runs 022
+and 025. The top's new clock, reset and control trees (run 026) were judged
+at global route only. The late change (SEC-DED on the W queue) has reached
+detailed routing on the partition once (run 023) and was stopped there, so
+the views of ``build/handoff/eco`` cannot be built yet.

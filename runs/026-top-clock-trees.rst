@@ -77,22 +77,22 @@ The stage's own report of trial t8 reads:
 The trials' figures at global route are given in the following table, with
 run 022's for comparison.
 
-================================== ============== ============== ============== ==============
-Figure at global route             Run 022        t6             t7             t8
-================================== ============== ============== ============== ==============
-Setup WNS of the flow's repair     -5.0 ps (53)   +0.2 ps        +0.2 ps        +0.1 ps
-Hold, overflow                     0, 0           0, 0           0, 0           0, 0
-Partition clock pins, SS spread    18.6 ps        2.5 ps         2.7 ps         14.5 ps
-Partitions from top mean, SS       -4.7 to -23.4  -4.4 to -6.9   -4.5 to -7.2   -4.0 to +7.3
-Partitions from top mean, FF       -13.6 to +4.4  -6.7 to -9.0   -6.7 to -9.3   -7.8 to +4.7
-Gated branches from free, SS       -127.6 to +63.5 -22.3 to +6.9 -15.5 to +17.6 -11.3 to +7.3
-rst_n margin to 350 ps, slew       -39.8, 173 ps  +57.9, 11 ps   +77.6, 12 ps   +62.8, 12 ps
-cfg margin to 300 ps, slew         -91.5, 433 ps  -12.9, 15 ps   -26.6, 15 ps   +63.4, 15 ps
-test_mode, scan_en slew            2,000, 235 ps  11, 12 ps      11, 12 ps      11, 12 ps
-Worst register clock slew, TT      61.4 ps        45.8 ps        45.8 ps        47.9 ps
-capture_addr to select_read        -41.3 (sign-off) +27.6 ps     +12.7 ps       +15.7 ps
-Hold buffers, tree and global route 1,111 + 210   2,009 + 247    1,977 + 290    2,070 + 497
-================================== ============== ============== ============== ==============
+=============================== =================== ============= ============== =============
+Figure at global route          Run 022             t6            t7             t8
+=============================== =================== ============= ============== =============
+Setup WNS of the flow's repair  -5.0 ps (53)        +0.2 ps       +0.2 ps        +0.1 ps
+Hold, overflow                  0, 0                0, 0          0, 0           0, 0
+Partition clock pins, SS spread 18.6 ps             2.5 ps        2.7 ps         14.5 ps
+Partitions from top mean, SS    -23.4 to -4.7       -6.9 to -4.4  -7.2 to -4.5   -4.0 to +7.3
+Partitions from top mean, FF    -13.6 to +4.4       -9.0 to -6.7  -9.3 to -6.7   -7.8 to +4.7
+Gated branches from free, SS    -127.6 to +63.5     -22.3 to +6.9 -15.5 to +17.6 -11.3 to +7.3
+rst_n margin to 350 ps, slew    -39.8, 173 ps       +57.9, 11 ps  +77.6, 12 ps   +62.8, 12 ps
+cfg margin to 300 ps, slew      -91.5, 433 ps       -12.9, 15 ps  -26.6, 15 ps   +63.4, 15 ps
+test_mode, scan_en slew         2,000, 235 ps       11, 12 ps     11, 12 ps      11, 12 ps
+Worst register clock slew, TT   61.4 ps             45.8 ps       45.8 ps        47.9 ps
+capture_addr to select_read     -41.3 ps (sign-off) +27.6 ps      +12.7 ps       +15.7 ps
+Hold buffers, tree and route    1,111 + 210         2,009 + 247   1,977 + 290    2,070 + 497
+=============================== =================== ============= ============== =============
 
 The trials in between added one fix each: t2 a delay chain on the reset's
 own top loads, after t1 clocked the reset register 196 ps early and hold

@@ -6,63 +6,70 @@ Borba-D2D is the die-to-die link subsystem of a chiplet-based server processor's
 replay and credit flow control. The top (`d2d_top`) holds the APB register block, the shared training sequencer
 and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
-![The block after routing (run 019): eight partitions under the top's M7, M8 and M9 grid, the shared logic in the north strip](doc/images/d2d_top_routed.png)
+![The block after routing (run 022): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
 **Status: not signed off.** `make signoff` has rebuilt both levels from a clean checkout to GDS and run the
-sign-off on each, and flat timing across them (runs 017 and 019). Neither level passes; every miss stands in
-`signoff/pending` with its figure and cause. Since then the partition was rebuilt with legal supply vias at its
-SRAMs (run 021, sign-off open on its PHY input timing alone), and the block was brought to the locked outline of
-1,010 x 145.26 um (run 022, routed, not yet signed off). RTL freeze stands at commit `5c9cb9c`. The late change
-(SEC-DED on the W queue) exists as a reviewed specification and as patches for a copy in `eco/`, whose benches
-pass on RTL and synthesis netlists; the ECO on the routed database is not yet written into the flow.
+sign-off on each, and flat timing across them (runs 017 and 019), but not since commit `3644ea3`. Every miss
+stands in `signoff/pending` with its figure and cause. Since then the partition's supply vias were made legal
+(run 021), its PHY input registers were clocked ahead of the mean and a repair on extracted wires was added after
+detailed routing (run 025), which leaves the partition 0.66 ps short of hold on three endpoints and passing
+everything else. The block was brought to the locked outline of 1,010 x 145.26 um and signed off there with its
+old clock tree (run 022). Its new clock, reset and control trees (run 026) were judged at global route only. RTL
+freeze stands at commit `5c9cb9c`. The late change (SEC-DED on the W queue) is specified, reviewed and given as
+patches in `eco/`, and `make eco-d2d_link` takes it as an ECO on the routed partition; its one run (run 023)
+reached detailed routing and was stopped there, so no ECO database is signed off.
 
 ## Targets and results
 
-Figures name the run that made them. Run 019 was built by `make signoff` from commit `3644ea3`, and run 020
-rebuilt its partition from commit `191bd35` (both with the RTL of `5c9cb9c`). Timing rests on the typical-only SRAM views with a 10% derate, and power and drop on their typical
-power, so those figures are estimates.
+Figures name the run that made them. Run 019 was built by `make signoff` from commit `3644ea3`. Runs 021 and 025
+rebuilt the partition, and run 022 the top, from later commits with the RTL of `5c9cb9c`. Timing rests on the
+typical-only SRAM views with a 10% derate, and power and drop on their typical power, so those figures are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Payload flits per cycle, RX / TX | 1.0 / 1.0 | 1.0 / 1.0 (partition), 1.0 / 1.0 (minimum of eight links) | `d2d_link_tb`, `d2d_top_tb +test=workload` |
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
-| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 020 |
-| Top's own cells after synthesis | about 13,000 | 13,115 | run 019 |
-| Partition setup at SS / hold at FF | 0 / 0 | -2.8 ps (5 endpoints) / -13.4 ps (153 endpoints), PHY inputs | runs 020 and 021, sign-off |
-| Top setup at SS / hold at FF | 0 / 0 | -39.8 ps (95 endpoints) / -11.5 ps (22 endpoints) | run 019, sign-off |
+| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 025 |
+| Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
+| Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps / -0.66 ps (3 endpoints, PHY inputs) | run 025, sign-off |
+| Top setup at SS / hold at FF | 0 / 0 | -41.3 ps (238 endpoints) / -6.1 ps (11 endpoints) | run 022, sign-off |
 | Flat setup / hold across both levels | 0 / 0 | -42.0 ps at SS (reset into the partitions) / -11.5 ps at FF | `make flat-timing`, runs 019 and 020 |
 | Port registers against the top's mean | within 30 ps | -39.2 to +28.1 ps at SS, within 23.9 ps at FF | `make flat-timing`, runs 019 and 020 |
-| Partition utilization | 53% | 50.9% of a 14,786 um2 core | run 019 |
-| Partition outline | | die 117 x 131 um, core 114.84 x 128.84 um | run 019 |
-| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um | run 022, flow |
+| Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | run 025, sign-off |
+| Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 52.4% with the change, placed | runs 025 and 023 |
+| Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
+| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um | run 022 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
 | SLVT share | at most 35% of cells | partition 19.3%, top 15.5% | `make targets-d2d_link`, `targets-d2d_top`, run 019 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.43% (VDD), top 2.14% (VSS) | runs 020 and 019, sign-off |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 2.15% (VSS) | runs 025 and 022, sign-off |
+| Clock slew at TT | at most 60 ps | partition 31.6 ps, top 74.4 ps | runs 025 and 022, sign-off |
 | Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift | `make scan-check`, runs 019 and 020 |
 | Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 019 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF FAIL, top SIGNOFF FAIL, flat timing FAIL | runs 019 and 020 |
+| Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
+| Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF FAIL (one pending row left to remove, hold -0.66 ps), top SIGNOFF FAIL, flat timing FAIL | runs 025, 022, 019 and 020 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Partition: setup at SS and hold at FF on the PHY input registers. By sign-off's measure their clock arrives 5
-  to 33 ps after the mean at SS and 2 to 23 ps at FF, so the branch tracks the bulk; the misses come from hold
-  buffers put in on estimated wires (run 021). A repair after detailed routing on extracted parasitics is the
-  planned fix.
-- Top: setup from the core register block's capture_addr registers, behind a clock gate whose branch launches
-  them 108 ps late; hold from the register slices into the same block; data slew on two pins (run 019). The
-  DRC markers of rule M4.W.3 came from the partition's supply vias, which run 021 replaced; a probe of the
-  partition's GDS finds none, but the top's DRC has not been run on it.
-- Top at the locked outline (run 022): routed, not signed off. Its global route had no overflow and an estimated
-  setup slack of -5.0 ps.
-- Flat: the reset reaches the partitions' pins with a slow edge, which the partition's view does not count, and
-  the partitions' port registers lie up to 39.2 ps from the top's mean at SS.
-- No full `make signoff` has been run since commit `3644ea3`.
-- The late change: its ECO script on the routed partition, its sign-off configurations and its runs are not
-  yet written. The patches in `eco/` are applied by hand to a copy so far.
+- Partition: hold at FF by 0.66 ps on three PHY input registers (lanes 9, 13 and 15). Their paths keep 7.5 to
+  19.4 ps of setup at SS, less than one more hold buffer costs there, and the repair after routing offers no finer
+  step (run 025).
+- Top (run 022, with the old clock tree): setup at SS from the capture_addr registers behind a clock gate that
+  launched them about 130 ps late, hold at FF from the register slices into the core register block, data slew on
+  seven pins and clock slew at TT on the core reset synchronizer. The new clock, reset and control trees (run 026)
+  remove those causes at global route (setup +0.1 ps, capture_addr +15.7 ps, reset 62.8 ps inside its budget,
+  control slews under 17 ps), and the repair after routing is in the flow; neither is yet measured by sign-off.
+- Flat (runs 019 and 020): the reset into the partitions and the port registers of links 2 and 3 against the top's
+  mean. The new trees address both, unmeasured.
+- Late change: the ECO's detailed route in a fresh session routes the whole partition again (run 023, stopped);
+  routing only the changed nets with the others held is the planned fix. No ECO database exists yet, so neither
+  `d2d_link_eco` nor `d2d_top_eco` is signed off, and the hand-off of the ECO level cannot be built.
+- No full `make signoff` has been run since commit `3644ea3`, so no release has been made.
 
 ## Building and testing
 
@@ -74,15 +81,20 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 the flow of `d2d_link` through placement at 889 ps with the project's placement and floorplan checks and the scan
 shift simulation of its chains, the four-state reset simulation, the top's synthesis, and `signoff run --early`
 on the placed partition and on the top's netlist. Each of the project's checks is also shown failing on its bad
-case in `tests/cases/`. The function checks of the two levels and the chain of flow steps run side by side, a
-third of the threads each, and each step's time is written to `build/ci/times.txt`. `.ci/run` installs what it
-needs and calls it with all the machine's threads.
+case in `tests/cases/`. The function checks of the two levels and the chain of flow steps run side by side: the
+top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest. Each
+step's time is written to `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
+machine's threads. The last CI run took 2,048 s on 15 threads with a third of them for each branch, above the aim
+of 20 minutes; a dry run on a clean clone at 4 threads passed with the present split, and its time is not a
+measure of CI's.
 
-`make signoff` rebuilds both levels from the checkout to GDS, writes the partition's views, runs `signoff run` in
-full on each level, and then the project's own scripts: the floorplan and target checks on the finished
-databases (`targets-d2d_link`, `targets-d2d_top`), `reset-check`, `scan-check` on the final databases and
-`flat-timing`, each with its failing case. Every step runs, and `build/signoff/steps.txt` lists which passed. It
-took 4 h 20 min with 12 threads (run 019).
+`make signoff` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
+as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
+project's own scripts: the floorplan and target checks on the finished databases, `reset-check`, `scan-check` on
+the final databases, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
+its failing case. Steps that share no files run side by side, with the threads split between them. Every step
+runs, and `build/signoff/steps.txt` lists which passed. The frozen part took 4 h 20 min with 12 threads, one step
+after another (run 019); the whole has not been run.
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
