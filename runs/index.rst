@@ -44,6 +44,7 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 021   link, supply vias at SRAMs sign-off        -2.8       -0.009     -13.4     0        0     51% (7,521 um2)
 022   top, 1,010 x 145.26 um     sign-off        -41.3      -1.35      -6.1      0        0     87% utilization
 023   link, late change ECO      route, stopped  -70.0      --         -18.7     --       --    52.4% placed
+024   top, repair after route    route, failed   -1.1       --         -2.8      --       --    87% utilization
 025   link, PHY window, repair   sign-off        +2.7       0          -0.66     0        0     50.9% (7,521 um2)
 026   top, clock and control     global route    +0.1       --         0         0        --    87% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

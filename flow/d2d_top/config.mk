@@ -140,14 +140,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/d2d_top/clock_balance.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl
 export ADDITIONAL_GDS        = $(LINK_ROUTED)/6_final.gds
 
-# Hold, slew and setup are repaired again on extracted wires after detailed
-# routing, since the flow's wire estimate is faster than sign-off's
-# extraction (run 019). The setup margin covers the flow's reference
-# register for the port budgets, which it finds 16 ps before the mean at
-# SS with both corners loaded.
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_LIB)/route_eco.tcl
-export ROUTE_ECO_SETUP_MARGIN = 20
-export ROUTE_ECO_HOLD_MARGIN  = 5
+# The partition's repair on extracted wires after detailed routing is not
+# run at the top. On run 022 it resized 525 cells, and the detailed router
+# then lost the access point of a neighbouring pin three times in a row,
+# each after a whole route of the top (run 024).
 
 # ----------------------------------------------------------------------------
 # Make's own files and hooks
@@ -171,6 +167,5 @@ $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(CONTROL_TREES_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl \
                             $(FLOW_LIB)/clock.tcl $(LINK_INSERTION)
 $(TOP_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
-$(TOP_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
