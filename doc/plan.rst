@@ -749,6 +749,16 @@ partitions' internal insertion delay. In each partition the SRAM clock pins hang
 on the register tree, not on a separate macro tree. The APB clock enters next to
 the APB pins and feeds only the APB block.
 
+Within a partition the port registers are held within 12 ps of the mean, except
+the PHY input registers, which are held 15 ps ahead of it. The data path of a
+PHY input may take at most 889 - 628 = 261 ps at SS and must take at least
+22 ps at FF, each less uncertainty, setup or hold time and OCV, and the delay
+that hold at FF asks for grows about 2.3 times at SS. Each ps that the register
+is clocked early takes a ps off that delay at FF, and 15 ps stays within the
+30 ps window. The top's clock gates, its core reset register and
+the trunks of ``rst_n``, ``test_mode`` and ``scan_en`` have roots of their
+own, and each gated branch is balanced with its gate's delay counted.
+
 8.3 Port Budgets
 ----------------
 
