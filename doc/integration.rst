@@ -382,16 +382,15 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Neither level is signed off. The hand-off views of runs 021 and 022 carry
-every miss listed in the following table, which sums up the project's list
-of pending misses.
+Neither level is signed off by one ``make signoff``. The hand-off views of
+runs 021 and 022 carry the misses listed in the following table, which sums
+up the project's list of pending misses.
 
 =============== ============================================ ====================
 Level           Miss                                         Run
 =============== ============================================ ====================
-d2d_link        hold -0.66 ps at FF (3 endpoints) on PHY     run 025, sign-off
-                input registers, which keep too little
-                setup at SS for one more hold buffer
+d2d_link        none; SIGNOFF PASS in a trial built in       run 027, sign-off
+                steps, not yet by one ``make signoff``
 d2d_top         setup -41.3 ps at SS (238 endpoints) in the   run 022, sign-off
                 core register block, hold -6.1 ps at FF,
                 data slew 371 ps on seven pins against

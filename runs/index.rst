@@ -47,4 +47,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 024   top, repair after route    route, failed   -1.1       --         -2.8      --       --    87% utilization
 025   link, PHY window, repair   sign-off        +2.7       0          -0.66     0        0     50.9% (7,521 um2)
 026   top, clock and control     global route    +0.1       --         0         0        --    87% utilization
+027   link, hold by slower Vt    sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

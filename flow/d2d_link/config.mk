@@ -121,6 +121,15 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_LIB)/route_eco.tcl
 export ROUTE_ECO_SETUP_MARGIN = 5
 export ROUTE_ECO_HOLD_MARGIN  = 5
 
+# The last hold misses at FF take a slower Vt on their path, each corner
+# timed in a session of its own as sign-off times it, where the path keeps
+# 5 ps of setup at SS (run 025).
+export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/hold_vt.tcl
+export HOLD_VT_ROOT           = $(PROJECT_DIR)
+export HOLD_VT_SDC            = $(PROJECT_DIR)/constraints/d2d_link_func.sdc
+export HOLD_VT_HOLD_MARGIN    = 1
+export HOLD_VT_SETUP_GUARD    = 5
+
 # ----------------------------------------------------------------------------
 # Hooks that make does not track
 # ----------------------------------------------------------------------------
@@ -136,3 +145,4 @@ $(LINK_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
 $(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
 $(LINK_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -11,9 +11,9 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 **Status: not signed off.** `make signoff` has rebuilt both levels from a clean checkout to GDS and run the
 sign-off on each, and flat timing across them (runs 017 and 019), but not since commit `3644ea3`. Every miss
 stands in `signoff/pending` with its figure and cause. Since then the partition's supply vias were made legal
-(run 021), its PHY input registers were clocked ahead of the mean and a repair on extracted wires was added after
-detailed routing (run 025), which leaves the partition 0.66 ps short of hold on three endpoints and passing
-everything else. The block was brought to the locked outline of 1,010 x 145.26 um and signed off there with its
+(run 021), its PHY input registers were clocked ahead of the mean, a repair on extracted wires was added after
+detailed routing (run 025), and the last hold misses take a slower Vt before the final report (run 027). The
+partition then gave SIGNOFF PASS, in a trial built in steps rather than by one `make signoff`. The block was brought to the locked outline of 1,010 x 145.26 um and signed off there with its
 old clock tree (run 022). Its new clock, reset and control trees (run 026) were judged at global route only. RTL
 freeze stands at commit `5c9cb9c`. The late change (SEC-DED on the W queue) is specified, reviewed and given as
 patches in `eco/`, and `make eco-d2d_link` takes it as an ECO on the routed partition; its one run (run 023)
@@ -30,35 +30,34 @@ estimates.
 |---|---|---|---|
 | Payload flits per cycle, RX / TX | 1.0 / 1.0 | 1.0 / 1.0 (partition), 1.0 / 1.0 (minimum of eight links) | `d2d_link_tb`, `d2d_top_tb +test=workload` |
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
-| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 025 |
+| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 027 |
 | Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
-| Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps / -0.66 ps (3 endpoints, PHY inputs) | run 025, sign-off |
+| Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps / +1.1 ps | run 027, sign-off |
 | Top setup at SS / hold at FF | 0 / 0 | -41.3 ps (238 endpoints) / -6.1 ps (11 endpoints) | run 022, sign-off |
 | Flat setup / hold across both levels | 0 / 0 | -42.0 ps at SS (reset into the partitions) / -11.5 ps at FF | `make flat-timing`, runs 019 and 020 |
 | Port registers against the top's mean | within 30 ps | -39.2 to +28.1 ps at SS, within 23.9 ps at FF | `make flat-timing`, runs 019 and 020 |
-| Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | run 025, sign-off |
+| Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | runs 025 and 027, sign-off |
 | Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 52.4% with the change, placed | runs 025 and 023 |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
 | Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um | run 022 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
 | SLVT share | at most 35% of cells | partition 19.3%, top 15.5% | `make targets-d2d_link`, `targets-d2d_top`, run 019 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 2.15% (VSS) | runs 025 and 022, sign-off |
-| Clock slew at TT | at most 60 ps | partition 31.6 ps, top 74.4 ps | runs 025 and 022, sign-off |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 2.15% (VSS) | runs 027 and 022, sign-off |
+| Clock slew at TT | at most 60 ps | partition 31.6 ps, top 74.4 ps | runs 027 and 022, sign-off |
 | Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift | `make scan-check`, runs 019 and 020 |
 | Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 019 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF FAIL (one pending row left to remove, hold -0.66 ps), top SIGNOFF FAIL, flat timing FAIL | runs 025, 022, 019 and 020 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (a trial built in steps), top SIGNOFF FAIL, flat timing FAIL | runs 027, 022, 019 and 020 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Partition: hold at FF by 0.66 ps on three PHY input registers (lanes 9, 13 and 15). Their paths keep 7.5 to
-  19.4 ps of setup at SS, less than one more hold buffer costs there, and the repair after routing offers no finer
-  step (run 025).
+- Partition: it passes sign-off (run 027), but as a trial built in steps from run 021's placement; one
+  `make signoff` from a clean checkout must show it again.
 - Top (run 022, with the old clock tree): setup at SS from the capture_addr registers behind a clock gate that
   launched them about 130 ps late, hold at FF from the register slices into the core register block, data slew on
   seven pins and clock slew at TT on the core reset synchronizer. The new clock, reset and control trees (run 026)
