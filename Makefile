@@ -24,6 +24,25 @@ LINK_WORK    ?= build/d2d_link
 LINK_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk WORK_HOME=$(CURDIR)/$(LINK_WORK)
 LINK_RESULTS  = $(LINK_WORK)/results/asap7/d2d_link/base
 
+# Stage keys
+#
+# A checkout is laid anew for each run, so make's dates say nothing about
+# the build folder. Before a level's flow, each stage whose key (the
+# content of the files it reads, the tools and the thread count) matches
+# the one stored with its results is kept, and the first that differs is
+# built again with every stage after it. The files of each stage are listed
+# in the level's config.mk.
+STAGE_KEYS  = python3 scripts/stage_keys.py
+STAGE_LISTS = $(foreach stage,1 2 3 4 5 6,print-STAGE_FILES_$(stage))
+LINK_KEYS   = $(LINK_FLOW) $(STAGE_LISTS) | $(STAGE_KEYS) --work $(LINK_WORK) --design d2d_link \
+              --cores $(NUM_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
+
+# One stage of a level's flow, then its key: flow, keys, target, stage
+define keyed_stage
+	$(1) $(3)
+	$(2) record --stage $(4)
+endef
+
 # ----------------------------------------------------------------------------
 # d2d_link
 # ----------------------------------------------------------------------------
@@ -37,22 +56,23 @@ model:
 	$(MAKE) -C model
 
 synth-d2d_link:
-	$(LINK_FLOW) synth
+	$(LINK_KEYS) check
+	$(call keyed_stage,$(LINK_FLOW),$(LINK_KEYS),synth,1)
 
-floorplan-d2d_link:
-	$(LINK_FLOW) floorplan
+floorplan-d2d_link: synth-d2d_link
+	$(call keyed_stage,$(LINK_FLOW),$(LINK_KEYS),floorplan,2)
 
-place-d2d_link:
-	$(LINK_FLOW) place
+place-d2d_link: floorplan-d2d_link
+	$(call keyed_stage,$(LINK_FLOW),$(LINK_KEYS),place,3)
 
-cts-d2d_link:
-	$(LINK_FLOW) cts
+cts-d2d_link: place-d2d_link
+	$(call keyed_stage,$(LINK_FLOW),$(LINK_KEYS),cts,4)
 
-route-d2d_link:
-	$(LINK_FLOW) route
+route-d2d_link: cts-d2d_link
+	$(call keyed_stage,$(LINK_FLOW),$(LINK_KEYS),route,5)
 
-final-d2d_link:
-	$(LINK_FLOW) finish
+final-d2d_link: route-d2d_link
+	$(call keyed_stage,$(LINK_FLOW),$(LINK_KEYS),finish,6)
 
 LINK_PLACED = $(LINK_RESULTS)/3_place.odb
 LINK_BAD    = $(LINK_WORK)/checks/floorplan_bad.odb
@@ -127,11 +147,18 @@ LINK_VIEWS_DIR   ?= $(CURDIR)/$(LINK_RESULTS)
 LINK_VIEW_RUN     = $(LINK_FLOW) VIEW_SOURCE=$(LINK_VIEW_SOURCE) VIEWS_DIR=$(LINK_VIEWS_DIR) \
                     RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl
 
+# The views are kept while their key holds, so that the top's keys hold too.
+LINK_VIEW_KEY    = $(STAGE_KEYS) --stamp $(LINK_VIEWS_DIR)/views.key --settings 'VIEW_SOURCE=$(LINK_VIEW_SOURCE)' \
+                   $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef flow/lib/views.tcl
+
 views-d2d_link:
 	mkdir -p $(LINK_VIEWS_DIR)
-	$(LINK_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
-	$(LINK_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
-	$(LINK_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	if ! $(LINK_VIEW_KEY) fresh; then \
+	    $(LINK_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run && \
+	    $(LINK_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run && \
+	    $(LINK_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run && \
+	    $(LINK_VIEW_KEY) stamp; \
+	fi
 
 clean-d2d_link:
 	rm -rf $(LINK_WORK)
@@ -148,6 +175,8 @@ LINK_ROUTED ?= $(LINK_VIEWS)
 TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk LINK_VIEWS=$(LINK_VIEWS) \
                LINK_ROUTED=$(LINK_ROUTED)
 TOP_RESULTS  = build/d2d_top/results/asap7/d2d_top/base
+TOP_KEYS     = $(TOP_FLOW) $(STAGE_LISTS) | $(STAGE_KEYS) --work build/d2d_top --design d2d_top \
+               --cores $(NUM_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
 
 .PHONY: synth-d2d_top floorplan-d2d_top place-d2d_top cts-d2d_top route-d2d_top final-d2d_top
 .PHONY: check-floorplan-d2d_top test-check-floorplan-d2d_top clean-d2d_top
@@ -155,22 +184,24 @@ TOP_RESULTS  = build/d2d_top/results/asap7/d2d_top/base
 # The netlist alone, which early sign-off reads. Without the partition's
 # views, the partition is a black box with its RTL's ports.
 synth-d2d_top:
+	$(TOP_KEYS) check
 	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 
-floorplan-d2d_top:
-	$(TOP_FLOW) floorplan
+floorplan-d2d_top: synth-d2d_top
+	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),synth,1)
+	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),floorplan,2)
 
-place-d2d_top:
-	$(TOP_FLOW) place
+place-d2d_top: floorplan-d2d_top
+	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),place,3)
 
-cts-d2d_top:
-	$(TOP_FLOW) cts
+cts-d2d_top: place-d2d_top
+	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),cts,4)
 
-route-d2d_top:
-	$(TOP_FLOW) route
+route-d2d_top: cts-d2d_top
+	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),route,5)
 
-final-d2d_top:
-	$(TOP_FLOW) finish
+final-d2d_top: route-d2d_top
+	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),finish,6)
 
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_BAD    = build/d2d_top/checks/floorplan_bad.odb
@@ -332,10 +363,14 @@ test-flat-timing:
 # its ECO and the ECO's sign-off, and beside the top's sign-off go the
 # changed top's and the scripts on the finished databases.
 
+# The flow of each level runs at FLOW_CORES threads whatever NUM_CORES is,
+# because its results repeat exactly only at a fixed count, and the stage
+# keys hold the count. The steps beside it share what is left.
 SIGNOFF      ?= signoff
 SIGNOFF_LOG   = build/signoff/steps.txt
-SIDE_CORES    = $(shell echo $$(( $(NUM_CORES) / 3 > 1 ? $(NUM_CORES) / 3 : 1 )))
-MAIN_CORES    = $(shell echo $$(( $(NUM_CORES) - $(SIDE_CORES) > 1 ? $(NUM_CORES) - $(SIDE_CORES) : 1 )))
+FLOW_CORES   ?= 10
+MAIN_CORES    = $(FLOW_CORES)
+SIDE_CORES    = $(shell echo $$(( $(NUM_CORES) - $(FLOW_CORES) > 1 ? $(NUM_CORES) - $(FLOW_CORES) : 1 )))
 SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 3
 
 .PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top scan-check-final
@@ -346,9 +381,9 @@ scan-check-final:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final
 
 # One step, with its verdict in the log. It never stops the others. The
-# top's flow and sign-off take two thirds of the threads, and the steps
-# beside them a third each.
-CORES_final-d2d_top             = $(MAIN_CORES)
+# flows take FLOW_CORES threads, and each step beside them the rest.
+CORES_signoff-views             = $(FLOW_CORES)
+CORES_final-d2d_top             = $(FLOW_CORES)
 CORES_signoff-run-d2d_top       = $(SIDE_CORES)
 CORES_signoff-run-d2d_link      = $(SIDE_CORES)
 CORES_eco-d2d_link              = $(SIDE_CORES)
@@ -438,13 +473,14 @@ FUNCTION   = lock,design,bench,coverage,mutants
 # third of five threads each, the top's checks took 3,147 s, nearly all of
 # it mutants, against 2,689 s for the flow's chain and 472 s for the
 # partition's checks, so the top's checks take half the threads, the
-# partition's a sixth and the chain the rest. Each step's time goes to
-# CI_TIMES.
+# partition's a sixth and the chain the rest. The top's synthesis and early
+# sign-off, one thread in all, run beside the partition's flow. Each step's
+# time goes to CI_TIMES.
 CI_TOP_CORES   = $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
 CI_LINK_CORES  = $(shell echo $$(( $(NUM_CORES) / 6 > 1 ? $(NUM_CORES) / 6 : 1 )))
 CI_CHAIN_CORES = $(shell echo $$(( $(NUM_CORES) - $(CI_TOP_CORES) - $(CI_LINK_CORES) > 1 ? \
                      $(NUM_CORES) - $(CI_TOP_CORES) - $(CI_LINK_CORES) : 1 )))
-CI_BRANCHES    = ci-function-d2d_link ci-function-d2d_top ci-chain
+CI_BRANCHES    = ci-function-d2d_link ci-function-d2d_top ci-chain ci-top-chain
 
 define timed
 	@mkdir -p $(CI_OUT)
@@ -452,13 +488,14 @@ define timed
 	    echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_TIMES); exit $$status
 endef
 
-.PHONY: ci ci-function ci-function-d2d_link ci-function-d2d_top ci-chain ci-model ci-flow ci-early ci-reset
+.PHONY: ci ci-function ci-function-d2d_link ci-function-d2d_top ci-chain ci-top-chain ci-model ci-flow
+.PHONY: ci-early ci-early-d2d_link ci-early-d2d_top ci-reset
 
 ci:
 	mkdir -p $(CI_OUT)
 	: > $(CI_TIMES)
 	status=0; \
-	$(MAKE) --no-print-directory --output-sync=target -j 3 $(CI_BRANCHES) || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 4 $(CI_BRANCHES) || status=1; \
 	cat $(CI_TIMES); \
 	exit $$status
 
@@ -474,8 +511,12 @@ ci-function-d2d_top:
 ci-chain:
 	$(call timed,ci-model,$(MAKE) -j1 --no-print-directory ci-model NUM_CORES=$(CI_CHAIN_CORES))
 	$(call timed,ci-flow,$(MAKE) -j1 --no-print-directory ci-flow NUM_CORES=$(CI_CHAIN_CORES))
-	$(call timed,ci-early,$(MAKE) -j1 --no-print-directory ci-early NUM_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-early-d2d_link,$(MAKE) -j1 --no-print-directory ci-early-d2d_link NUM_CORES=$(CI_CHAIN_CORES))
 	$(call timed,ci-reset,$(MAKE) -j1 --no-print-directory ci-reset NUM_CORES=$(CI_CHAIN_CORES))
+
+ci-top-chain:
+	$(call timed,ci-synth-d2d_top,$(MAKE) -j1 --no-print-directory synth-d2d_top NUM_CORES=1)
+	$(call timed,ci-early-d2d_top,$(MAKE) -j1 --no-print-directory ci-early-d2d_top NUM_CORES=1)
 
 ci-model:
 	python3 model/d2d_ref.py --selftest
@@ -484,7 +525,6 @@ ci-reset: reset-check test-reset-check
 
 ci-flow: check-place-d2d_link test-check-place-d2d_link
 ci-flow: check-floorplan-d2d_link test-check-floorplan-d2d_link
-ci-flow: synth-d2d_top
 ci-flow: ci-scan
 
 # Scan shift through the placed partition's chains
@@ -492,8 +532,14 @@ ci-flow: ci-scan
 ci-scan: place-d2d_link
 	$(MAKE) --no-print-directory scan-check-d2d_link test-scan-check
 
-ci-early: ci-flow
+# Each on what its level's flow has built, which ci-chain and ci-top-chain
+# build first
+ci-early: ci-early-d2d_link ci-early-d2d_top
+
+ci-early-d2d_link:
 	$(SIGNOFF) run signoff/d2d_link.toml --early $(LINK_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_link
+
+ci-early-d2d_top:
 	$(SIGNOFF) run signoff/d2d_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI_OUT)/early-d2d_top
 
 # ----------------------------------------------------------------------------

@@ -146,3 +146,20 @@ $(LINK_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tc
 $(LINK_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
 $(LINK_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+#
+# A stage is built again when the content of a file that it reads changes
+# (scripts/stage_keys.py). Each file is listed at the first stage that reads
+# it, since a stage's key includes the one before.
+
+STAGE_FILES_1 = $(FLOW_DIR)/d2d_link/config.mk $(LINK_DESIGN) $(VERILOG_FILES) $(SDC_FILE) \
+                $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl $(LAYER_PARASITICS_FILE)
+STAGE_FILES_2 = $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl $(MACRO_PLACEMENT_TCL) $(FLOW_LIB)/floorplan.tcl \
+                $(PDN_TCL) $(POST_PDN_TCL)
+STAGE_FILES_3 = $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+STAGE_FILES_4 = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/clock.tcl
+STAGE_FILES_5 = $(POST_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+STAGE_FILES_6 = $(PRE_FINAL_REPORT_TCL) $(HOLD_VT_SDC)

@@ -169,3 +169,25 @@ $(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(CONTROL_TREES_TCL) $(POST_CTS_TCL) 
 $(TOP_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_LIB)/connect.tcl
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+#
+# A stage is built again when the content of a file that it reads changes
+# (scripts/stage_keys.py). Each file is listed at the first stage that reads
+# it, since a stage's key includes the one before. The partition enters
+# through its views, its routed database and its GDS.
+
+LINK_VIEW_FILES = $(wildcard $(LINK_VIEWS)/d2d_link.lef $(LINK_VIEWS)/d2d_link_slow.lib $(LINK_VIEWS)/d2d_link_fast.lib)
+
+STAGE_FILES_1 = $(FLOW_DIR)/d2d_top/config.mk $(TOP_DESIGN) $(TOP_RTL) $(SDC_FILE) $(LINK_SDC) \
+                $(FLOW_LIB)/sdc.tcl $(FLOW_LIB)/platform.tcl $(LAYER_PARASITICS_FILE) \
+                $(SYNTH_CANONICALIZE_TCL) $(LINK_VIEW_FILES)
+STAGE_FILES_2 = $(POST_FLOORPLAN_TCL) $(FLOW_LIB)/scan.tcl $(MACRO_PLACEMENT_TCL) $(FLOW_LIB)/floorplan.tcl \
+                $(PDN_TCL)
+STAGE_FILES_3 = $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+STAGE_FILES_4 = $(PRE_CTS_TCL) $(CONTROL_TREES_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl $(FLOW_LIB)/clock.tcl \
+                $(FLOW_DIR)/d2d_top/link_insertion.tcl $(LINK_ROUTED)/6_final.odb $(LINK_ROUTED)/6_final.spef
+STAGE_FILES_5 = $(POST_GLOBAL_ROUTE_TCL)
+STAGE_FILES_6 = $(ADDITIONAL_GDS)

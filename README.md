@@ -83,18 +83,27 @@ the flow of `d2d_link` through placement at 889 ps with the project's placement 
 shift simulation of its chains, the four-state reset simulation, the top's synthesis, and `signoff run --early`
 on the placed partition and on the top's netlist. Each of the project's checks is also shown failing on its bad
 case in `tests/cases/`. The function checks of the two levels and the chain of flow steps run side by side: the
-top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest. Each
-step's time is written to `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
+top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest, and
+the top's synthesis and early sign-off run beside them on one thread. Each step's time is written to
+`build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
 machine's threads. The last CI run took 2,048 s on 15 threads with a third of them for each branch, above the aim
 of 20 minutes; a dry run on a clean clone at 4 threads passed with the present split, and its time is not a
 measure of CI's.
 
-`make signoff` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
+`make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
 project's own scripts: the floorplan and target checks on the finished databases, `reset-check`, `scan-check` on
 the final databases, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
 its failing case. Steps that share no files run side by side, with the threads split between them. Every step
-runs, and `build/signoff/steps.txt` lists which passed. The frozen part took 4 h 20 min with 12 threads, one step
+runs, and `build/signoff/steps.txt` lists which passed. Each level's flow runs at `FLOW_CORES` (10) threads
+whatever `NUM_CORES` is, because the results repeat exactly only at a fixed count.
+
+A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
+level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
+reads (listed in the level's `config.mk`), the tools' versions and scripts, and the thread count, chained through
+the stages. A stage whose key matches the one stored with its results is kept, and the first stage that differs
+is built again with every stage after it. The partition's views are kept by the same rule, and the top's keys
+include the partition's views, routed database and GDS. With an empty `build/` every stage is built. The frozen part took 4 h 20 min with 12 threads, one step
 after another (run 019); the whole has not been run.
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
@@ -122,7 +131,7 @@ as a flat parameter with the same bits and an unpacked array, and prints the dif
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks per level, and the Tcl library |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | the project's own checks and picture scripts |
+| `scripts/` | the project's own checks, picture scripts and stage keys |
 | `doc/` | specification (`plan.rst`), interface manual, review table, port budgets, integration datasheet and pin lists |
 | `runs/` | run table and records |
 | `eco/` | the late change as patches to a copy of `rtl/`, `model/` and `tb/` |
