@@ -18,7 +18,7 @@ results=$(realpath -m "$5")
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 modes=${FLAT_MODES:-func shift}
-corners=${FLAT_CORNERS:-SS FF}
+corners=${FLAT_CORNERS:-SS TT FF}
 time_limit=${FLAT_TIME_LIMIT:-1800}
 library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
