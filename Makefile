@@ -148,16 +148,16 @@ LINK_VIEW_RUN     = $(LINK_FLOW) VIEW_SOURCE=$(LINK_VIEW_SOURCE) VIEWS_DIR=$(LIN
                     RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl
 
 # The views are kept while their key holds, so that the top's keys hold too.
-LINK_VIEW_KEY    = $(STAGE_KEYS) --stamp $(LINK_VIEWS_DIR)/views.key --settings 'VIEW_SOURCE=$(LINK_VIEW_SOURCE)' \
+LINK_VIEW_KEY    = $(STAGE_KEYS) $(1) --stamp $(LINK_VIEWS_DIR)/views.key --settings 'VIEW_SOURCE=$(LINK_VIEW_SOURCE)' \
                    $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef flow/lib/views.tcl
 
 views-d2d_link:
 	mkdir -p $(LINK_VIEWS_DIR)
-	if ! $(LINK_VIEW_KEY) fresh; then \
+	if ! $(call LINK_VIEW_KEY,fresh); then \
 	    $(LINK_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run && \
 	    $(LINK_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run && \
 	    $(LINK_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run && \
-	    $(LINK_VIEW_KEY) stamp; \
+	    $(call LINK_VIEW_KEY,stamp); \
 	fi
 
 clean-d2d_link:

@@ -223,7 +223,7 @@ def main():
     parser.add_argument("--stage", type=int, choices=sorted(STAGES))
     parser.add_argument("--stamp", help="key file of a step")
     parser.add_argument("inputs", nargs="*", help="input files of a step")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     if args.action in ("fresh", "stamp"):
         if not args.stamp:
