@@ -48,4 +48,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 025   link, PHY window, repair   sign-off        +2.7       0          -0.66     0        0     50.9% (7,521 um2)
 026   top, clock and control     global route    +0.1       --         0         0        --    87% utilization
 027   link, hold by slower Vt    sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
+028   link, clean checkout       sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
