@@ -13,7 +13,8 @@ sign-off on each, and flat timing across them (runs 017 and 019), but not since 
 stands in `signoff/pending` with its figure and cause. Since then the partition's supply vias were made legal
 (run 021), its PHY input registers were clocked ahead of the mean, a repair on extracted wires was added after
 detailed routing (run 025), and the last hold misses take a slower Vt before the final report (run 027). The
-partition then gave SIGNOFF PASS, in a trial built in steps rather than by one `make signoff`. The block was brought to the locked outline of 1,010 x 145.26 um and signed off there with its
+partition then gave SIGNOFF PASS, first in a trial built in steps (run 027) and then rebuilt from an empty build
+folder on a clean checkout of commit `0c82a43` with the same figures (run 028). The block was brought to the locked outline of 1,010 x 145.26 um and signed off there with its
 old clock tree (run 022). Its new clock, reset and control trees (run 026) were judged at global route only. RTL
 freeze stands at commit `5c9cb9c`. The late change (SEC-DED on the W queue) is specified, reviewed and given as
 patches in `eco/`, and `make eco-d2d_link` takes it as an ECO on the routed partition; its one run (run 023)
@@ -32,7 +33,7 @@ estimates.
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
 | Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 027 |
 | Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
-| Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps / +1.1 ps | run 027, sign-off |
+| Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps / +1.1 ps (hold at TT +8.8 ps) | runs 027 and 028, sign-off |
 | Top setup at SS / hold at FF | 0 / 0 | -41.3 ps (238 endpoints) / -6.1 ps (11 endpoints) | run 022, sign-off |
 | Flat setup / hold across both levels | 0 / 0 | -42.0 ps at SS (reset into the partitions) / -11.5 ps at FF | `make flat-timing`, runs 019 and 020 |
 | Port registers against the top's mean | within 30 ps | -39.2 to +28.1 ps at SS, within 23.9 ps at FF | `make flat-timing`, runs 019 and 020 |
@@ -50,14 +51,14 @@ estimates.
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (a trial built in steps), top SIGNOFF FAIL, flat timing FAIL | runs 027, 022, 019 and 020 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (clean checkout, not yet inside one `make signoff`), top SIGNOFF FAIL, flat timing FAIL | runs 028, 022, 019 and 020 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Partition: it passes sign-off (run 027), but as a trial built in steps from run 021's placement; one
-  `make signoff` from a clean checkout must show it again.
+- Partition: it passes sign-off when rebuilt from a clean checkout (run 028), but not yet within one
+  `make signoff` run together with the top, the ECO and flat timing.
 - Top (run 022, with the old clock tree): setup at SS from the capture_addr registers behind a clock gate that
   launched them about 130 ps late, hold at FF from the register slices into the core register block, data slew on
   seven pins and clock slew at TT on the core reset synchronizer. The new clock, reset and control trees (run 026)
@@ -87,8 +88,9 @@ top's checks, whose mutants dominate, take half the threads, the partition's a s
 the top's synthesis and early sign-off run beside them on one thread. Each step's time is written to
 `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
 machine's threads. The last CI run took 2,048 s on 15 threads with a third of them for each branch, above the aim
-of 20 minutes; a dry run on a clean clone at 4 threads passed with the present split, and its time is not a
-measure of CI's.
+of 20 minutes. A dry run of `.ci/run` on a clean clone with `NUM_CORES=5`, beside a flow at 10 threads, passed
+with the present split in 1,620 s, nearly all of it the top's mutants; CI's own time with the split is not yet
+known.
 
 `make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
@@ -103,8 +105,8 @@ level's flow runs, `scripts/stage_keys.py` computes each stage's key from the co
 reads (listed in the level's `config.mk`), the tools' versions and scripts, and the thread count, chained through
 the stages. A stage whose key matches the one stored with its results is kept, and the first stage that differs
 is built again with every stage after it. The partition's views are kept by the same rule, and the top's keys
-include the partition's views, routed database and GDS. With an empty `build/` every stage is built. The frozen part took 4 h 20 min with 12 threads, one step
-after another (run 019); the whole has not been run.
+include the partition's views, routed database and GDS. With an empty `build/` every stage is built. The partition's flow took 2 h 2 min at 10 threads from an
+empty folder, 1 h 33 min of it in detailed routing (run 028); the whole has not been run.
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
