@@ -49,4 +49,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 026   top, clock and control     global route    +0.1       --         0         0        --    87% utilization
 027   link, hold by slower Vt    sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
 028   link, clean checkout       sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
+029   top, trees, clean checkout global route    +14.7      0          +10.1     0        --    87% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -63,7 +63,9 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   launched them about 130 ps late, hold at FF from the register slices into the core register block, data slew on
   seven pins and clock slew at TT on the core reset synchronizer. The new clock, reset and control trees (run 026)
   remove those causes at global route (setup +0.1 ps, capture_addr +15.7 ps, reset 62.8 ps inside its budget,
-  control slews under 17 ps), but are not yet measured by sign-off. The partition's repair after routing failed at
+  control slews under 17 ps). Built from a clean checkout against run 028's partition (run 029), the top reached
+  global route with +14.7 ps of setup, +10.1 ps of hold after repair and no overflow, and its partition clock pins
+  within 2.5 ps of each other at SS; it was not routed to the end, so the trees are not yet measured by sign-off. The partition's repair after routing failed at
   the top, where the detailed router lost a pin's access point after each of three whole routes (run 024), so it
   is left out of the top's flow.
 - Flat (runs 019 and 020): the reset into the partitions and the port registers of links 2 and 3 against the top's
