@@ -363,13 +363,17 @@ test-flat-timing:
 # its ECO and the ECO's sign-off, and beside the top's sign-off go the
 # changed top's and the scripts on the finished databases.
 
+# make signoff SIGNOFF_FLAGS=--record writes the figures of each level's
+# run to runs/signoff.csv.
+#
 # The flow of each level runs at FLOW_CORES threads whatever NUM_CORES is,
 # because its results repeat exactly only at a fixed count, and the stage
 # keys hold the count. The steps beside it share what is left.
-SIGNOFF      ?= signoff
-SIGNOFF_LOG   = build/signoff/steps.txt
-FLOW_CORES   ?= 10
-MAIN_CORES    = $(FLOW_CORES)
+SIGNOFF       ?= signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG    = build/signoff/steps.txt
+FLOW_CORES    ?= 10
+MAIN_CORES     = $(FLOW_CORES)
 SIDE_CORES    = $(shell echo $$(( $(NUM_CORES) - $(FLOW_CORES) > 1 ? $(NUM_CORES) - $(FLOW_CORES) : 1 )))
 SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 3
 
@@ -433,10 +437,10 @@ signoff-views: final-d2d_link
 	$(MAKE) --no-print-directory views-d2d_link
 
 signoff-run-d2d_link:
-	$(SIGNOFF) run signoff/d2d_link.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/d2d_link.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-run-d2d_top:
-	$(SIGNOFF) run signoff/d2d_top.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/d2d_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-scripts:
 	status=0; \
@@ -447,10 +451,10 @@ signoff-scripts:
 
 signoff-d2d_link: final-d2d_link
 	$(MAKE) --no-print-directory views-d2d_link
-	$(SIGNOFF) run signoff/d2d_link.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/d2d_link.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-d2d_top: final-d2d_top
-	$(SIGNOFF) run signoff/d2d_top.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/d2d_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Floorplan, scan and Vt targets on the finished databases
 targets-d2d_link: final-d2d_link

@@ -114,9 +114,24 @@ ECO_ENV = ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
 
 eco-d2d_link: $(ECO_RESULTS)/d2d_link_typical.lib
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/1_synth.odb $(ECO_FROZEN)/6_final.odb \
-                             $(ECO_FROZEN_SIGNOFF)/parasitics/SS.spef flow/d2d_link/eco.tcl flow/lib/eco.tcl
+# Patch, placement and repair on the routed database, which ends with the
+# changed nets unrouted
+$(ECO_RESULTS)/6_eco_repaired.def: $(ECO_RESULTS)/1_synth.odb $(ECO_FROZEN)/6_final.odb \
+                                   $(ECO_FROZEN_SIGNOFF)/parasitics/SS.spef flow/d2d_link/eco.tcl flow/lib/eco.tcl
 	$(ECO_ENV) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	test -f $@
+
+# The changed nets are routed with every frozen wire held, and their wires
+# are copied into the repaired DEF.
+$(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/route_held.tcl flow/lib/splice_routes.py
+	HELD_ROUTE_INPUT=$(CURDIR)/$< HELD_ROUTE_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_held.def \
+	HELD_ROUTE_NETS=$(CURDIR)/$(ECO_RESULTS)/6_eco_nets.txt \
+	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_held.tcl RUN_LOG_NAME_STEM=6_eco_route run
+	python3 flow/lib/splice_routes.py --base $< --routed $(ECO_RESULTS)/6_eco_held.def \
+	    --nets $(ECO_RESULTS)/6_eco_nets.txt --out $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_routed.def flow/d2d_link/eco_finish.tcl
+	$(ECO_ENV) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 	test -f $@
 
 # The flow's own final report and stream, then the views, one corner a
@@ -154,10 +169,10 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 
 signoff-d2d_link_eco: eco-src eco-d2d_link
-	$(SIGNOFF) run signoff/d2d_link_eco.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/d2d_link_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-d2d_top_eco: eco-src eco-d2d_top
-	$(SIGNOFF) run signoff/d2d_top_eco.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/d2d_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Utilization of the changed partition, held to 52.0 to 54.0%
 targets-d2d_link_eco: eco-d2d_link

@@ -43,9 +43,6 @@ foreach net [$block getNets] {
     dict set frozen_pins [$net getName] [eco::pin_set $net]
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
@@ -409,10 +406,11 @@ set hold_placed  [worst_slack -min]
 note [format "slack placed  setup %.1f ps  hold %.1f ps (estimated wires)" $setup_placed $hold_placed]
 
 # ----------------------------------------------------------------------------
-# Routing
+# Nets to route
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed lose their wires, and the rest keep theirs
+# Nets whose pins changed lose their wires, and the rest keep theirs. The
+# routing itself is done by route_held.tcl in a session of its own.
 set rerouted 0
 foreach name [dict keys $eco::touched_nets] {
     set net [$block findNet $name]
@@ -424,56 +422,6 @@ foreach name [dict keys $eco::touched_nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
-note "global route: $rerouted nets"
-
-# Detailed routing in a fresh session rips up every net in its first
-# iteration, the frozen ones too, so this step costs a full route of the
-# partition (about 13 GB at its peak).
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# The router can stop on a pin of an untouched net that has no access point
-# left beside the frozen wires (DRT-1231). The wires of that cell's nets go
-# too, they are routed again globally, and detailed routing starts over.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-        error $message
-    }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    note "detailed route: no access to $pin_name, its cell's nets routed again"
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $iterm disconnect
-        $iterm connect $net
-        incr rerouted
-    }
-    global_route -end_incremental
-}
-note "detailed route: done"
-
-# ----------------------------------------------------------------------------
-# Fill and results
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 # Counts against the frozen database
 set moved 0
@@ -486,12 +434,6 @@ dict for {name place} $frozen_places {
 }
 note "cells_added [dict size $eco::created], cells_removed [llength $swept], cells_moved $moved, nets_rerouted $rerouted"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup_after [worst_slack -max]
-set hold_after  [worst_slack -min]
-note [format "slack after   setup %.1f ps  hold %.1f ps (extracted)" $setup_after $hold_after]
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_FROZEN_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+write_def $::env(RESULTS_DIR)/6_eco_repaired.def
 close $report

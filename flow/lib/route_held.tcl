@@ -1,0 +1,118 @@
+# ============================================================================
+# route_held.tcl : route unrouted nets with every other wire held
+# ============================================================================
+#
+# The detailed router rips up every net of a database in its first
+# iteration, so an ECO would cost a whole route. Here the nets that keep
+# their wires are made special for the session, with their shapes as
+# special wires, and the router treats them as fixed. It reads a DEF,
+# because it crashed on the same nets from the database. Only the routing
+# of the other nets is used, spliced into the ECO's DEF afterwards.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set_thread_count $::env(NUM_CORES)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(HELD_ROUTE_INPUT)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+
+# Segments keep their drawn boxes, and vias their origins, so that widths,
+# extensions and patches stay exactly as routed.
+proc hold_wire {net} {
+    set wire  [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set step  [odb::new_dbWirePathShape]
+    set count 0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [odb::dbWirePathShape_shape_get $step]
+            set point [odb::dbWirePathShape_point_get $step]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+            } else {
+                set box [$shape getBox]
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+            incr count
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    return $count
+}
+
+set held   0
+set shapes 0
+set open   {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend open [$net getName]
+        }
+        continue
+    }
+    incr shapes [hold_wire $net]
+    incr held
+}
+puts "route held: $held nets held with $shapes shapes, [llength $open] nets to route"
+if {[llength $open] == 0} {
+    error "no net to route"
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_held.rpt -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/held_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+
+set violations [drt::detailed_route_num_drvs]
+puts "route held: $violations violations after detailed routing"
+if {$violations > 0} {
+    error "held route left $violations violations"
+}
+set unrouted {}
+foreach name $open {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "held route left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+
+# Diodes would be new cells, which the splice does not carry, so antenna
+# violations are reported here and judged by sign-off.
+check_antennas -report_file $::env(REPORTS_DIR)/held_route_antennas.log
+
+# The routed nets go out with their names, for the splice
+set names [open $::env(HELD_ROUTE_NETS) w]
+puts $names [join $open \n]
+close $names
+write_def $::env(HELD_ROUTE_OUTPUT)
