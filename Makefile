@@ -16,12 +16,20 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # The flow's own Makefile fails under parallel jobs (a stage's files are
 # missed), so it always runs one job at a time.
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_AT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+          FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(1) DONT_USE_CELLS='$(DONT_USE)'
+ORFS    = $(call ORFS_AT,$(NUM_CORES))
+
+# The keyed stages of both levels run at FLOW_CORES threads whatever
+# NUM_CORES is, because their results repeat exactly only at a fixed count
+# and the stage keys hold it. A target that needs only a level's netlist
+# would otherwise rebuild the level at its own count.
+FLOW_CORES ?= 10
 
 # A trial of the partition can run in a folder of its own under build/.
 LINK_WORK    ?= build/d2d_link
-LINK_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk WORK_HOME=$(CURDIR)/$(LINK_WORK)
+LINK_FLOW     = $(call ORFS_AT,$(FLOW_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
+                WORK_HOME=$(CURDIR)/$(LINK_WORK)
 LINK_RESULTS  = $(LINK_WORK)/results/asap7/d2d_link/base
 
 # Stage keys
@@ -35,7 +43,7 @@ LINK_RESULTS  = $(LINK_WORK)/results/asap7/d2d_link/base
 STAGE_KEYS  = python3 scripts/stage_keys.py
 STAGE_LISTS = $(foreach stage,1 2 3 4 5 6,print-STAGE_FILES_$(stage))
 LINK_KEYS   = $(LINK_FLOW) $(STAGE_LISTS) | $(STAGE_KEYS) --work $(LINK_WORK) --design d2d_link \
-              --cores $(NUM_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
+              --cores $(FLOW_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
 
 # One stage of a level's flow, then its key: flow, keys, target, stage
 define keyed_stage
@@ -172,11 +180,11 @@ clean-d2d_link:
 # LINK_ROUTED.
 LINK_VIEWS  ?= $(CURDIR)/$(LINK_RESULTS)
 LINK_ROUTED ?= $(LINK_VIEWS)
-TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk LINK_VIEWS=$(LINK_VIEWS) \
-               LINK_ROUTED=$(LINK_ROUTED)
+TOP_FLOW     = $(call ORFS_AT,$(FLOW_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk \
+               LINK_VIEWS=$(LINK_VIEWS) LINK_ROUTED=$(LINK_ROUTED)
 TOP_RESULTS  = build/d2d_top/results/asap7/d2d_top/base
 TOP_KEYS     = $(TOP_FLOW) $(STAGE_LISTS) | $(STAGE_KEYS) --work build/d2d_top --design d2d_top \
-               --cores $(NUM_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
+               --cores $(FLOW_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
 
 .PHONY: synth-d2d_top floorplan-d2d_top place-d2d_top cts-d2d_top route-d2d_top final-d2d_top
 .PHONY: check-floorplan-d2d_top test-check-floorplan-d2d_top clean-d2d_top
@@ -366,14 +374,11 @@ test-flat-timing:
 # make signoff SIGNOFF_FLAGS=--record writes the figures of each level's
 # run to runs/signoff.csv.
 #
-# The flow of each level runs at FLOW_CORES threads whatever NUM_CORES is,
-# because its results repeat exactly only at a fixed count, and the stage
-# keys hold the count. The steps beside it share what is left.
+# The flow of each level runs at FLOW_CORES threads, and the steps beside
+# it share what is left.
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG    = build/signoff/steps.txt
-FLOW_CORES    ?= 10
-MAIN_CORES     = $(FLOW_CORES)
 SIDE_CORES    = $(shell echo $$(( $(NUM_CORES) - $(FLOW_CORES) > 1 ? $(NUM_CORES) - $(FLOW_CORES) : 1 )))
 SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 3
 
@@ -514,13 +519,16 @@ ci-function-d2d_top:
 # The flow's steps share one partition folder, so they run in order.
 ci-chain:
 	$(call timed,ci-model,$(MAKE) -j1 --no-print-directory ci-model NUM_CORES=$(CI_CHAIN_CORES))
-	$(call timed,ci-flow,$(MAKE) -j1 --no-print-directory ci-flow NUM_CORES=$(CI_CHAIN_CORES))
-	$(call timed,ci-early-d2d_link,$(MAKE) -j1 --no-print-directory ci-early-d2d_link NUM_CORES=$(CI_CHAIN_CORES))
-	$(call timed,ci-reset,$(MAKE) -j1 --no-print-directory ci-reset NUM_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-flow,$(MAKE) -j1 --no-print-directory ci-flow NUM_CORES=$(CI_CHAIN_CORES) \
+	    FLOW_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-early-d2d_link,$(MAKE) -j1 --no-print-directory ci-early-d2d_link NUM_CORES=$(CI_CHAIN_CORES) \
+	    FLOW_CORES=$(CI_CHAIN_CORES))
+	$(call timed,ci-reset,$(MAKE) -j1 --no-print-directory ci-reset NUM_CORES=$(CI_CHAIN_CORES) \
+	    FLOW_CORES=$(CI_CHAIN_CORES))
 
 ci-top-chain:
-	$(call timed,ci-synth-d2d_top,$(MAKE) -j1 --no-print-directory synth-d2d_top NUM_CORES=1)
-	$(call timed,ci-early-d2d_top,$(MAKE) -j1 --no-print-directory ci-early-d2d_top NUM_CORES=1)
+	$(call timed,ci-synth-d2d_top,$(MAKE) -j1 --no-print-directory synth-d2d_top NUM_CORES=1 FLOW_CORES=1)
+	$(call timed,ci-early-d2d_top,$(MAKE) -j1 --no-print-directory ci-early-d2d_top NUM_CORES=1 FLOW_CORES=1)
 
 ci-model:
 	python3 model/d2d_ref.py --selftest
