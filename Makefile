@@ -45,10 +45,10 @@ STAGE_LISTS = $(foreach stage,1 2 3 4 5 6,print-STAGE_FILES_$(stage))
 LINK_KEYS   = $(LINK_FLOW) $(STAGE_LISTS) | $(STAGE_KEYS) --work $(LINK_WORK) --design d2d_link \
               --cores $(FLOW_CORES) --settings 'DONT_USE_CELLS=$(DONT_USE)'
 
-# One stage of a level's flow, then its key: flow, keys, target, stage
+# One stage of a level's flow, then its key: flow, keys, target, stage. A
+# stage that the check kept is not run again.
 define keyed_stage
-	$(1) $(3)
-	$(2) record --stage $(4)
+	$(2) kept --stage $(4) || { $(1) $(3) && $(2) record --stage $(4); }
 endef
 
 # ----------------------------------------------------------------------------

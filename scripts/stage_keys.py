@@ -34,11 +34,36 @@ def fail(message):
 
 
 def file_digest(path):
+    if str(path).endswith(".gds"):
+        return gds_digest(path)
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+# The stream writer stamps the library and every structure with the time
+# of writing, so a GDS written again from the same layout would change the
+# key. The dates of BGNLIB and BGNSTR are left out.
+GDS_DATED_RECORDS = (0x01, 0x05)
+
+
+def gds_digest(path):
+    data = bytearray(Path(path).read_bytes())
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4 or position + length > len(data):
+            fail(f"{path}: broken GDS record at byte {position}")
+        if data[position + 2] in GDS_DATED_RECORDS:
+            data[position + 4:position + length] = bytes(length - 4)
+        if data[position + 2] == 0x04:
+            break
+        position += length
+    else:
+        fail(f"{path}: GDS ends without ENDLIB")
+    return hashlib.sha256(data).hexdigest()
 
 
 def tool_output(command):
@@ -171,6 +196,17 @@ def check(args, keys, missing):
             os.utime(path, (now, now))
 
 
+# Exit 0 when a stage's results carry the key of its present inputs, so
+# that the flow is not called for it at all. The flow's stream step always
+# runs again when called, and would write a new GDS.
+def kept(args, keys):
+    work = Work(args.work, args.design)
+    number = args.stage
+    results = [p for p in work.outputs(number) if p.parent == work.results]
+    if keys[number] is None or work.stamp(number) != keys[number] or not results:
+        sys.exit(1)
+
+
 def record(args, keys, missing):
     work = Work(args.work, args.design)
     number = args.stage
@@ -215,7 +251,7 @@ def step(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["check", "record", "fresh", "stamp"])
+    parser.add_argument("action", choices=["check", "kept", "record", "fresh", "stamp"])
     parser.add_argument("--work")
     parser.add_argument("--design")
     parser.add_argument("--cores")
@@ -232,12 +268,14 @@ def main():
         return
     if not (args.work and args.design and args.cores):
         fail(f"{args.action} needs --work, --design and --cores")
-    if args.action == "record" and args.stage is None:
-        fail("record needs --stage")
+    if args.action in ("kept", "record") and args.stage is None:
+        fail(f"{args.action} needs --stage")
 
     keys, missing = stage_keys(read_stage_files(sys.stdin), args.cores, args.settings)
     if args.action == "check":
         check(args, keys, missing)
+    elif args.action == "kept":
+        kept(args, keys)
     else:
         record(args, keys, missing)
 

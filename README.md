@@ -99,8 +99,15 @@ as an ECO on the finished partition, runs `signoff run` in full on the frozen an
 project's own scripts: the floorplan and target checks on the finished databases, `reset-check`, `scan-check` on
 the final databases, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
 its failing case. Steps that share no files run side by side, with the threads split between them. Every step
-runs, and `build/signoff/steps.txt` lists which passed. Each level's flow runs at `FLOW_CORES` (10) threads
-whatever `NUM_CORES` is, because the results repeat exactly only at a fixed count.
+runs, and `build/signoff/steps.txt` lists which passed. Each level's keyed flow stages run at `FLOW_CORES` (10)
+threads whatever `NUM_CORES` is, because the results repeat exactly only at a fixed count, and a step that needs
+only a level's netlist would otherwise build the level again at its own count. `SIGNOFF_FLAGS=--record` writes
+each level's figures to `runs/signoff.csv`.
+
+The ECO script patches and places the late change on the routed partition with every frozen cell held, and
+leaves the changed nets without wires. `flow/lib/route_held.tcl` then routes only those nets, in a session read
+from the DEF in which every other net is made special with its drawn shapes, so that the detailed router keeps
+the frozen wires, and `flow/lib/splice_routes.py` copies the routed nets into the ECO's DEF.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
