@@ -238,7 +238,7 @@ if {$count > 0} {
     set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
     insert_buffer -buffer_cell $::chain_master -load_pins $own_loads \
         -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name core_reset_top_delay -net_name core_reset_top
+        -buffer_name core_reset_top_buffer -net_name core_reset_top
     set first [get_pins -of_objects [get_nets -of_objects [lindex $own_loads 0]] -filter "direction == output"]
     grow_chain core_reset_top_delay [get_pins -of_objects [$first instance] -filter "direction == input"] \
         [expr {$count - 1}]
@@ -347,6 +347,11 @@ foreach pin $port_pins {
 clone_wide_buffers 24 100.0
 estimate_parasitics -placement
 
+# Hold is repaired here with 20 ps in place of the flow's 10. Sign-off
+# read up to 5 ps of hold miss at FF on 44 short paths between gated
+# branches (scan hops and configuration copies), which the flow had
+# repaired to +10 ps on estimated wires (run 030).
+set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper
 detailed_placement
 check_placement -verbose

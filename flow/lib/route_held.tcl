@@ -58,26 +58,115 @@ proc hold_wire {net} {
     return $count
 }
 
-set held   0
-set shapes 0
-set open   {}
+# Nets to route: those without wires
+set open {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
         continue
     }
-    if {[$net getWire] eq "NULL"} {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend open [$net getName]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open [$net getName]
+    }
+}
+if {[llength $open] == 0} {
+    error "no net to route"
+}
+
+# Cells on those nets, with room around them for pin access. Held wires
+# that ran over the empty rows where new cells now stand would leave their
+# pins no access, so a frozen net with a wire or via on the lower layers
+# (RELEASE_LEVEL and below) inside that room is routed again too.
+set dbu     [$block getDbUnitsPerMicron]
+set margin  [expr {round(0.3 * $dbu)}]
+set tile    [expr {2 * $dbu}]
+set release_level 3
+set rooms   [dict create]
+set cells   [dict create]
+foreach name $open {
+    foreach iterm [[$block findNet $name] getITerms] {
+        dict set cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+dict for {name inst} $cells {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
+        for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
+            dict lappend rooms $tx,$ty [list $x1 $y1 $x2 $y2]
         }
+    }
+}
+
+proc in_room {box} {
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    for {set tx [expr {$x1 / $::tile}]} {$tx <= $x2 / $::tile} {incr tx} {
+        for {set ty [expr {$y1 / $::tile}]} {$ty <= $y2 / $::tile} {incr ty} {
+            if {![dict exists $::rooms $tx,$ty]} {
+                continue
+            }
+            foreach room [dict get $::rooms $tx,$ty] {
+                lassign $room rx1 ry1 rx2 ry2
+                if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc crosses_room {wire} {
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set step  [odb::new_dbWirePathShape]
+    set found 0
+    $paths begin $wire
+    while {!$found && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [odb::dbWirePathShape_shape_get $step]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level <= $::release_level && [in_room [$shape getBox]]} {
+                set found 1
+                break
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    return $found
+}
+
+set held     0
+set shapes   0
+set released 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[crosses_room [$net getWire]]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend open [$net getName]
+        incr released
         continue
     }
     incr shapes [hold_wire $net]
     incr held
 }
-puts "route held: $held nets held with $shapes shapes, [llength $open] nets to route"
-if {[llength $open] == 0} {
-    error "no net to route"
-}
+puts "route held: $held nets held with $shapes shapes, $released released near [dict size $cells] cells,\
+    [llength $open] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing

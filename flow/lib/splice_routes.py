@@ -91,8 +91,6 @@ def main():
         text = "".join(base[first:last])
         if name in replacement:
             new = "".join(replacement[name])
-            if is_routed(text):
-                sys.exit(f"splice: net {name} already has wires in {args.base}")
             if not is_routed(new):
                 sys.exit(f"splice: net {name} has no wires in {args.routed}")
             if connections(text) != connections(new):
