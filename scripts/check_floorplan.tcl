@@ -439,10 +439,12 @@ if {$center_pin ne ""} {
 # ----------------------------------------------------------------------------
 
 # Follows buffers back from a net to the port that drives it, counting
-# inverters on the way.
+# inverters on the way. Hold repair delays scan_en at the top by some 35
+# buffers ahead of the registers nearest its port (run 030), so the walk
+# allows 256.
 proc driving_port {net} {
     set inversions 0
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [list [$bterm getName] $inversions]
