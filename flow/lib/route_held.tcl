@@ -75,11 +75,11 @@ if {[llength $open] == 0} {
 # Cells on those nets, with room around them for pin access. Held wires
 # that ran over the empty rows where new cells now stand would leave their
 # pins no access, so a frozen net with a wire or via on the lower layers
-# (RELEASE_LEVEL and below) inside that room is routed again too.
+# (M4 and below) inside that room is routed again too.
 set dbu     [$block getDbUnitsPerMicron]
 set margin  [expr {round(0.3 * $dbu)}]
 set tile    [expr {2 * $dbu}]
-set release_level 3
+set release_level 4
 set rooms   [dict create]
 set cells   [dict create]
 foreach name $open {
@@ -175,7 +175,7 @@ puts "route held: $held nets held with $shapes shapes, $released released near [
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_held.rpt -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/held_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/held_route_drc.rpt -drc_report_iter_step 8 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
@@ -183,9 +183,6 @@ detailed_route {*}$route_args
 
 set violations [drt::detailed_route_num_drvs]
 puts "route held: $violations violations after detailed routing"
-if {$violations > 0} {
-    error "held route left $violations violations"
-}
 set unrouted {}
 foreach name $open {
     if {[[$block findNet $name] getWire] eq "NULL"} {
@@ -200,8 +197,13 @@ if {[llength $unrouted] > 0} {
 # violations are reported here and judged by sign-off.
 check_antennas -report_file $::env(REPORTS_DIR)/held_route_antennas.log
 
-# The routed nets go out with their names, for the splice
+# The routed nets go out with their names, for the splice. A route with
+# violations is written too, so that sign-off can judge it, and the step
+# then fails.
 set names [open $::env(HELD_ROUTE_NETS) w]
 puts $names [join $open \n]
 close $names
 write_def $::env(HELD_ROUTE_OUTPUT)
+if {$violations > 0} {
+    error "held route left $violations violations"
+}
