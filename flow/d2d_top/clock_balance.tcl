@@ -347,12 +347,19 @@ foreach pin $port_pins {
 clone_wide_buffers 24 100.0
 estimate_parasitics -placement
 
-# Hold is repaired here with 20 ps in place of the flow's 10. Sign-off
-# read up to 5 ps of hold miss at FF on 44 short paths between gated
-# branches (scan hops and configuration copies), which the flow had
-# repaired to +10 ps on estimated wires (run 030).
-set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper
+
+# The top's own registers get 20 ps of hold margin in place of the flow's
+# 10. Sign-off read up to 5 ps of hold miss at FF on 44 short paths between
+# gated branches (scan hops and configuration copies), which the flow had
+# left at +10 ps on estimated wires. The partitions' inputs keep 10 ps,
+# because 20 ps there put buffers on the PHY paths through the strip and
+# cost them 11 ps of setup at SS (run 030).
+set hold_aside [concat [all_outputs] \
+    [get_pins -of_objects [get_cells -filter "ref_name == d2d_link" *] -filter "direction == input"]]
+set_false_path -hold -to $hold_aside
+repair_timing -hold -hold_margin 20 -setup_margin 0 -verbose
+unset_path_exceptions -hold -to $hold_aside
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
