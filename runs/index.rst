@@ -50,4 +50,9 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 027   link, hold by slower Vt    sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
 028   link, clean checkout       sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
 029   top, trees, clean checkout global route    +14.7      0          +10.1     0        --    87% utilization
+030   link, make signoff         sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
+030   top, first route of trees  sign-off        +1.8       0          -5.0      0        0     87.1% utilization
+030   top, hold margin 20 ps     sign-off        -9.6       -0.23      -12.5     0        --    87% utilization
+030   top, margin on registers   sign-off        +2.8       0          -5.9      0        0     87.2% utilization
+030   link, ECO held route       route, stopped  --         --         --        --       --    52.4% placed
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================
