@@ -209,7 +209,34 @@ route-d2d_top: cts-d2d_top
 	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),route,5)
 
 final-d2d_top: route-d2d_top
-	$(call keyed_stage,$(TOP_FLOW),$(TOP_KEYS),finish,6)
+	$(call keyed_stage,$(MAKE) --no-print-directory,$(TOP_KEYS),finish-steps-d2d_top,6)
+
+# Hold and slew are repaired on the routed top's extracted wires, and the
+# changed nets routed with every other wire held, in place of the flow's
+# density fill, which the platform does not use. The flow's final report
+# and stream follow.
+TOP_REPAIR_ENV = REPAIR_INPUT_ODB=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+                 REPAIR_INPUT_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc
+TOP_REPAIRED   = $(CURDIR)/$(TOP_RESULTS)/6_repaired
+
+.PHONY: finish-steps-d2d_top
+finish-steps-d2d_top:
+	rm -f $(TOP_REPAIRED)*
+	$(TOP_REPAIR_ENV) $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_top/repair.tcl RUN_LOG_NAME_STEM=6_repair run
+	if grep -q " 0 nets to route" $(TOP_REPORTS)/repair_routed.rpt; then \
+	    cp $(TOP_REPAIRED).def $(TOP_REPAIRED)_routed.def; \
+	else \
+	    HELD_ROUTE_INPUT=$(TOP_REPAIRED).def HELD_ROUTE_OUTPUT=$(TOP_REPAIRED)_held.def \
+	    HELD_ROUTE_NETS=$(TOP_REPAIRED)_nets.txt \
+	        $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_held.tcl RUN_LOG_NAME_STEM=6_repair_route run && \
+	    python3 flow/lib/splice_routes.py --base $(TOP_REPAIRED).def --routed $(TOP_REPAIRED)_held.def \
+	        --nets $(TOP_REPAIRED)_nets.txt --out $(TOP_REPAIRED)_routed.def; \
+	fi
+	FINISH_DEF=$(TOP_REPAIRED)_routed.def FINISH_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc \
+	FINISH_REPORT=$(CURDIR)/$(TOP_REPORTS)/repair_routed.rpt \
+	    $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_repair_finish run
+	$(TOP_FLOW) do-6_report
+	$(TOP_FLOW) do-gds
 
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_BAD    = build/d2d_top/checks/floorplan_bad.odb

@@ -121,17 +121,19 @@ $(ECO_RESULTS)/6_eco_repaired.def: $(ECO_RESULTS)/1_synth.odb $(ECO_FROZEN)/6_fi
 	$(ECO_ENV) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $@
 
-# The changed nets are routed with every frozen wire held, and their wires
-# are copied into the repaired DEF.
-$(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/route_held.tcl flow/lib/splice_routes.py
-	HELD_ROUTE_INPUT=$(CURDIR)/$< HELD_ROUTE_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_held.def \
-	HELD_ROUTE_NETS=$(CURDIR)/$(ECO_RESULTS)/6_eco_nets.txt \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_held.tcl RUN_LOG_NAME_STEM=6_eco_route run
-	python3 flow/lib/splice_routes.py --base $< --routed $(ECO_RESULTS)/6_eco_held.def \
-	    --nets $(ECO_RESULTS)/6_eco_nets.txt --out $@
+# Every net is routed again on the patched placement. Routing the changed
+# nets alone with the frozen wires held (flow/lib/route_held.tcl) stalled
+# at 108 violations in the kept area, whose density only the whole route
+# can spread (run 030).
+$(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/route_full.tcl
+	ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_repaired.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+	ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed \
+	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_route run
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_routed.def flow/d2d_link/eco_finish.tcl
-	$(ECO_ENV) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish run
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_routed.def flow/lib/finish_routed.tcl
+	FINISH_DEF=$(CURDIR)/$< FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+	FINISH_REPORT=$(CURDIR)/$(ECO_WORK)/reports/asap7/d2d_link/base/eco.rpt \
+	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 	test -f $@
 
 # The flow's own final report and stream, then the views, one corner a

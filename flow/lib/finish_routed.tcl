@@ -1,27 +1,27 @@
 # ============================================================================
-# eco_finish.tcl : fill and database of the routed ECO
+# finish_routed.tcl : fill and database after a held route
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set report [open $::env(REPORTS_DIR)/eco.rpt a]
+set report [open $::env(FINISH_REPORT) a]
 proc note {text} {
     puts $text
     puts $::report $text
     flush $::report
 }
 
-# The spliced DEF holds the frozen wires and the ECO's routed nets. Supply
+# The spliced DEF holds the kept wires and the newly routed nets. Supply
 # rules are not carried by a DEF, so they are given again.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/6_eco_routed.def
-read_sdc $::env(ECO_FROZEN_SDC)
+read_def $::env(FINISH_DEF)
+read_sdc $::env(FINISH_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -35,17 +35,18 @@ global_connect
 check_placement
 
 if {![design_is_routed -verbose]} {
-    error "the spliced ECO database has unrouted nets"
+    error "the spliced database has unrouted nets"
 }
 
 # ----------------------------------------------------------------------------
 # Slack on extracted wires
 # ----------------------------------------------------------------------------
 
+set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 note [format "slack after   setup %.1f ps  hold %.1f ps (extracted)" [worst_slack -max] [worst_slack -min]]
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_FROZEN_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(FINISH_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 close $report
