@@ -233,7 +233,6 @@ finish-steps-d2d_top:
 	        --nets $(TOP_REPAIRED)_nets.txt --out $(TOP_REPAIRED)_routed.def; \
 	fi
 	FINISH_DEF=$(TOP_REPAIRED)_routed.def FINISH_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc \
-	FINISH_REPORT=$(CURDIR)/$(TOP_REPORTS)/repair_routed.rpt \
 	    $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_repair_finish run
 	$(TOP_FLOW) do-6_report
 	$(TOP_FLOW) do-gds

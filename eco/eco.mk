@@ -132,7 +132,6 @@ $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/rout
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_routed.def flow/lib/finish_routed.tcl
 	FINISH_DEF=$(CURDIR)/$< FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	FINISH_REPORT=$(CURDIR)/$(ECO_WORK)/reports/asap7/d2d_link/base/eco.rpt \
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 	test -f $@
 

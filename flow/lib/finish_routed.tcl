@@ -6,13 +6,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set report [open $::env(FINISH_REPORT) a]
-proc note {text} {
-    puts $text
-    puts $::report $text
-    flush $::report
-}
-
 # The spliced DEF holds the kept wires and the newly routed nets. Supply
 # rules are not carried by a DEF, so they are given again.
 read_lef $::env(TECH_LEF)
@@ -38,15 +31,5 @@ if {![design_is_routed -verbose]} {
     error "the spliced database has unrouted nets"
 }
 
-# ----------------------------------------------------------------------------
-# Slack on extracted wires
-# ----------------------------------------------------------------------------
-
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-note [format "slack after   setup %.1f ps  hold %.1f ps (extracted)" [worst_slack -max] [worst_slack -min]]
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(FINISH_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-close $report

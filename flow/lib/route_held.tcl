@@ -75,7 +75,9 @@ if {[llength $open] == 0} {
 # Cells on those nets, with room around them for pin access. Held wires
 # that ran over the empty rows where new cells now stand would leave their
 # pins no access, so a frozen net with a wire or via on the lower layers
-# (M4 and below) inside that room is routed again too.
+# (M4 and below) inside that room is routed again too. Clock nets are always
+# held: routed again, one branch of the top's tree took 72 fF in place of
+# 29 fF and its leaves came 40 ps late (run 031).
 set dbu     [$block getDbUnitsPerMicron]
 set margin  [expr {round(0.3 * $dbu)}]
 set tile    [expr {2 * $dbu}]
@@ -156,7 +158,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
         continue
     }
-    if {[crosses_room [$net getWire]]} {
+    if {[$net getSigType] ne "CLOCK" && [crosses_room [$net getWire]]} {
         odb::dbWire_destroy [$net getWire]
         lappend open [$net getName]
         incr released

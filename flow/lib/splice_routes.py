@@ -50,6 +50,40 @@ def connections(text):
     return sorted(CONNECTION.findall(head))
 
 
+# A path that ends on a point a few nm past the one before, with no
+# extension ("( 764940 * ) ( 764937 * 0 ) ;"), lies wholly inside the
+# extension of the segment before it. The database keeps both segments, and
+# the stream writer merges them into one path that ends at the last point,
+# without the extension, so that the stream lost the segment's end (three
+# wires of the top, run 031). The last point is dropped, which leaves the
+# drawn shape as it is.
+STUB_END = re.compile(
+    r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)(\s*)\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s+0\s*\)(?=\s*(;|NEW\b))")
+STUB_LENGTH = 9
+
+
+def drop_stub_ends(lines):
+    text = "".join(lines)
+
+    def replace(match):
+        x1, y1, _, x2, y2 = match.group(1, 2, 3, 4, 5)
+        if y2 == "*" and x2 != "*" and x1 != "*":
+            length = abs(int(x2) - int(x1))
+        elif x2 == "*" and y2 != "*" and y1 != "*":
+            length = abs(int(y2) - int(y1))
+        else:
+            return match.group(0)
+        if length > STUB_LENGTH:
+            return match.group(0)
+        head = text[:match.start()].rsplit("NEW", 1)[-1].rsplit("ROUTED", 1)[-1]
+        if "(" not in head:
+            return match.group(0)
+        return f"( {x1} {y1} )"
+
+    fixed = STUB_END.sub(replace, text)
+    return fixed.splitlines(keepends=True), fixed != text
+
+
 def is_routed(text):
     return re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", text) is not None
 
@@ -76,9 +110,11 @@ def main():
     routed_start, routed_end = nets_section(routed, args.routed)
 
     replacement = {}
+    stubs = 0
     for name, first, last in statements(routed, routed_start, routed_end, args.routed):
         if name in wanted:
-            replacement[name] = routed[first:last]
+            replacement[name], changed = drop_stub_ends(routed[first:last])
+            stubs += changed
     missing = wanted - replacement.keys()
     if missing:
         sys.exit(f"splice: {len(missing)} nets not in {args.routed}, e.g. {sorted(missing)[:5]}")
@@ -106,7 +142,7 @@ def main():
         sys.exit(f"splice: {spliced} of {len(wanted)} nets found in {args.base}")
     with open(args.out, "w") as handle:
         handle.writelines(out)
-    print(f"splice: {spliced} routed nets copied into {args.out}")
+    print(f"splice: {spliced} routed nets copied into {args.out}, {stubs} of them without a stub end")
 
 
 if __name__ == "__main__":
