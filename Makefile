@@ -227,7 +227,7 @@ finish-steps-d2d_top:
 	    cp $(TOP_REPAIRED).def $(TOP_REPAIRED)_routed.def; \
 	else \
 	    HELD_ROUTE_INPUT=$(TOP_REPAIRED).def HELD_ROUTE_OUTPUT=$(TOP_REPAIRED)_held.def \
-	    HELD_ROUTE_NETS=$(TOP_REPAIRED)_nets.txt \
+	    HELD_ROUTE_NETS=$(TOP_REPAIRED)_nets.txt HELD_ROUTE_CELLS=$(TOP_REPAIRED)_cells.txt \
 	        $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_held.tcl RUN_LOG_NAME_STEM=6_repair_route run && \
 	    python3 flow/lib/splice_routes.py --base $(TOP_REPAIRED).def --routed $(TOP_REPAIRED)_held.def \
 	        --nets $(TOP_REPAIRED)_nets.txt --out $(TOP_REPAIRED)_routed.def; \

@@ -113,12 +113,15 @@ report_figures repaired
 set added   0
 set resized 0
 set locked  {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
         incr added
+        lappend changed $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
+        lappend changed $name
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -151,6 +154,9 @@ dict for {name pins} [net_connections $block] {
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 note "repair: $added cells added, $resized resized, $removed removed, $rerouted nets to route"
 
+set listing [open $::env(RESULTS_DIR)/6_repaired_cells.txt w]
+puts $listing [join $changed \n]
+close $listing
 write_db $::env(RESULTS_DIR)/6_repaired.odb
 write_def $::env(RESULTS_DIR)/6_repaired.def
 file delete $copy $spef

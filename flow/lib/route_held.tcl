@@ -72,21 +72,34 @@ if {[llength $open] == 0} {
     error "no net to route"
 }
 
-# Cells on those nets, with room around them for pin access. Held wires
-# that ran over the empty rows where new cells now stand would leave their
-# pins no access, so a frozen net with a wire or via on the lower layers
-# (M4 and below) inside that room is routed again too. Clock nets are always
-# held: routed again, one branch of the top's tree took 72 fF in place of
-# 29 fF and its leaves came 40 ps late (run 031).
+# New and moved cells (HELD_ROUTE_CELLS, a file of names), or else every
+# cell on those nets, with room around them for pin access. Held wires that
+# ran over the empty rows where new cells now stand would leave their pins
+# no access, so a frozen net with a wire or via on the lower layers (M4 and
+# below) inside that room is routed again too. Clock nets are always held:
+# routed again, one branch of the top's tree took 72 fF in place of 29 fF
+# and its leaves came 40 ps late (run 031).
 set dbu     [$block getDbUnitsPerMicron]
 set margin  [expr {round(0.3 * $dbu)}]
 set tile    [expr {2 * $dbu}]
 set release_level 4
 set rooms   [dict create]
 set cells   [dict create]
-foreach name $open {
-    foreach iterm [[$block findNet $name] getITerms] {
-        dict set cells [[$iterm getInst] getName] [$iterm getInst]
+if {[info exists ::env(HELD_ROUTE_CELLS)]} {
+    set listing [open $::env(HELD_ROUTE_CELLS)]
+    foreach name [split [string trim [read $listing]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "held route: cell $name of $::env(HELD_ROUTE_CELLS) is not in the DEF"
+        }
+        dict set cells $name $inst
+    }
+    close $listing
+} else {
+    foreach name $open {
+        foreach iterm [[$block findNet $name] getITerms] {
+            dict set cells [[$iterm getInst] getName] [$iterm getInst]
+        }
     }
 }
 dict for {name inst} $cells {

@@ -142,7 +142,7 @@ def main():
         sys.exit(f"splice: {spliced} of {len(wanted)} nets found in {args.base}")
     with open(args.out, "w") as handle:
         handle.writelines(out)
-    print(f"splice: {spliced} routed nets copied into {args.out}, {stubs} of them without a stub end")
+    print(f"splice: {spliced} routed nets copied into {args.out}, stub ends dropped on {stubs}")
 
 
 if __name__ == "__main__":
