@@ -131,7 +131,7 @@ $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/rout
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_route run
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_routed.def flow/lib/finish_routed.tcl
-	FINISH_DEF=$(CURDIR)/$< FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+	FINISH_ODB=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 	test -f $@
 

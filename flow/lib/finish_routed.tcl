@@ -6,14 +6,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# The spliced DEF holds the kept wires and the newly routed nets. Supply
-# rules are not carried by a DEF, so they are given again.
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
+# A routed database (FINISH_ODB), or a spliced DEF (FINISH_DEF) that holds
+# the kept wires and the newly routed nets. Supply rules are not carried by
+# a DEF, so they are given again.
+if {[info exists ::env(FINISH_ODB)]} {
+    read_db $::env(FINISH_ODB)
+} else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(FINISH_DEF)
 }
-read_def $::env(FINISH_DEF)
 read_sdc $::env(FINISH_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
