@@ -122,9 +122,8 @@ $(ECO_RESULTS)/6_eco_repaired.def: $(ECO_RESULTS)/1_synth.odb $(ECO_FROZEN)/6_fi
 	test -f $@
 
 # Every net is routed again on the patched placement. Routing the changed
-# nets alone with the frozen wires held (flow/lib/route_held.tcl) stalled
-# at 108 violations in the kept area, whose density only the whole route
-# can spread (run 030).
+# nets alone with the frozen wires held stalled at 108 violations in the
+# kept area, whose density only the whole route can spread (run 030).
 $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/route_full.tcl
 	ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_repaired.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
 	ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed \

@@ -16,16 +16,16 @@ d2d_link,timed_endpoints,27426
 d2d_link,wire_length_um,200980
 d2d_top,bench_rx_flits_per_cycle,1
 d2d_top,bench_tx_flits_per_cycle,1
-d2d_top,cell_area_um2,2876.55
+d2d_top,cell_area_um2,2878.51
 d2d_top,core_area_um2,144216
 d2d_top,die_area_um2,146713
 d2d_top,excepted_endpoints,248
 d2d_top,exceptions,10
-d2d_top,hold_slack_ns,-0.005887
+d2d_top,hold_slack_ns,0.000308
 d2d_top,max_delays_ns,0.889
 d2d_top,period_ns,0.889
-d2d_top,power_mw,696.474
-d2d_top,setup_slack_ns,0.002757
+d2d_top,power_mw,696.481
+d2d_top,setup_slack_ns,-0.054113
 d2d_top,synth_cells,13115
 d2d_top,timed_endpoints,26374
-d2d_top,wire_length_um,233724
+d2d_top,wire_length_um,233988

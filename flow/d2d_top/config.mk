@@ -190,5 +190,5 @@ STAGE_FILES_3 = $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 STAGE_FILES_4 = $(PRE_CTS_TCL) $(CONTROL_TREES_TCL) $(POST_CTS_TCL) $(FLOW_LIB)/top_clock.tcl $(FLOW_LIB)/clock.tcl \
                 $(FLOW_DIR)/d2d_top/link_insertion.tcl $(LINK_ROUTED)/6_final.odb $(LINK_ROUTED)/6_final.spef
 STAGE_FILES_5 = $(POST_GLOBAL_ROUTE_TCL)
-STAGE_FILES_6 = $(ADDITIONAL_GDS) $(FLOW_DIR)/d2d_top/repair.tcl $(FLOW_LIB)/repair_routed.tcl $(FLOW_LIB)/route_held.tcl $(FLOW_LIB)/splice_routes.py \
+STAGE_FILES_6 = $(ADDITIONAL_GDS) $(FLOW_DIR)/d2d_top/repair.tcl $(FLOW_LIB)/repair_routed.tcl $(FLOW_LIB)/route_full.tcl \
                 $(FLOW_LIB)/finish_routed.tcl

@@ -113,15 +113,12 @@ report_figures repaired
 set added   0
 set resized 0
 set locked  {}
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
         incr added
-        lappend changed $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
-        lappend changed $name
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -138,8 +135,8 @@ global_connect
 # Nets to route
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires. They are routed by
-# route_held.tcl with every other wire held.
+# Nets whose pins changed or moved lose their wires, and the whole level is
+# then routed again by route_full.tcl.
 set rerouted 0
 dict for {name pins} [net_connections $block] {
     if {[dict exists $connections $name] && [dict get $connections $name] eq $pins} {
@@ -154,9 +151,6 @@ dict for {name pins} [net_connections $block] {
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 note "repair: $added cells added, $resized resized, $removed removed, $rerouted nets to route"
 
-set listing [open $::env(RESULTS_DIR)/6_repaired_cells.txt w]
-puts $listing [join $changed \n]
-close $listing
 write_db $::env(RESULTS_DIR)/6_repaired.odb
 write_def $::env(RESULTS_DIR)/6_repaired.def
 file delete $copy $spef
