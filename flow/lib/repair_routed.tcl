@@ -89,8 +89,21 @@ foreach inst [$block getInsts] {
 }
 set connections [net_connections $block]
 
+# Cells that must keep their places (REPAIR_KEEP_FOOTPRINT) are only given
+# another Vt, never another size.
+set footprint {}
+if {[info exists ::env(REPAIR_KEEP_FOOTPRINT)] && $::env(REPAIR_KEEP_FOOTPRINT)} {
+    set footprint -match_cell_footprint
+}
+
 # Slew and capacitance on the extracted wires, with a margin of the limit
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) {*}$footprint -verbose
+
+# Setup, where asked for (REPAIR_SETUP), with buffers but without removing
+# any
+if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffer_removal {*}$footprint -verbose
+}
 
 # Hold on the level's own registers. The inputs of the hardened blocks
 # (REPAIR_BLOCKS) and the outputs are set aside, since at the top buffers
@@ -102,7 +115,7 @@ foreach master $::env(REPAIR_BLOCKS) {
 }
 set_false_path -hold -to $hold_aside
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
-    -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
+    -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$footprint -verbose
 unset_path_exceptions -hold -to $hold_aside
 report_figures repaired
 
