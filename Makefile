@@ -211,12 +211,12 @@ route-d2d_top: cts-d2d_top
 final-d2d_top: route-d2d_top
 	$(call keyed_stage,$(MAKE) --no-print-directory,$(TOP_KEYS),finish-steps-d2d_top,6)
 
-# Hold and slew are repaired on the routed top's extracted wires, in place
-# of the flow's density fill, which the platform does not use. The top is
-# then routed again on the repaired placement, and the flow's final report
-# and stream follow. Routing only the changed nets with the other wires held
-# (run 031) left 262 spacing and end-of-line violations against the held
-# wires, which the router does not check.
+# Hold and slew are repaired on the routed top's extracted wires, and the
+# top is routed again along its own global route, in place of the flow's
+# density fill, which the platform does not use. The flow's final report and
+# stream follow. Routing only the changed nets among held wires left 262
+# spacing and end-of-line violations against them, which the router does not
+# check, and a fresh global route moved the clock wires (run 031).
 TOP_REPAIR_ENV = REPAIR_INPUT_ODB=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
                  REPAIR_INPUT_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc
 TOP_REPAIRED   = $(CURDIR)/$(TOP_RESULTS)/6_repaired
@@ -225,9 +225,6 @@ TOP_REPAIRED   = $(CURDIR)/$(TOP_RESULTS)/6_repaired
 finish-steps-d2d_top:
 	rm -f $(TOP_REPAIRED)*
 	$(TOP_REPAIR_ENV) $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_top/repair.tcl RUN_LOG_NAME_STEM=6_repair run
-	ROUTE_FULL_INPUT=$(TOP_REPAIRED).odb ROUTE_FULL_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc \
-	ROUTE_FULL_OUTPUT=$(TOP_REPAIRED)_routed \
-	    $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_repair_route run
 	FINISH_ODB=$(TOP_REPAIRED)_routed.odb FINISH_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc \
 	    $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_repair_finish run
 	$(TOP_FLOW) do-6_report

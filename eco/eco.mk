@@ -131,16 +131,13 @@ $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/rout
 
 # The decoder's nets, routed, take far more than the placement estimated,
 # so the routed partition is repaired on its extracted wires and routed
-# again.
-$(ECO_RESULTS)/6_eco_rerouted.odb: $(ECO_RESULTS)/6_eco_routed.def flow/d2d_link/eco_repair.tcl \
-                                   flow/lib/repair_routed.tcl flow/lib/route_full.tcl
+# again along its own global route.
+$(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_routed.def flow/d2d_link/eco_repair.tcl \
+                                      flow/lib/repair_routed.tcl
 	REPAIR_INPUT_ODB=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb REPAIR_INPUT_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair run
-	ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_repaired.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_rerouted.odb flow/lib/finish_routed.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_repaired_routed.odb flow/lib/finish_routed.tcl
 	FINISH_ODB=$(CURDIR)/$< FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 	test -f $@

@@ -82,6 +82,16 @@ report_figures before
 # Repair
 # ----------------------------------------------------------------------------
 
+# The routed level's global route stays in the database. Changed nets get
+# a route of their own, and the rest keep theirs, so that the detailed
+# router follows the same guides as in the level's own route. A fresh
+# global route moved the top's clock wires and read -25.3 ps of hold at FF
+# on 888 endpoints (run 031).
+if {![grt::have_routes]} {
+    error "the routed database keeps no global route"
+}
+global_route -start_incremental
+
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -145,11 +155,10 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Nets to route
+# Routing
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires, and the whole level is
-# then routed again by route_full.tcl.
+# Nets whose pins changed or moved lose their wires and get a global route.
 set rerouted 0
 dict for {name pins} [net_connections $block] {
     if {[dict exists $connections $name] && [dict get $connections $name] eq $pins} {
@@ -163,8 +172,52 @@ dict for {name pins} [net_connections $block] {
 }
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 note "repair: $added cells added, $resized resized, $removed removed, $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
-write_db $::env(RESULTS_DIR)/6_repaired.odb
-write_def $::env(RESULTS_DIR)/6_repaired.def
+# The router can stop with DRT-1231 on a pin beside the changes, whose net
+# then loses its wires too, and routing starts again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -drc_report_iter_step 8 -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    set stranded {}
+    foreach line [split $route_log \n] {
+        if {![string match "*DRT-1231*" $line]} {
+            continue
+        }
+        foreach word [split $line] {
+            set iterm [$block findITerm [string trim $word {.,;:()'"`}]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set stranded [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    if {[dict size $stranded] == 0 || $attempt == 3} {
+        error $message
+    }
+    foreach name [dict keys $stranded] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    note "repair: DRT-1231, [dict size $stranded] more nets routed again: [dict keys $stranded]"
+}
+
+set violations [drt::detailed_route_num_drvs]
+note "repair: $violations violations after detailed routing"
+if {![design_is_routed -verbose]} {
+    error "repair left unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/6_repaired_routed.odb
 file delete $copy $spef
 close $report
+if {$violations > 0} {
+    error "repair left $violations violations"
+}
