@@ -29,19 +29,22 @@ set block [ord::get_db_block]
 # own. The platform has one set of rules for every corner.
 set copy $::env(OBJECTS_DIR)/repair_routed.odb
 set spef $::env(OBJECTS_DIR)/repair_routed.spef
-file delete $spef
-write_db $copy
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) << [join [list \
-    "read_db $copy" \
-    "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
-    "write_spef $spef"] \n] >@ stdout 2>@ stderr
-if {![file exists $spef]} {
-    error "no parasitics extracted into $spef"
+proc read_extracted_parasitics {} {
+    file delete $::spef
+    write_db $::copy
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) << [join [list \
+        "read_db $::copy" \
+        "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+        "write_spef $::spef"] \n] >@ stdout 2>@ stderr
+    if {![file exists $::spef]} {
+        error "no parasitics extracted into $::spef"
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::spef
+    }
 }
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
+read_extracted_parasitics
 
 proc report_figures {label} {
     foreach corner $::env(CORNERS) {
@@ -215,6 +218,46 @@ note "repair: $violations violations after detailed routing"
 if {![design_is_routed -verbose]} {
     error "repair left unrouted nets"
 }
+
+# ----------------------------------------------------------------------------
+# Setup on the new wires by Vt alone
+# ----------------------------------------------------------------------------
+
+# The second route moves a few ps of setup on the top's longest paths (-5.1
+# ps at SS on one reset fanout in run 031). The Vt flavors of a cell share
+# its layout, so a swap needs no routing. A resize that changes the width is
+# taken back.
+read_extracted_parasitics
+report_figures routed
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [$inst getMaster]
+}
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
+set swapped 0
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_masters $name]} {
+        error "setup repair after routing added $name"
+    }
+    set master [dict get $routed_masters $name]
+    if {[$inst getMaster] eq $master} {
+        continue
+    }
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_base
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} old_base
+    if {$new_base ne $old_base} {
+        $inst swapMaster $master
+        incr restored
+    } else {
+        incr swapped
+    }
+}
+read_extracted_parasitics
+report_figures swapped
+note "repair: $swapped cells to another Vt after routing, $restored resizes taken back"
 write_db $::env(RESULTS_DIR)/6_repaired_routed.odb
 file delete $copy $spef
 close $report
