@@ -225,39 +225,50 @@ if {![design_is_routed -verbose]} {
 
 # The second route moves a few ps of setup on the top's longest paths (-5.1
 # ps at SS on one reset fanout in run 031). The Vt flavors of a cell share
-# its layout, so a swap needs no routing. A resize that changes the width is
-# taken back.
+# its layout, so a swap needs no routing. The data cells of each failing
+# path take SLVT, nearest the endpoint first, until it meets the margin.
+# Swaps by repair_timing itself, through other sizes, left six nets open in
+# sign-off's reading of the database (run 031), so the swaps are made here.
 read_extracted_parasitics
 report_figures routed
-set routed_masters [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_masters [$inst getName] [$inst getMaster]
-}
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap -verbose
+set db [ord::get_db]
+set margin [expr {$::env(REPAIR_SETUP_MARGIN) * 1e-12}]
 set swapped 0
-set restored 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed_masters $name]} {
-        error "setup repair after routing added $name"
+set left 0
+# The paths are read before any swap, which leaves them stale.
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack] {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
     }
-    set master [dict get $routed_masters $name]
-    if {[$inst getMaster] eq $master} {
-        continue
+    lappend failing [get_full_name [get_property $path endpoint]] $cells
+}
+foreach {endpoint cells} $failing {
+    foreach inst $cells {
+        if {[get_property [get_pins $endpoint] slack_max] >= $margin} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] && ![string match DFF* $base] \
+                && ![string match SDF* $base] && ![string match ICG* $base]} {
+            set faster [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$faster ne "NULL"} {
+                $inst swapMaster $faster
+                incr swapped
+            }
+        }
     }
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_base
-    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} old_base
-    if {$new_base ne $old_base} {
-        $inst swapMaster $master
-        incr restored
-    } else {
-        incr swapped
+    if {[get_property [get_pins $endpoint] slack_max] < $margin} {
+        incr left
     }
 }
 read_extracted_parasitics
 report_figures swapped
-note "repair: $swapped cells to another Vt after routing, $restored resizes taken back"
+note "repair: $swapped cells to SLVT after routing, $left endpoints left below the margin"
 write_db $::env(RESULTS_DIR)/6_repaired_routed.odb
 file delete $copy $spef
 close $report
