@@ -382,31 +382,28 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Neither level is signed off by one ``make signoff``. The hand-off views of
-runs 021 and 022 carry the misses listed in the following table, which sums
-up the project's list of pending misses.
+Neither level is signed off by one ``make signoff``. The state of each level
+is summed up in the following table, which follows the project's list of
+pending misses.
 
 =============== ============================================ ====================
-Level           Miss                                         Run
+Level           State                                        Run
 =============== ============================================ ====================
-d2d_link        none; SIGNOFF PASS in a trial built in       run 027, sign-off
-                steps, not yet by one ``make signoff``
-d2d_top         setup -41.3 ps at SS (238 endpoints) in the   run 022, sign-off
-                core register block, hold -6.1 ps at FF,
-                data slew 371 ps on seven pins against
-                320 ps, clock slew 74.4 ps at TT against
-                60 ps on the core reset synchronizer
-d2d_top         the levels check stays open while the        run 022
-                partition does not pass
-both, flat      setup -42.0 ps at SS (the reset into the     runs 019 and 020,
-                partitions), hold -11.5 ps at FF, port       flat timing
-                registers -39.2 to +28.1 ps from the top's
-                mean at SS, outside 30 ps on links 2 and 3
+d2d_link        SIGNOFF PASS, built in steps from the same   runs 027, 028, 030
+                stage keys, not yet by one ``make signoff``
+d2d_top         SIGNOFF PASS after the repair after routing,  run 031, sign-off
+                not yet by one ``make signoff``
+both, flat      setup -9.2 ps at SS and hold -2.7 ps at FF    run 031, flat timing
+                from the top's PHY inputs into the
+                partitions' PHY registers, port registers
+                -20.5 to +50.7 ps from the top's mean at SS
+d2d_link_eco    routed clean, setup -431 ps at SS, hold      run 031, sign-off of
+                -16.3 ps at FF, slew 818 ps, port skew       the first route
+                131 ps; the repair of the routed wires was
+                not finished
+d2d_top_eco     not run, since the changed partition has     --
+                no finished database
 =============== ============================================ ====================
 
-No full ``make signoff`` has been run since run 019, and the scan shift
-simulation and flat timing have not been run on the databases of runs 022
-and 025. The top's new clock, reset and control trees (run 026) were judged
-at global route only. The late change (SEC-DED on the W queue) has reached
-detailed routing on the partition once (run 023) and was stopped there, so
-the views of ``build/handoff/eco`` cannot be built yet.
+The views of ``build/handoff/eco`` cannot be built until the changed
+partition is finished.

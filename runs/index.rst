@@ -55,4 +55,10 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 030   top, hold margin 20 ps     sign-off        -9.6       -0.23      -12.5     0        --    87% utilization
 030   top, margin on registers   sign-off        +2.8       0          -5.9      0        0     87.2% utilization
 030   link, ECO held route       route, stopped  --         --         --        --       --    52.4% placed
+031   top, repair, held route    sign-off        -56.8      -0.34      -28.3     0        --    87.2% utilization
+031   top, held route, clocks    sign-off        -54.1      -0.21      met       0        262   87.2% utilization
+031   top, fresh global route    sign-off        -89.6      -0.58      -25.3     0        --    87.2% utilization
+031   top, own global route      sign-off        -5.1       -0.005     met       0        --    87.2% utilization
+031   top, Vt after the route    sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
+031   link, ECO full route       sign-off        -431.0     -18.92     -16.3     20       0     --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -21,11 +21,11 @@ d2d_top,core_area_um2,144216
 d2d_top,die_area_um2,146713
 d2d_top,excepted_endpoints,248
 d2d_top,exceptions,10
-d2d_top,hold_slack_ns,0.000308
+d2d_top,hold_slack_ns,0.004009
 d2d_top,max_delays_ns,0.889
 d2d_top,period_ns,0.889
-d2d_top,power_mw,696.481
-d2d_top,setup_slack_ns,-0.054113
+d2d_top,power_mw,696.464
+d2d_top,setup_slack_ns,0.005472
 d2d_top,synth_cells,13115
 d2d_top,timed_endpoints,26374
-d2d_top,wire_length_um,233988
+d2d_top,wire_length_um,233754

@@ -6,26 +6,25 @@ Borba-D2D is the die-to-die link subsystem of a chiplet-based server processor's
 replay and credit flow control. The top (`d2d_top`) holds the APB register block, the shared training sequencer
 and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
-![The block after routing (run 030): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
+![The block after routing (run 031): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
 **Status: not signed off.** The partition gives SIGNOFF PASS (runs 027, 028 and 030, the last inside `make
-signoff` with `--record`). The top with its new clock, reset and control trees was routed and signed off for
-the first time in run 030 (commit `f049406`): setup, clock slew, levels, DRC and LVS pass, and SIGNOFF FAIL
-rests on hold at FF (-5.9 ps on 9 scan hops between gated branches) and data slew at SS (338 ps against 320 ps
-on 2 pins). Flat timing fails on setup at SS (-9.7 ps, PHY inputs into the partitions' PHY registers), hold at
-FF (-5.9 ps) and the port-register window (-20.7 to +50.2 ps of the top's mean at SS). Every miss stands in
-`signoff/pending` with its figure and cause. No `make signoff` has run through in one piece from one commit:
-run 030 found two faults of the target itself (a stage key that removed the routed partition, and a GDS
-streamed again on every call) and finished step by step from three commits with the same partition. RTL
-freeze stands at commit `5c9cb9c`. The late change (SEC-DED on the W queue) is specified, reviewed and given as
-patches in `eco/`; its ECO on the routed partition is placed and repaired, but its detailed route, with the
-frozen wires held, did not converge inside the room kept for it (run 030), so no ECO database is signed off
-and no release has been made.
+signoff` with `--record`). The top's last stage now repairs hold and slew on the routed top's extracted wires,
+routes it again along its own global route and mends the last setup by Vt (run 031, commit `0d802e9`): sign-off gives
+SIGNOFF PASS with 29 checks passed (setup +5.5 ps at SS, hold +4.0 ps at FF and +5.8 ps at TT, recorded).
+Flat timing fails on setup at SS (PHY inputs into the partitions' PHY registers, where 5% OCV on some 600 ps of
+unshared clock path takes about 60 ps) and on the port-register window. The late change (SEC-DED on the W queue)
+is routed in full on the patched placement with no violations and passes the frozen-placement, routing and LVS
+checks, but its timing misses by far (setup -431 ps at SS on the first route, run 031); its repair on the routed
+wires was started and not finished, so no ECO database is signed off and no release has been made. Every miss
+stands in `signoff/pending` with its figure and cause. No `make signoff` has run through in one piece from one
+commit. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
 
 Figures name the run that made them. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
-its partition is that of runs 027 and 028, and its top figures are those of commit `f049406`. Timing rests on the
+its partition is that of runs 027 and 028. Run 031 rebuilt the top's last stage with the repair after routing
+(commit `6a3f716` for the route, `0d802e9` for the Vt step). Timing rests on the
 typical-only SRAM views with a 10% derate, and power and drop on their typical power, so those figures are
 estimates.
 
@@ -36,39 +35,39 @@ estimates.
 | Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 027 |
 | Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
 | Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps, TNS 0 / +1.1 ps (hold at TT +8.8 ps) | runs 027, 028 and 030, sign-off |
-| Top setup at SS / hold at FF | 0 / 0 | +2.8 ps, TNS 0 / -5.9 ps, 9 endpoints, TNS -15.3 ps (hold at TT +0.9 ps) | run 030 (`f049406`), sign-off |
-| Flat setup / hold across both levels | 0 / 0 | -9.7 ps at SS, 218 endpoints, TNS -728 ps / -5.9 ps at FF, 40 endpoints | `make flat-timing`, run 030 |
-| Port registers against the top's mean | within 30 ps | -20.7 to +50.2 ps at SS, -17.3 to +39.1 ps at TT, -15.7 to +32.8 ps at FF | `make flat-timing`, run 030 |
+| Top setup at SS / hold at FF | 0 / 0 | +5.5 ps, TNS 0 / +4.0 ps (hold at TT +5.8 ps, at SS +10.0 ps) | run 031 (`0d802e9`), sign-off |
+| Flat setup / hold across both levels | 0 / 0 | -9.2 ps at SS, 195 endpoints, TNS -622 ps / -2.7 ps at FF, 37 endpoints (TT +5.8 ps) | `make flat-timing`, run 031 |
+| Port registers against the top's mean | within 30 ps | -20.5 to +50.7 ps at SS, -17.1 to +39.5 ps at TT, -15.4 to +33.2 ps at FF (per link in run 031) | `make flat-timing`, run 031 |
 | Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | runs 025 and 027, sign-off |
 | Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 52.4% with the change, placed | runs 025 and 023 |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
-| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 030 |
+| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 031 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
 | SLVT share | at most 35% of cells | partition 19.3%, top 14.6% | `make targets-d2d_link`, `targets-d2d_top`, run 030 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 2.16% | run 030, sign-off |
-| Clock slew at TT | at most 60 ps | partition 31.6 ps, top 45.5 ps | run 030, sign-off |
-| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make scan-check-final`, run 030 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 1.81% VDD / 2.16% VSS | runs 030 and 031, sign-off |
+| Clock slew at TT | at most 60 ps | partition 31.6 ps, top 45.6 ps | runs 030 and 031, sign-off |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make scan-check-final`, run 031 |
 | Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 019 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (hold, slew), flat timing FAIL | run 030 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (run 030), top SIGNOFF PASS (run 031), flat timing FAIL, late change not signed off | runs 030 and 031 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Top (run 030): hold at FF on 9 scan hops between gated branches of the tree, which sign-off extracts more than
-  25 ps worse than the flow's estimate after the tree stage repaired the top's registers to +20 ps, and data slew
-  on 2 pins left by the slew repair at global route. A scripted ECO on the routed top, with the frozen wires
-  held as the partition's ECO route does, is the planned fix; it was not tried.
-- Flat (run 030): setup at SS from the top's PHY inputs into the partitions' PHY input registers, which the
-  partition clocks ahead of its mean, and the port-register window, which the spread inside each partition (about
-  53 ps at SS) already exceeds.
-- Late change (run 030): the held route of the ECO's nets fell from 9,045 to 108 violations and then stalled, on
-  the density of the room kept north of the W queue. No ECO database exists, so neither `d2d_link_eco` nor
-  `d2d_top_eco` is signed off, and the hand-off of the ECO level cannot be built.
+- Flat (run 031): setup at SS from the top's PHY inputs into the partitions' PHY input registers. The input
+  delay refers to a register of the top, and that register's branch and the partition's branch part at the clock
+  port, so the 5% derate acts on about 630 ps of clock path each way, against about 300 ps in the partition's own
+  sign-off. The port-register window is also missed, since the spread inside each partition (about 53 ps at SS)
+  is wider than the 60 ps window once the links' offsets are added.
+- Late change (run 031): routed clean, but setup misses by 431 ps at SS on the decoder's paths, slew reaches
+  818 ps on 102 pins, hold misses by 16 ps at FF on 261 scan hops, and the registers behind the added clock gate
+  arrive 131 ps ahead of the partition's mean. The ECO now repairs the routed partition on its extracted wires and
+  routes it again; that step was started and not finished in run 031. The added gate's branch is not balanced.
+  Neither `d2d_link_eco` nor `d2d_top_eco` is signed off, and the hand-off of the ECO level cannot be built.
 - `make signoff` has not run through in one piece from one commit, so no release has been made.
 
 ## Building and testing
@@ -99,10 +98,12 @@ threads whatever `NUM_CORES` is, because the results repeat exactly only at a fi
 only a level's netlist would otherwise build the level again at its own count. `SIGNOFF_FLAGS=--record` writes
 each level's figures to `runs/signoff.csv`.
 
-The ECO script patches and places the late change on the routed partition with every frozen cell held, and
-leaves the changed nets without wires. `flow/lib/route_held.tcl` then routes only those nets, in a session read
-from the DEF in which every other net is made special with its drawn shapes, so that the detailed router keeps
-the frozen wires, and `flow/lib/splice_routes.py` copies the routed nets into the ECO's DEF.
+The top's last stage repairs the routed top on its extracted wires (`flow/lib/repair_routed.tcl`): slew and
+hold, with the partitions' inputs set aside, then a new global route of the changed nets alone and a detailed
+route of the top along its own global route, and last a setup repair by Vt alone, which changes no wire. The ECO
+script patches and places the late change on the routed partition with every frozen cell held, routes the
+partition in full (`flow/lib/route_full.tcl`) and repairs it with the same script, every frozen cell kept at its
+footprint.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
