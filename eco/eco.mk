@@ -130,12 +130,29 @@ $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/rout
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_route run
 
 # The decoder's nets, routed, take far more than the placement estimated,
-# so the routed partition is repaired on its extracted wires and routed
-# again along its own global route.
-$(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_routed.def flow/d2d_link/eco_repair.tcl \
-                                      flow/lib/repair_routed.tcl
-	REPAIR_INPUT_ODB=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb REPAIR_INPUT_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+# so the partition is repaired on the extracted first route and then routed
+# again in full. Routing the repair along the first route's guides stopped
+# three times on pins without access (DRT-1231) beside the changes, from
+# 22,695 violations (run 031).
+ECO_REPAIR_DEPS = flow/d2d_link/eco_repair.tcl flow/lib/extracted.tcl flow/lib/clock.tcl
+
+$(ECO_RESULTS)/6_eco_mended.odb: $(ECO_RESULTS)/6_eco_routed.def $(ECO_REPAIR_DEPS)
+	ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ECO_REPAIR_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+	ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair run
+	test -f $@
+
+$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_full.tcl
+	ROUTE_FULL_INPUT=$(CURDIR)/$< ROUTE_FULL_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+	ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted \
+	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
+
+# Setup on the second route is mended by Vt alone, which needs no routing
+$(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_rerouted.def flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
+	ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+	ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt run
+	test -f $@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_repaired_routed.odb flow/lib/finish_routed.tcl
 	FINISH_ODB=$(CURDIR)/$< FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \

@@ -1,16 +1,198 @@
 # ============================================================================
-# eco_repair.tcl : ECO repair after its first route
+# eco_repair.tcl : ECO repair on the extracted first route
 # ============================================================================
 
-# The ECO's own repair judged estimated wires. Routed, the decoder's nets
-# in the kept area read slews up to 818 ps at SS and its paths -431 ps
-# (run 031), so slew, setup and hold are repaired again on the extracted
-# wires. Frozen cells keep their places, so no cell is resized.
-set ::env(REPAIR_HOLD_MARGIN)    2
-set ::env(REPAIR_SETUP_MARGIN)   0
-set ::env(REPAIR_SLEW_MARGIN)    5
-set ::env(REPAIR_SETUP)          1
-set ::env(REPAIR_KEEP_FOOTPRINT) 1
-set ::env(REPAIR_BLOCKS)         {}
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB)/clock.tcl
+source $::env(FLOW_LIB)/extracted.tcl
 
-source $::env(FLOW_LIB)/repair_routed.tcl
+set_thread_count $::env(NUM_CORES)
+set report [open $::env(REPORTS_DIR)/eco_repair.rpt w]
+proc note {text} {
+    puts $text
+    puts $::report $text
+    flush $::report
+}
+
+read_db $::env(ECO_REPAIR_INPUT)
+read_sdc $::env(ECO_REPAIR_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+set copy $::env(OBJECTS_DIR)/eco_repair.odb
+set spef $::env(OBJECTS_DIR)/eco_repair.spef
+read_extracted_parasitics $copy $spef
+report_figures before
+
+# Cells of the frozen database, by name
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(ECO_FROZEN_ODB)
+set frozen_block [[$frozen_db getChip] getBlock]
+proc is_frozen {inst} {
+    return [expr {[$::frozen_block findInst [$inst getName]] ne "NULL"}]
+}
+
+# Masters before any change, and room for new cells
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Clock window of the added registers
+# ----------------------------------------------------------------------------
+
+# An added register hangs on the clock net of its nearest frozen load of
+# the same clock, and for some that load was a frozen clock gate, whose
+# net lies a level or two above the leaves. w_stage3_valid_q was so clocked
+# 131 ps ahead of the mean at SS (run 031), which missed the port window
+# and setup into the W stage. The added registers' clock nets get delay
+# buffers in series, as the frozen port registers did, until each net's
+# added registers are within the tolerance of the mean at every corner.
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {([string match DFF* $master] || [string match SDF* $master]) && ![is_frozen $inst]} {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [sta::find_pin [$inst getName]/CLK]
+    }
+}
+note "clock: [dict size $leaves] clock nets of added registers"
+
+set tolerance 10.0
+set delays 0
+for {set round 0} {$round < 12} {incr round} {
+    set offsets [corner_clock_offsets]
+    set early {}
+    set lowest 1e9
+    set highest -1e9
+    dict for {net pins} $leaves {
+        set values {}
+        foreach pin $pins {
+            lappend values {*}[dict values [dict get $offsets $pin]]
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set lowest [expr {min($lowest, $low)}]
+        set highest [expr {max($highest, $high)}]
+        if {$low < -$tolerance && $high < $tolerance} {
+            lappend early $net
+        }
+    }
+    note [format "clock: round %d, added gates' registers %.1f to %.1f ps from the mean at any corner" \
+        $round $lowest $highest]
+    if {[llength $early] == 0} {
+        break
+    }
+    foreach net $early {
+        set pins [dict get $leaves $net]
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [pin_center [lindex [sta::sta_to_db_pin $pin] 0]] px py
+            incr x $px
+            incr y $py
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net $net] -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+            -buffer_name eco_clock_delay_$delays -net_name eco_clock_$delays
+        set leaf [[[lindex [sta::sta_to_db_pin [lindex $pins 0]] 0] getNet] getName]
+        dict unset leaves $net
+        dict set leaves $leaf $pins
+        incr delays
+    }
+}
+note "clock: $delays delay buffers"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Frozen cells keep their places, so that the frozen placement holds: one
+# that repair makes wider or narrower gets its own master back, and one of
+# another Vt keeps it. The added cells may take any size, and any net may
+# get buffers. The second route starts afresh, so the margins cover the
+# change from one route to the next.
+set slew_margin  15
+set hold_margin  5
+set setup_margin 5
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
+# The outputs are set aside for hold, as in the frozen partition's repair,
+# where their minimum budget is met at the top.
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+unset_path_exceptions -hold -to [all_outputs]
+report_figures repaired
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+
+# The resizer cannot buffer a net that it has no estimate for, so nets of
+# the added cells that the placement shows too long are buffered again on
+# the placement's estimate. On the extracted wires alone, 61 pins stayed
+# over the slew limit, on nets of up to 42 fF from the decoder to the W
+# slice.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+report_figures estimated
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+set added    0
+set resized  0
+set restored 0
+set vt       0
+set locked   {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+        continue
+    }
+    set master [dict get $masters $name]
+    if {[is_frozen $inst]} {
+        if {[$inst getMaster] ne $master} {
+            if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+                $inst swapMaster $master
+                incr restored
+            } else {
+                incr vt
+            }
+        }
+    } elseif {[$inst getMaster] ne $master} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set moved 0
+foreach inst [$block getInsts] {
+    set frozen [$frozen_block findInst [$inst getName]]
+    if {$frozen ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne [list {*}[$frozen getLocation] [$frozen getOrient]]} {
+        incr moved
+    }
+}
+note "repair: $added cells added ($delays clock delays), $resized added cells resized, $vt frozen cells of another Vt, $restored frozen cells resized back"
+note "repair: $moved frozen cells away from their frozen places"
+write_db $::env(RESULTS_DIR)/6_eco_mended.odb
+file delete $copy $spef
+close $report

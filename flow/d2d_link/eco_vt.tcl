@@ -1,0 +1,85 @@
+# ============================================================================
+# eco_vt.tcl : ECO setup by Vt on the second route
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB)/extracted.tcl
+
+set_thread_count $::env(NUM_CORES)
+set report [open $::env(REPORTS_DIR)/eco_vt.rpt w]
+proc note {text} {
+    puts $text
+    puts $::report $text
+    flush $::report
+}
+
+read_db $::env(ECO_VT_INPUT)
+read_sdc $::env(ECO_VT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(ECO_FROZEN_ODB)
+set frozen_block [[$frozen_db getChip] getBlock]
+
+set copy $::env(OBJECTS_DIR)/eco_vt.odb
+set spef $::env(OBJECTS_DIR)/eco_vt.spef
+read_extracted_parasitics $copy $spef
+report_figures routed
+if {![design_is_routed -verbose]} {
+    error "the second route left unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Setup by Vt
+# ----------------------------------------------------------------------------
+
+# The Vt flavors of a cell share its layout, so a swap needs no routing.
+# The added data cells of each failing path take SLVT, nearest the endpoint
+# first, until it meets the margin. Frozen cells keep their masters. The
+# paths are read before any swap, which leaves them stale.
+set margin [expr {5 * 1e-12}]
+set db [ord::get_db]
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin -sort_by_slack] {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0 && [$frozen_block findInst [$inst getName]] eq "NULL"} {
+            lappend cells $inst
+        }
+    }
+    lappend failing [get_full_name [get_property $path endpoint]] $cells
+}
+
+set swapped 0
+set left 0
+foreach {endpoint cells} $failing {
+    foreach inst $cells {
+        if {[get_property [get_pins $endpoint] slack_max] >= $margin} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] && ![string match DFF* $base] \
+                && ![string match SDF* $base] && ![string match ICG* $base]} {
+            set faster [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$faster ne "NULL"} {
+                $inst swapMaster $faster
+                incr swapped
+            }
+        }
+    }
+    if {[get_property [get_pins $endpoint] slack_max] < $margin} {
+        incr left
+    }
+}
+
+read_extracted_parasitics $copy $spef
+report_figures swapped
+note "vt: $swapped added cells to SLVT, $left endpoints left below the margin"
+write_db $::env(RESULTS_DIR)/6_repaired_routed.odb
+file delete $copy $spef
+close $report
