@@ -61,4 +61,6 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 031   top, own global route      sign-off        -5.1       -0.005     met       0        --    87.2% utilization
 031   top, Vt after the route    sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
 031   link, ECO full route       sign-off        -431.0     -18.92     -16.3     20       0     --
+032   top, trunk Vt after route  sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
+032   flat, trunk Vt             flat timing     -5.4       -0.23      +1.3      --       --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

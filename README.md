@@ -35,9 +35,9 @@ estimates.
 | Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 027 |
 | Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
 | Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps, TNS 0 / +1.1 ps (hold at TT +8.8 ps) | runs 027, 028 and 030, sign-off |
-| Top setup at SS / hold at FF | 0 / 0 | +5.5 ps, TNS 0 / +4.0 ps (hold at TT +5.8 ps, at SS +10.0 ps) | run 031 (`0d802e9`), sign-off |
-| Flat setup / hold across both levels | 0 / 0 | -9.2 ps at SS, 195 endpoints, TNS -622 ps / -2.7 ps at FF, 37 endpoints (TT +5.8 ps) | `make flat-timing`, run 031 |
-| Port registers against the top's mean | within 30 ps | -20.5 to +50.7 ps at SS, -17.1 to +39.5 ps at TT, -15.4 to +33.2 ps at FF (per link in run 031) | `make flat-timing`, run 031 |
+| Top setup at SS / hold at FF | 0 / 0 | +5.5 ps, TNS 0 / +4.0 ps (hold at TT +5.8 ps, at SS +10.0 ps) | runs 031 (`0d802e9`) and 032 (`3315e69`), sign-off |
+| Flat setup / hold across both levels | 0 / 0 | -5.4 ps at SS, 136 endpoints, TNS -227 ps / +1.3 ps at FF (TT +5.8 ps, SS +10.0 ps) | `make flat-timing`, run 032 |
+| Port registers against the top's mean | within 30 ps | -16.4 to +41.1 ps at SS, -14.2 to +32.6 ps at TT, -13.3 to +29.5 ps at FF (per link in run 032) | `make flat-timing`, run 032 |
 | Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | runs 025 and 027, sign-off |
 | Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 52.4% with the change, placed | runs 025 and 023 |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
