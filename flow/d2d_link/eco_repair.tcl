@@ -119,7 +119,7 @@ note "clock: $delays delay buffers"
 # get buffers. The second route starts afresh, so the margins cover the
 # change from one route to the next.
 set slew_margin  15
-set hold_margin  5
+set hold_margin  2
 set setup_margin 5
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
@@ -177,7 +177,20 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The second route of run 032 stalled at about 280 violations, every one of
+# them in the 10 um square of the kept area at (40, 120) um, where the
+# repair's hold buffers had joined the decoder. New and resized cells get a
+# site of padding on each side, which spreads them, and the hold margin is
+# 2 ps, so that fewer hold buffers join them.
+set padded {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend padded [sta::find_instance [$inst getName]]
+    }
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
