@@ -219,11 +219,13 @@ pclk    apb_clk   10 ns               529.424      APB block, asynchronous to cl
 
 The constraints allow 27 ps of setup and 8 ps of hold uncertainty on each
 clock. The top carries ``clk`` to the eight partition clock pins (x = 58.524
-um on each partition's north edge) on a balanced trunk, and balances its own
-registers to the partitions' insertion delay. At the end of the clock tree
-stage of run 022, the flow estimated the mean arrival at the top's registers
-at 596.5 ps (SS) and 365.4 ps (FF) after the ``clk`` pin, and at the
-partitions' registers at 585.6 ps and 360.5 ps. Every port budget counts from
+um on each partition's north edge) on a trunk of seven buffers to each pin,
+whose shared chains take another Vt after routing so that the pins arrive
+together, and balances its own registers to the partitions' insertion
+delay. In the top's sign-off of run 032, the mean arrival at the top's
+registers was 620.5 ps (SS), 462.9 ps (TT) and 375.1 ps (FF) after the
+``clk`` pin. In flat timing of the same run, the mean arrival at each
+partition's registers lay between 626.1 and 630.9 ps at SS. Every port budget counts from
 the mean arrival at the registers of its level, so the PHY and fabric
 registers that face the block must be clocked from the same distribution,
 with their clock arriving together with that mean.
@@ -391,16 +393,16 @@ Level           State                                        Run
 =============== ============================================ ====================
 d2d_link        SIGNOFF PASS, built in steps from the same   runs 027, 028, 030
                 stage keys, not yet by one ``make signoff``
-d2d_top         SIGNOFF PASS after the repair after routing,  run 031, sign-off
-                not yet by one ``make signoff``
-both, flat      setup -9.2 ps at SS and hold -2.7 ps at FF    run 031, flat timing
-                from the top's PHY inputs into the
-                partitions' PHY registers, port registers
-                -20.5 to +50.7 ps from the top's mean at SS
-d2d_link_eco    routed clean, setup -431 ps at SS, hold      run 031, sign-off of
-                -16.3 ps at FF, slew 818 ps, port skew       the first route
-                131 ps; the repair of the routed wires was
-                not finished
+d2d_top         SIGNOFF PASS after the repair after routing  runs 031 and 032,
+                and the trunk's Vt balance, not yet by one   sign-off
+                ``make signoff``
+both, flat      setup -5.4 ps at SS from the top's PHY       run 032, flat timing
+                inputs into link 7's PHY registers, hold
+                met, port registers -16.4 to +41.1 ps from
+                the top's mean at SS
+d2d_link_eco    first route signed off with setup -431 ps    runs 031 and 032
+                at SS; the repaired partition's second
+                route is not finished
 d2d_top_eco     not run, since the changed partition has     --
                 no finished database
 =============== ============================================ ====================

@@ -21,7 +21,10 @@ Commit      Step                             Outcome
 =========== ================================ ==========================================
 ``7c7c4b4`` ECO repair on the first route    clock delays, resizing of added cells,
                                              see 2
-``7c7c4b4`` ECO second full route, Vt step   see 3
+``7c7c4b4`` ECO second full route           stopped at 276 to 2,044 violations
+                                             after 26 iterations, see 3
+``ac40261`` ECO repair with padding, route   420 cells added; route not finished,
+                                             see 3
 ``3315e69`` top repair with trunk Vt         sign-off and flat timing, see 4
 =========== ================================ ==========================================
 
@@ -96,6 +99,41 @@ on pins without access (DRT-1231) beside the changes, from 22,695
 violations at the first iteration (run 031). The repaired partition is
 therefore routed again in full, as the first time, and setup is then
 mended by Vt alone on the added cells (``flow/d2d_link/eco_vt.tcl``).
+
+The second full route (12 threads) had 94 global-route overflows against
+20 on the first, and its detailed route did not converge. The violations
+after each iteration were:
+
+.. code-block:: text
+
+   13496 3709 3379 1640 1381 1264 1239 1154 1137 1065 942 876 741 544 494 436
+   410 1754 639 405 356 322 277 277 276 2044
+
+It was stopped after 3 h 25 min in its 26th iteration. The report of
+iteration 16 places all its 410 markers in the 10 um square at (40, 120) um
+in the kept area, where the repair's 508 hold buffers had joined the
+decoder (204 end-of-line keep-outs, 80 shorts). Each later iteration spent
+most of its time in one worker on that square.
+
+The repair now gives new and resized cells a site of padding on each side
+while they are legalized, and holds hold to a margin of 2 ps in place of 5.
+On the same first route it added 420 cells in place of 601 (327 hold
+buffers), with the same figures otherwise:
+
+.. code-block:: text
+
+   repaired  slow  setup   -82.0 ps   hold     9.8 ps
+   repaired  fast  setup    84.5 ps   hold   -12.3 ps
+   repaired  7 setup and 115 hold endpoints violated, 61 slew and 0 capacitance pins over
+   repair: 420 cells added (55 clock delays), 161 added cells resized, 109 frozen cells of another Vt, 18 frozen cells resized back
+
+Its global route had 79 overflows. The worst hold path left at FF is a
+frozen PHY input into ``g_rx_lane[5]``, which the flow reads with both
+corners loaded and about 5 ps below sign-off's one-corner reading (run
+027). Its detailed route was started at 14 threads in a folder of its own
+and had not finished when this record was written, so the changed
+partition has no finished database from this run, and neither
+``d2d_link_eco`` nor ``d2d_top_eco`` was signed off.
 
 4. Top Trunk by Vt
 ==================

@@ -9,22 +9,23 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 ![The block after routing (run 031): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
 **Status: not signed off.** The partition gives SIGNOFF PASS (runs 027, 028 and 030, the last inside `make
-signoff` with `--record`). The top's last stage now repairs hold and slew on the routed top's extracted wires,
-routes it again along its own global route and mends the last setup by Vt (run 031, commit `0d802e9`): sign-off gives
-SIGNOFF PASS with 29 checks passed (setup +5.5 ps at SS, hold +4.0 ps at FF and +5.8 ps at TT, recorded).
-Flat timing fails on setup at SS (PHY inputs into the partitions' PHY registers, where 5% OCV on some 600 ps of
-unshared clock path takes about 60 ps) and on the port-register window. The late change (SEC-DED on the W queue)
-is routed in full on the patched placement with no violations and passes the frozen-placement, routing and LVS
-checks, but its timing misses by far (setup -431 ps at SS on the first route, run 031); its repair on the routed
-wires was started and not finished, so no ECO database is signed off and no release has been made. Every miss
-stands in `signoff/pending` with its figure and cause. No `make signoff` has run through in one piece from one
-commit. RTL freeze stands at commit `5c9cb9c`.
+signoff` with `--record`). The top gives SIGNOFF PASS with 30 checks passed after its last stage, which repairs
+the routed top on its extracted wires and balances the trunk's two halves by Vt (run 032, commit `3315e69`: setup
++5.5 ps at SS, hold +4.0 ps at FF and +5.8 ps at TT). Flat timing still fails on setup at SS by 5.4 ps (PHY
+inputs of link 7, where 5% OCV on some 630 ps of unshared clock path each way takes about 60 ps) and on the
+port-register window at SS and TT; flat hold now passes. The late change (SEC-DED on the W queue) has been routed
+and signed off once, on its first full route, with timing far off (setup -431 ps at SS, run 031). Its repair now
+clocks the added registers at the partition's mean and leaves -82 ps at SS on that route's wires, but the second
+full route stalled in the kept area (run 032) and a route with the repair's cells spread was not finished, so no
+ECO database is signed off and no release has been made. Every miss stands in `signoff/pending` with its figure and
+cause. No `make signoff` has run through in one piece from one commit. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
 
 Figures name the run that made them. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
 its partition is that of runs 027 and 028. Run 031 rebuilt the top's last stage with the repair after routing
-(commit `6a3f716` for the route, `0d802e9` for the Vt step). Timing rests on the
+(commit `6a3f716` for the route, `0d802e9` for the Vt step), and run 032 rebuilt it again with the trunk balanced by
+Vt (commit `3315e69`). Timing rests on the
 typical-only SRAM views with a 10% derate, and power and drop on their typical power, so those figures are
 estimates.
 
@@ -52,22 +53,25 @@ estimates.
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (run 030), top SIGNOFF PASS (run 031), flat timing FAIL, late change not signed off | runs 030 and 031 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (run 030), top SIGNOFF PASS (run 032), flat timing FAIL, late change not signed off | runs 030 and 032 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Flat (run 031): setup at SS from the top's PHY inputs into the partitions' PHY input registers. The input
+- Flat (run 032): setup at SS from the top's PHY inputs into link 7's PHY input registers, -5.4 ps. The input
   delay refers to a register of the top, and that register's branch and the partition's branch part at the clock
   port, so the 5% derate acts on about 630 ps of clock path each way, against about 300 ps in the partition's own
-  sign-off. The port-register window is also missed, since the spread inside each partition (about 53 ps at SS)
-  is wider than the 60 ps window once the links' offsets are added.
-- Late change (run 031): routed clean, but setup misses by 431 ps at SS on the decoder's paths, slew reaches
-  818 ps on 102 pins, hold misses by 16 ps at FF on 261 scan hops, and the registers behind the added clock gate
-  arrive 131 ps ahead of the partition's mean. The ECO now repairs the routed partition on its extracted wires and
-  routes it again; that step was started and not finished in run 031. The added gate's branch is not balanced.
-  Neither `d2d_link_eco` nor `d2d_top_eco` is signed off, and the hand-off of the ECO level cannot be built.
+  sign-off. Balancing the trunk took it from -9.2 ps and brought flat hold from -2.7 to +1.3 ps at FF. The
+  port-register window is missed at SS and TT, since the port registers inside each partition span about 53 ps.
+  Both need the partition's PHY input budget or its port-register spread changed, that is, the partition built
+  again and the late change taken again on it.
+- Late change: the only sign-off (run 031, first full route) misses setup by 431 ps at SS, slew, hold at FF and
+  the port window. The repair of run 032 puts the added registers at the mean and leaves -82 ps at SS on that
+  route's wires, on a W-slice net that detours round the crowded kept area. The second full route stalled near
+  280 violations in one 10 um square of the kept area; the repair now spreads its cells, and that route had not
+  finished at this landing. Neither `d2d_link_eco` nor `d2d_top_eco` is signed off, and the ECO level's hand-off
+  cannot be built.
 - `make signoff` has not run through in one piece from one commit, so no release has been made.
 
 ## Building and testing
@@ -100,10 +104,13 @@ each level's figures to `runs/signoff.csv`.
 
 The top's last stage repairs the routed top on its extracted wires (`flow/lib/repair_routed.tcl`): slew and
 hold, with the partitions' inputs set aside, then a new global route of the changed nets alone and a detailed
-route of the top along its own global route, and last a setup repair by Vt alone, which changes no wire. The ECO
-script patches and places the late change on the routed partition with every frozen cell held, routes the
-partition in full (`flow/lib/route_full.tcl`) and repairs it with the same script, every frozen cell kept at its
-footprint.
+route of the top along its own global route, and last a setup repair by Vt alone, which changes no wire. After the repair the
+partition trunk's shared chains take another Vt, in the counts that bring the eight partition clock pins closest
+together at SS and FF. The ECO script patches and places the late change on the routed partition with every frozen
+cell held and routes the partition in full (`flow/lib/route_full.tcl`). `flow/d2d_link/eco_repair.tcl` then
+reads that route's extracted wires, delays the added registers' clock nets to the mean, and repairs slew, setup
+and hold with frozen cells kept in place; the partition is routed in full again, and `flow/d2d_link/eco_vt.tcl`
+mends setup by Vt on the added cells.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
