@@ -228,3 +228,12 @@ those of run 031: setup +5.5 ps at SS (TNS 0), +99.6 ps at TT and +141.1 ps
 at FF; hold +10.0, +5.8 and +4.0 ps; port skew 34.6 ps; clock slew 45.6 ps
 at TT; IR drop 2.16%; no DRC violation. The run was not given ``--record``,
 so ``runs/signoff.csv`` keeps run 031's row.
+
+4.5 Scripts
+-----------
+
+``make signoff-scripts`` on the rebuilt top and run 030's partition passed
+in 12 min 45 s at one thread: the floorplan and Vt targets of both finished
+databases, the scan shift through the partition's 10 chains and the block's
+88 chains on the final databases, and the scan check failing on each of its
+bad cases.

@@ -47,7 +47,7 @@ estimates.
 | SLVT share | at most 35% of cells | partition 19.3%, top 14.6% | `make targets-d2d_link`, `targets-d2d_top`, run 030 |
 | Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 1.81% VDD / 2.16% VSS | runs 030 and 031, sign-off |
 | Clock slew at TT | at most 60 ps | partition 31.6 ps, top 45.6 ps | runs 030 and 031, sign-off |
-| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make scan-check-final`, run 031 |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make signoff-scripts`, run 032 |
 | Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 019 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
