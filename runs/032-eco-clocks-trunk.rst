@@ -23,7 +23,8 @@ Commit      Step                             Outcome
                                              see 2
 ``7c7c4b4`` ECO second full route           stopped at 276 to 2,044 violations
                                              after 26 iterations, see 3
-``ac40261`` ECO repair with padding, route   420 cells added; route not finished,
+``ac40261`` ECO repair with padding, route   420 cells added; route at 4 violations
+                                             after 35 iterations, not finished,
                                              see 3
 ``3315e69`` top repair with trunk Vt         sign-off and flat timing, see 4
 =========== ================================ ==========================================
@@ -130,10 +131,18 @@ buffers), with the same figures otherwise:
 Its global route had 79 overflows. The worst hold path left at FF is a
 frozen PHY input into ``g_rx_lane[5]``, which the flow reads with both
 corners loaded and about 5 ps below sign-off's one-corner reading (run
-027). Its detailed route was started at 14 threads in a folder of its own
-and had not finished when this record was written, so the changed
-partition has no finished database from this run, and neither
-``d2d_link_eco`` nor ``d2d_top_eco`` was signed off.
+027). Its detailed route ran at 14 threads in a folder of its own and
+converged this time, though it had not finished when this record was
+written (1 h 30 min in):
+
+.. code-block:: text
+
+   12655 3409 3234 1494 1074 1028 875 869 858 612 558 514 392 292 188 152 103
+   103 50 41 22 20 20 20 20 20 19 19 9 5 5 4 4 4 4
+
+The changed partition therefore has no finished database from this run,
+and neither ``d2d_link_eco`` nor ``d2d_top_eco`` was signed off. The Vt
+step, the fill, the views and both ECO sign-offs are the next steps.
 
 4. Top Trunk by Vt
 ==================

@@ -63,4 +63,6 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 031   link, ECO full route       sign-off        -431.0     -18.92     -16.3     20       0     --
 032   top, trunk Vt after route  sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
 032   flat, trunk Vt             flat timing     -5.4       -0.23      +1.3      --       --    --
+032   link, ECO second route     route, stopped  -82.0      --         -12.3     94       276   --
+032   link, ECO repair, padding  route, partial  -82.0      --         -12.3     79       4     --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -69,8 +69,8 @@ The misses of the command stand in `signoff/pending` with their figures and caus
 - Late change: the only sign-off (run 031, first full route) misses setup by 431 ps at SS, slew, hold at FF and
   the port window. The repair of run 032 puts the added registers at the mean and leaves -82 ps at SS on that
   route's wires, on a W-slice net that detours round the crowded kept area. The second full route stalled near
-  280 violations in one 10 um square of the kept area; the repair now spreads its cells, and that route had not
-  finished at this landing. Neither `d2d_link_eco` nor `d2d_top_eco` is signed off, and the ECO level's hand-off
+  280 violations in one 10 um square of the kept area; the repair now spreads its cells, and that route had come down
+  to 4 violations after 35 iterations, not finished, at this landing. Neither `d2d_link_eco` nor `d2d_top_eco` is signed off, and the ECO level's hand-off
   cannot be built.
 - `make signoff` has not run through in one piece from one commit, so no release has been made.
 
