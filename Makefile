@@ -409,7 +409,8 @@ scan-check-final:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final
 
 # One step, with its verdict in the log. It never stops the others. The
-# flows take FLOW_CORES threads, and each step beside them the rest.
+# flows take FLOW_CORES threads, and each step beside them the rest. The
+# ECO's placement and routes keep their own pinned counts (eco/eco.mk).
 CORES_signoff-views             = $(FLOW_CORES)
 CORES_final-d2d_top             = $(FLOW_CORES)
 CORES_signoff-run-d2d_top       = $(SIDE_CORES)

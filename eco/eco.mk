@@ -78,10 +78,7 @@ ECO_SYNTH_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
 eco-synth: $(ECO_RESULTS)/1_synth.odb
 
 # The file list is read from the patched copy, so make reads it anew.
-$(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.rtl_patched
-	$(MAKE) --no-print-directory eco-synth-run
-
-.PHONY: eco-synth-run
+.PHONY: eco-synth-run eco-splice
 eco-synth-run:
 	test -n "$(ECO_RTL_FILES)"
 	$(ECO_SYNTH_FLOW) $(CURDIR)/$(ECO_SYNTH_RESULTS)/1_2_yosys.v
@@ -89,23 +86,70 @@ eco-synth-run:
 # ABC maps a module differently once Yosys's global numbering has moved, so
 # the modules whose RTL is unchanged are taken from the frozen netlist. The
 # spliced netlist is files.synth of the changed partition.
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_FROZEN)/1_2_yosys.v eco/splice_netlist.py
+eco-splice:
 	mkdir -p $(ECO_RESULTS)
 	python3 eco/splice_netlist.py \
 	    --frozen-rtlil $(ECO_FROZEN)/1_1_yosys_canonicalize.rtlil --frozen-netlist $(ECO_FROZEN)/1_2_yosys.v \
 	    --new-rtlil $(ECO_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil --new-netlist $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
-	    --out $@ --changed $(ECO_RESULTS)/changed_modules.txt
+	    --out $(ECO_RESULTS)/1_2_yosys.v --changed $(ECO_RESULTS)/changed_modules.txt
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/1_2_yosys.sdc
 
-$(ECO_RESULTS)/1_synth.odb: $(ECO_RESULTS)/1_2_yosys.v
-	$(ECO_FLOW) do-1_synth
+# ----------------------------------------------------------------------------
+# Step keys
+# ----------------------------------------------------------------------------
+
+# A checkout is laid anew for each run, so make's dates say nothing about
+# the ECO's results. Each step from the netlist's database on is kept while
+# its key (the content of the files it reads, the tools and its thread
+# count) matches the one stored with its results, and a kept step's
+# results are touched so that the steps after it see them as new. The
+# patch and the first route run at 8 threads and the rest at 14, the
+# counts of the runs that made the ECO database, since routes repeat
+# exactly only at a fixed count.
+ECO_FIRST_CORES ?= 8
+ECO_CORES       ?= 14
+ECO_KEYS         = $(ECO_DIR)/keys
+ECO_FIRST_FLOW   = $(call ORFS_AT,$(ECO_FIRST_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
+                   WORK_HOME=$(CURDIR)/$(ECO_WORK)
+ECO_STEP_FLOW    = $(call ORFS_AT,$(ECO_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
+                   WORK_HOME=$(CURDIR)/$(ECO_WORK)
+
+# Key of a step: action, step, threads, input files. The date in the
+# header of a SPEF is left out.
+eco_key = $(STAGE_KEYS) $(1) --stamp $(ECO_KEYS)/$(2).key --undated-spef \
+              --settings 'threads $(3) DONT_USE_CELLS=$(DONT_USE)' $(4)
+
+# A step: name, threads, inputs, results, command variable
+define eco_step
+	mkdir -p $(ECO_KEYS) $(ECO_RESULTS)
+	if ls $(4) > /dev/null 2>&1 && $(call eco_key,fresh,$(1),$(2),$(3)); then \
+	    touch $(4); \
+	else \
+	    rm -f $(ECO_KEYS)/$(1).key && $($(5)) && ls $(4) > /dev/null && $(call eco_key,stamp,$(1),$(2),$(3)); \
+	fi
+endef
+
+ECO_SDC = $(ECO_FROZEN)/6_final.sdc
 
 # ----------------------------------------------------------------------------
 # ECO on the routed partition
 # ----------------------------------------------------------------------------
 
+# Synthesis, splice and the netlist's database are one step, keyed on the
+# sources rather than the netlist, whose source attributes name the folder
+# of the checkout.
+ECO_SYNTH_INPUTS  = $(ECO_RTL_PATCH) eco/splice_netlist.py designs/d2d_link.json $(sort $(wildcard rtl/*.sv)) \
+                    constraints/d2d_link.sdc flow/d2d_link/config.mk flow/lib/sdc.tcl flow/lib/platform.tcl \
+                    $(ECO_FROZEN)/1_1_yosys_canonicalize.rtlil $(ECO_FROZEN)/1_2_yosys.v
+ECO_SYNTH_OUTPUTS = $(addprefix $(ECO_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc changed_modules.txt 1_synth.odb)
+ECO_SYNTH_RUN     = $(MAKE) --no-print-directory eco-synth-run && $(MAKE) --no-print-directory eco-splice && \
+                    $(ECO_FIRST_FLOW) do-1_synth
+
+$(ECO_RESULTS)/1_synth.odb: $(ECO_SRC)/.rtl_patched $(ECO_FROZEN)/1_2_yosys.v eco/splice_netlist.py
+	$(call eco_step,synth,$(ECO_FIRST_CORES),$(ECO_SYNTH_INPUTS),$(ECO_SYNTH_OUTPUTS),ECO_SYNTH_RUN)
+
 ECO_ENV = ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
-          ECO_FROZEN_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
+          ECO_FROZEN_SDC=$(CURDIR)/$(ECO_SDC) \
           ECO_OLD_NETLIST=$(CURDIR)/$(ECO_FROZEN)/1_synth.odb \
           ECO_NEW_NETLIST=$(CURDIR)/$(ECO_RESULTS)/1_synth.odb \
           ECO_CHANGED=$(CURDIR)/$(ECO_RESULTS)/changed_modules.txt \
@@ -116,62 +160,90 @@ eco-d2d_link: $(ECO_RESULTS)/d2d_link_typical.lib
 
 # Patch, placement and repair on the routed database, which ends with the
 # changed nets unrouted
+ECO_PATCH_INPUTS = $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/changed_modules.txt $(ECO_FROZEN)/6_final.odb \
+                   $(ECO_SDC) $(ECO_FROZEN)/1_synth.odb $(ECO_FROZEN_REPORTS)/scan_chains.txt \
+                   flow/d2d_link/eco.tcl flow/lib/eco.tcl
+
+# The patch times the frozen database on sign-off's parasitics. Every
+# sign-off run extracts them again, so the key holds the frozen database
+# and the sign-off version in their place.
+ECO_PATCH_SETTINGS = $(ECO_FIRST_CORES) $(shell $(SIGNOFF) --version 2>/dev/null)
+ECO_PATCH_RUN    = $(ECO_ENV) $(ECO_FIRST_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
 $(ECO_RESULTS)/6_eco_repaired.def: $(ECO_RESULTS)/1_synth.odb $(ECO_FROZEN)/6_final.odb \
                                    $(ECO_FROZEN_SIGNOFF)/parasitics/SS.spef flow/d2d_link/eco.tcl flow/lib/eco.tcl
-	$(ECO_ENV) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	test -f $@
+	$(call eco_step,patch,$(ECO_PATCH_SETTINGS),$(ECO_PATCH_INPUTS),$@ $(ECO_RESULTS)/6_eco_repaired.odb,ECO_PATCH_RUN)
 
 # Every net is routed again on the patched placement. Routing the changed
 # nets alone with the frozen wires held stalled at 108 violations in the
 # kept area, whose density only the whole route can spread (run 030).
+ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_eco_repaired.odb $(ECO_SDC) flow/lib/route_full.tcl
+ECO_ROUTE_RUN    = ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_repaired.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_SDC) \
+                   ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed \
+                       $(ECO_FIRST_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_route run
+
 $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/route_full.tcl
-	ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_repaired.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_route run
+	$(call eco_step,route,$(ECO_FIRST_CORES),$(ECO_ROUTE_INPUTS),$@ $(ECO_RESULTS)/6_eco_routed.odb,ECO_ROUTE_RUN)
 
 # The decoder's nets, routed, take far more than the placement estimated,
 # so the partition is repaired on the extracted first route and then routed
 # again in full. Routing the repair along the first route's guides stopped
 # three times on pins without access (DRT-1231) beside the changes, from
 # 22,695 violations (run 031).
-ECO_REPAIR_DEPS = flow/d2d_link/eco_repair.tcl flow/lib/extracted.tcl flow/lib/clock.tcl
+ECO_REPAIR_DEPS   = flow/d2d_link/eco_repair.tcl flow/lib/extracted.tcl flow/lib/clock.tcl
+ECO_REPAIR_INPUTS = $(ECO_RESULTS)/6_eco_routed.odb $(ECO_FROZEN)/6_final.odb $(ECO_SDC) $(ECO_REPAIR_DEPS)
+ECO_REPAIR_RUN    = ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ECO_REPAIR_SDC=$(CURDIR)/$(ECO_SDC) \
+                    ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+                        $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair run
 
 $(ECO_RESULTS)/6_eco_mended.odb: $(ECO_RESULTS)/6_eco_routed.def $(ECO_REPAIR_DEPS)
-	ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ECO_REPAIR_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair run
-	test -f $@
+	$(call eco_step,repair,$(ECO_CORES),$(ECO_REPAIR_INPUTS),$@,ECO_REPAIR_RUN)
+
+ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_SDC) flow/lib/route_full.tcl
+ECO_REROUTE_RUN    = ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_SDC) \
+                     ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted \
+                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
 
 $(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_full.tcl
-	ROUTE_FULL_INPUT=$(CURDIR)/$< ROUTE_FULL_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
+	$(call eco_step,reroute,$(ECO_CORES),$(ECO_REROUTE_INPUTS),$@ $(ECO_RESULTS)/6_eco_rerouted.odb,ECO_REROUTE_RUN)
 
 # Setup on the second route is mended by Vt alone, which needs no routing
+ECO_VT_INPUTS = $(ECO_RESULTS)/6_eco_rerouted.odb $(ECO_FROZEN)/6_final.odb $(ECO_SDC) \
+                flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
+ECO_VT_RUN    = ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_SDC=$(CURDIR)/$(ECO_SDC) \
+                ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+                    $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt run
+
 $(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_rerouted.def flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
-	ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt run
-	test -f $@
+	$(call eco_step,vt,$(ECO_CORES),$(ECO_VT_INPUTS),$@,ECO_VT_RUN)
+
+ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_SDC) flow/lib/finish_routed.tcl
+ECO_FINISH_RUN    = FINISH_ODB=$(CURDIR)/$(ECO_RESULTS)/6_repaired_routed.odb FINISH_SDC=$(CURDIR)/$(ECO_SDC) \
+                        $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_repaired_routed.odb flow/lib/finish_routed.tcl
-	FINISH_ODB=$(CURDIR)/$< FINISH_SDC=$(CURDIR)/$(ECO_FROZEN)/6_final.sdc \
-	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
-	test -f $@
+	$(call eco_step,finish,$(ECO_CORES),$(ECO_FINISH_INPUTS),$@,ECO_FINISH_RUN)
 
 # The flow's own final report and stream, then the views, one corner a
 # session as for the frozen partition
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report
-	$(ECO_FLOW) do-gds
+ECO_FINAL_INPUTS  = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc flow/d2d_link/config.mk \
+                    flow/lib/hold_vt.tcl
+ECO_FINAL_RESULTS = $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef gds)
+ECO_FINAL_RUN     = $(ECO_STEP_FLOW) do-6_report && $(ECO_STEP_FLOW) do-gds
 
-ECO_VIEW_RUN = $(ECO_FLOW) VIEW_SOURCE=6_final VIEWS_DIR=$(CURDIR)/$(ECO_RESULTS) \
-               RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_step,final,$(ECO_CORES),$(ECO_FINAL_INPUTS),$(ECO_FINAL_RESULTS),ECO_FINAL_RUN)
+
+ECO_VIEW_RUN     = $(ECO_STEP_FLOW) VIEW_SOURCE=6_final VIEWS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+                   RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl
+ECO_VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/lib/views.tcl
+ECO_VIEWS        = $(ECO_RESULTS)/d2d_link.lef $(addprefix $(ECO_RESULTS)/d2d_link_,slow.lib fast.lib typical.lib)
+ECO_VIEWS_RUN    = $(ECO_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run && \
+                   $(ECO_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run && \
+                   $(ECO_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 
 $(ECO_RESULTS)/d2d_link_typical.lib: $(ECO_RESULTS)/6_final.gds
-	$(ECO_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
-	$(ECO_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
-	$(ECO_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(call eco_step,views,$(ECO_CORES),$(ECO_VIEWS_INPUTS),$(ECO_VIEWS),ECO_VIEWS_RUN)
 
 # The top is not built again. Its frozen DEF is read against the changed
 # partition's abstract, and its stream takes the changed partition's GDS.

@@ -33,9 +33,11 @@ def fail(message):
     sys.exit(1)
 
 
-def file_digest(path):
+def file_digest(path, spef_dates=True):
     if str(path).endswith(".gds"):
         return gds_digest(path)
+    if not spef_dates and str(path).endswith(".spef"):
+        return spef_digest(path)
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
@@ -64,6 +66,18 @@ def gds_digest(path):
     else:
         fail(f"{path}: GDS ends without ENDLIB")
     return hashlib.sha256(data).hexdigest()
+
+
+# A SPEF names the time of its extraction in its header, which a step's
+# key may leave out.
+def spef_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for number, line in enumerate(stream):
+            if number < 20 and line.startswith(b"*DATE "):
+                continue
+            digest.update(line)
+    return digest.hexdigest()
 
 
 def tool_output(command):
@@ -224,17 +238,17 @@ def record(args, keys, missing):
 
 # A step outside the flow's stages, such as the views, keyed on its own
 # input files
-def step_key(settings, inputs):
+def step_key(settings, inputs, spef_dates=True):
     digest = hashlib.sha256(f"{settings}\n{tools_key()}\n".encode())
     for path in inputs:
         if not os.path.isfile(path):
             return None, f"{path} does not exist"
-        digest.update(f"{os.path.basename(path)} {file_digest(path)}\n".encode())
+        digest.update(f"{os.path.basename(path)} {file_digest(path, spef_dates)}\n".encode())
     return digest.hexdigest(), None
 
 
 def step(args):
-    key, missing = step_key(args.settings, args.inputs)
+    key, missing = step_key(args.settings, args.inputs, not args.undated_spef)
     stamp = Path(args.stamp)
     if args.action == "stamp":
         if key is None:
@@ -258,6 +272,7 @@ def main():
     parser.add_argument("--settings", default="", help="make settings outside the files")
     parser.add_argument("--stage", type=int, choices=sorted(STAGES))
     parser.add_argument("--stamp", help="key file of a step")
+    parser.add_argument("--undated-spef", action="store_true", help="leave out the date line of SPEF inputs")
     parser.add_argument("inputs", nargs="*", help="input files of a step")
     args = parser.parse_intermixed_args()
 
