@@ -52,14 +52,14 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max
             lappend cells $inst
         }
     }
-    lappend failing [get_full_name [get_property $path endpoint]] $cells
+    lappend failing [get_property $path endpoint] $cells
 }
 
 set swapped 0
 set left 0
 foreach {endpoint cells} $failing {
     foreach inst $cells {
-        if {[get_property [get_pins $endpoint] slack_max] >= $margin} {
+        if {[get_property $endpoint slack_max] >= $margin} {
             break
         }
         set master [[$inst getMaster] getName]
@@ -72,7 +72,7 @@ foreach {endpoint cells} $failing {
             }
         }
     }
-    if {[get_property [get_pins $endpoint] slack_max] < $margin} {
+    if {[get_property $endpoint slack_max] < $margin} {
         incr left
     }
 }

@@ -118,7 +118,12 @@ reads (listed in the level's `config.mk`), the tools' versions and scripts, and 
 the stages. A stage whose key matches the one stored with its results is kept, and the first stage that differs
 is built again with every stage after it. The partition's views are kept by the same rule, and the top's keys
 include the partition's views, routed database and GDS, a GDS being keyed without its write dates. A stage whose
-key holds is not handed to the flow at all. With an empty `build/` every stage is built. At 10 threads the
+key holds is not handed to the flow at all. With an empty `build/` every stage is built. The ECO's steps
+(`eco/eco.mk`) are kept the same way, each by a key of the files it reads: the patched synthesis with its splice,
+the patch, both full routes, the repair, the Vt step, the fill, the final report and the views. Its placement and
+first route run at 8 threads and the rest at 14, the counts of the runs that made the ECO database, and the
+patch's key holds the frozen database and the sign-off version in place of sign-off's parasitics, whose file
+carries the date of each run. At 10 threads the
 partition's flow took about 1 h 10 min from an empty folder, 42 min of it in detailed routing, and the top's about
 1 h, 18 to 19 min of it in detailed routing (run 030); the top's sign-off took 30 min.
 
