@@ -1,0 +1,137 @@
+# ============================================================================
+# route_mend.tcl : last violations of a full route
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set_thread_count $::env(NUM_CORES)
+set report [open $::env(REPORTS_DIR)/route_mend.rpt w]
+proc note {text} {
+    puts $text
+    puts $::report $text
+    flush $::report
+}
+
+read_db $::env(ROUTE_MEND_INPUT)
+read_sdc $::env(ROUTE_MEND_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Markers of the full route
+# ----------------------------------------------------------------------------
+
+# Each marker of the router's last report gives its box and the nets
+# beside it. Supply nets keep their shapes.
+set markers {}
+set nets [dict create]
+set stream [open $::env(ROUTE_MEND_DRC)]
+set type ""
+foreach line [split [read $stream] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+        continue
+    }
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "marker net $name is not in the database"
+                }
+                if {![$net isSpecial]} {
+                    dict set nets $name 1
+                }
+            }
+        }
+        continue
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+            -> x1 y1 x2 y2 layer]} {
+        lappend markers [list $type $x1 $y1 $x2 $y2 $layer]
+        note "marker: $type at ($x1, $y1) - ($x2, $y2) on $layer"
+    }
+}
+close $stream
+if {[llength $markers] == 0} {
+    error "no marker read from $::env(ROUTE_MEND_DRC)"
+}
+
+# The nets whose pins span a box within a micron of a marker are routed
+# again too, so that the router has room to move the marker's own wires.
+# The wire's own box is not reachable from Tcl.
+set halo [expr {1.0 * $dbu}]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] == 0} {
+        continue
+    }
+    set first [lindex $boxes 0]
+    set xmin [$first xMin]
+    set ymin [$first yMin]
+    set xmax [$first xMax]
+    set ymax [$first yMax]
+    foreach box $boxes {
+        set xmin [expr {min($xmin, [$box xMin])}]
+        set ymin [expr {min($ymin, [$box yMin])}]
+        set xmax [expr {max($xmax, [$box xMax])}]
+        set ymax [expr {max($ymax, [$box yMax])}]
+    }
+    foreach marker $markers {
+        lassign $marker type x1 y1 x2 y2
+        if {$xmin <= $x2 * $dbu + $halo && $xmax >= $x1 * $dbu - $halo \
+                && $ymin <= $y2 * $dbu + $halo && $ymax >= $y1 * $dbu - $halo} {
+            dict set nets [$net getName] 1
+        }
+    }
+}
+note "mend: [llength $markers] markers, [dict size $nets] nets routed again"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# The full route's global route stays in the database, so the other nets
+# keep their guides and wires.
+if {![grt::have_routes]} {
+    error "the routed database keeps no global route"
+}
+global_route -start_incremental
+foreach name [dict keys $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_mend.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/route_mend_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+
+set violations [drt::detailed_route_num_drvs]
+note "mend: $violations violations after routing"
+if {![design_is_routed -verbose]} {
+    error "mend left unrouted nets"
+}
+write_db $::env(ROUTE_MEND_OUTPUT).odb
+write_def $::env(ROUTE_MEND_OUTPUT).def
+close $report
+if {$violations > 0} {
+    error "mend left $violations violations"
+}
