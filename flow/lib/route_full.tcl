@@ -46,6 +46,7 @@ set route_args [concat $access_args [list -output_drc $::env(REPORTS_DIR)/route_
     -drc_report_iter_step 8 -verbose 1]]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
+append_env_var route_args ROUTE_FULL_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
 set violations [drt::detailed_route_num_drvs]

@@ -116,7 +116,9 @@ foreach name [dict keys $nets] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_mend.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/route_mend_drc.rpt -verbose 1]
+# A marker that the router cannot clear stays through every further
+# iteration, each a pass over the whole partition, so the count is short.
+set route_args [list -output_drc $::env(REPORTS_DIR)/route_mend_drc.rpt -droute_end_iter 10 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
