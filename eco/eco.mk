@@ -202,9 +202,10 @@ $(ECO_RESULTS)/6_eco_mended.odb: $(ECO_RESULTS)/6_eco_routed.def $(ECO_REPAIR_DE
 # The second route comes down to one marker (M3 spacing to VDD in the kept
 # area) at its 36th iteration and keeps it through the 46th at 7 minutes an
 # iteration (run 033). It stops after the 36th, writes its database with
-# the marker, and the marker's nets and their neighbours are then routed
-# again on the same global route.
-ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_SDC) flow/lib/route_full.tcl flow/lib/route_mend.tcl
+# the marker, the added cell at the marker moves, and the marker's nets
+# and their neighbours are then routed again on the same global route.
+ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_SDC) $(ECO_FROZEN)/6_final.odb \
+                     flow/lib/route_full.tcl flow/lib/route_mend.tcl
 ECO_REROUTED       = $(ECO_RESULTS)/6_eco_rerouted
 ECO_REROUTE_RUN    = rm -f $(ECO_REROUTED).odb $(ECO_REROUTED).def && \
                      { $(ECO_FULL_REROUTE) || { test -f $(ECO_REROUTED).odb && $(ECO_ROUTE_MEND); }; }
@@ -213,7 +214,7 @@ ECO_FULL_REROUTE   = ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb 
                          $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
 ECO_ROUTE_MEND     = ROUTE_MEND_INPUT=$(CURDIR)/$(ECO_REROUTED).odb ROUTE_MEND_SDC=$(CURDIR)/$(ECO_SDC) \
                      ROUTE_MEND_DRC=$(CURDIR)/$(ECO_WORK)/reports/asap7/d2d_link/base/route_full_drc.rpt \
-                     ROUTE_MEND_OUTPUT=$(CURDIR)/$(ECO_REROUTED) \
+                     ROUTE_MEND_OUTPUT=$(CURDIR)/$(ECO_REROUTED) ROUTE_MEND_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
                          $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=6_eco_mend run
 
 $(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_full.tcl flow/lib/route_mend.tcl

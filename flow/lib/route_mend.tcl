@@ -28,6 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 # beside it. Supply nets keep their shapes.
 set markers {}
 set nets [dict create]
+set marker_nets [dict create]
 set stream [open $::env(ROUTE_MEND_DRC)]
 set type ""
 foreach line [split [read $stream] \n] {
@@ -43,6 +44,7 @@ foreach line [split [read $stream] \n] {
                 }
                 if {![$net isSpecial]} {
                     dict set nets $name 1
+                    dict set marker_nets $name 1
                 }
             }
         }
@@ -96,7 +98,60 @@ foreach net [$block getNets] {
         }
     }
 }
-note "mend: [llength $markers] markers, [dict size $nets] nets routed again"
+
+# An added cell whose pin meets a marker moves 10 sites west, since the
+# router found no other access to it in its last iterations. Cells of the
+# frozen database keep their places.
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(ROUTE_MEND_FROZEN_ODB)
+set frozen_block [[$frozen_db getChip] getBlock]
+set moved {}
+foreach name [dict keys $marker_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        set box [$iterm getBBox]
+        if {[$frozen_block findInst [$inst getName]] ne "NULL" || [lsearch -exact $moved $inst] >= 0} {
+            continue
+        }
+        foreach marker $markers {
+            lassign $marker type x1 y1 x2 y2
+            if {[$box xMin] <= $x2 * $dbu + $halo && [$box xMax] >= $x1 * $dbu - $halo \
+                    && [$box yMin] <= $y2 * $dbu + $halo && [$box yMax] >= $y1 * $dbu - $halo} {
+                lappend moved $inst
+                break
+            }
+        }
+    }
+}
+if {[llength $moved] > 0} {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $moved {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x - 10 * $site_width}] $y
+        note "mend: [$inst getName] moved from ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+}
+note "mend: [llength $markers] markers, [llength $moved] cells moved, [dict size $nets] nets routed again"
 
 # ----------------------------------------------------------------------------
 # Route
