@@ -400,9 +400,11 @@ both, flat      setup -5.4 ps at SS from the top's PHY       run 032, flat timin
                 inputs into link 7's PHY registers, hold
                 met, port registers -16.4 to +41.1 ps from
                 the top's mean at SS
-d2d_link_eco    first route signed off with setup -431 ps    runs 031 and 032
+d2d_link_eco    first route signed off with setup -431 ps    runs 031 to 033
                 at SS; the repaired partition's second
-                route is not finished
+                route ends at one M3 marker and reads
+                -279.1 ps at SS in the flow, not signed
+                off
 d2d_top_eco     not run, since the changed partition has     --
                 no finished database
 =============== ============================================ ====================

@@ -65,4 +65,7 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 032   flat, trunk Vt             flat timing     -5.4       -0.23      +1.3      --       --    --
 032   link, ECO second route     route, stopped  -82.0      --         -12.3     94       276   --
 032   link, ECO repair, padding  route, partial  -82.0      --         -12.3     79       4     --
+033   link, ECO second route     route, stopped  --         --         --        79       1     --
+033   link, ECO route to 36 iter route, 1 marker -279.1     --         -15.0     79       1     --
+033   link, ECO mend of marker   route, failed   --         --         --        --       1127  --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

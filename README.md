@@ -14,10 +14,12 @@ the routed top on its extracted wires and balances the trunk's two halves by Vt 
 +5.5 ps at SS, hold +4.0 ps at FF and +5.8 ps at TT). Flat timing still fails on setup at SS by 5.4 ps (PHY
 inputs of link 7, where 5% OCV on some 630 ps of unshared clock path each way takes about 60 ps) and on the
 port-register window at SS and TT; flat hold now passes. The late change (SEC-DED on the W queue) has been routed
-and signed off once, on its first full route, with timing far off (setup -431 ps at SS, run 031). Its repair now
-clocks the added registers at the partition's mean and leaves -82 ps at SS on that route's wires, but the second
-full route stalled in the kept area (run 032) and a route with the repair's cells spread was not finished, so no
-ECO database is signed off and no release has been made. Every miss stands in `signoff/pending` with its figure and
+and signed off once, on its first full route, with timing far off (setup -431 ps at SS, run 031). Its repair
+clocks the added registers at the partition's mean and leaves -82 ps at SS on that route's wires (run 032), but
+the second full route of the repaired partition ends at one M3 spacing marker that the router does not clear, and
+on its wires setup reads -297.6 ps at SS in the flow's extraction (run 033), so the changed W slice's and
+decoder's nets detour again in the crowded kept area. No ECO database is signed off and no release has been
+made. Every miss stands in `signoff/pending` with its figure and
 cause. No `make signoff` has run through in one piece from one commit. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
@@ -53,7 +55,7 @@ estimates.
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (run 030), top SIGNOFF PASS (run 032), flat timing FAIL, late change not signed off | runs 030 and 032 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (run 030), top SIGNOFF PASS (run 032), flat timing FAIL, late change not signed off | runs 030, 032 and 033 |
 
 ## Open items
 
@@ -68,10 +70,13 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   again and the late change taken again on it.
 - Late change: the only sign-off (run 031, first full route) misses setup by 431 ps at SS, slew, hold at FF and
   the port window. The repair of run 032 puts the added registers at the mean and leaves -82 ps at SS on that
-  route's wires, on a W-slice net that detours round the crowded kept area. The second full route stalled near
-  280 violations in one 10 um square of the kept area; the repair now spreads its cells, and that route had come down
-  to 4 violations after 35 iterations, not finished, at this landing. Neither `d2d_link_eco` nor `d2d_top_eco` is signed off, and the ECO level's hand-off
-  cannot be built.
+  route's wires. The second full route of the repaired partition (run 033) comes down to one M3 spacing marker
+  against a VDD shape in the kept area at its 36th iteration and keeps it. The mend of that marker, which moves the
+  added cell and routes the nets near it again, stopped on a pin without access (DRT-1231) after its second
+  iteration. On the second route's wires, with the marker, setup reads -297.6 ps at SS and hold -15.0 ps at FF in
+  the flow's extraction, and -279.1 ps after the Vt step (301 cells to SLVT), so routing the repaired partition
+  in full again brings new detours in the kept area and does not converge on timing. Neither `d2d_link_eco`
+  nor `d2d_top_eco` is signed off, and the ECO level's hand-off cannot be built.
 - `make signoff` has not run through in one piece from one commit, so no release has been made.
 
 ## Building and testing
@@ -110,7 +115,9 @@ together at SS and FF. The ECO script patches and places the late change on the 
 cell held and routes the partition in full (`flow/lib/route_full.tcl`). `flow/d2d_link/eco_repair.tcl` then
 reads that route's extracted wires, delays the added registers' clock nets to the mean, and repairs slew, setup
 and hold with frozen cells kept in place; the partition is routed in full again, and `flow/d2d_link/eco_vt.tcl`
-mends setup by Vt on the added cells.
+mends setup by Vt on the added cells. The second route stops after 36 iterations, and `flow/lib/route_mend.tcl`
+moves the added cell at each marker left and routes the nets near it again; that mend stopped on DRT-1231 in
+run 033, so the ECO chain fails there at present.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
