@@ -187,9 +187,9 @@ $(ECO_RESULTS)/6_eco_routed.def: $(ECO_RESULTS)/6_eco_repaired.def flow/lib/rout
 
 # The decoder's nets, routed, take far more than the placement estimated,
 # so the partition is repaired on the extracted first route and then routed
-# again in full. Routing the repair along the first route's guides stopped
-# three times on pins without access (DRT-1231) beside the changes, from
-# 22,695 violations (run 031).
+# again along that route's guides. Routing the repair's changed nets alone
+# among the first route's wires stopped three times on pins without access
+# (DRT-1231) beside the changes, from 22,695 violations (run 031).
 ECO_REPAIR_DEPS   = flow/d2d_link/eco_repair.tcl flow/lib/extracted.tcl flow/lib/clock.tcl
 ECO_REPAIR_INPUTS = $(ECO_RESULTS)/6_eco_routed.odb $(ECO_FROZEN)/6_final.odb $(ECO_SDC) $(ECO_REPAIR_DEPS)
 ECO_REPAIR_RUN    = ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ECO_REPAIR_SDC=$(CURDIR)/$(ECO_SDC) \
@@ -199,26 +199,21 @@ ECO_REPAIR_RUN    = ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb E
 $(ECO_RESULTS)/6_eco_mended.odb: $(ECO_RESULTS)/6_eco_routed.def $(ECO_REPAIR_DEPS)
 	$(call eco_step,repair,$(ECO_CORES),$(ECO_REPAIR_INPUTS),$@,ECO_REPAIR_RUN)
 
-# The second route comes down to one marker (M3 spacing to VDD in the kept
-# area) at its 36th iteration and keeps it through the 46th at 7 minutes an
-# iteration (run 033). It stops after the 36th, writes its database with
-# the marker, the added cell at the marker moves, and the marker's nets
-# and their neighbours are then routed again on the same global route.
-ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_SDC) $(ECO_FROZEN)/6_final.odb \
-                     flow/lib/route_full.tcl flow/lib/route_mend.tcl
+# A second full route of the repair, on a new global route, rerouted the
+# frozen nets too and ended 279 ps short at SS after its Vt step, with one
+# marker that neither its last iterations nor a local mend cleared (run
+# 033). The repair is therefore routed along the first route's guides
+# instead. Only the changed nets get a new global route, and the detailed
+# router starts from no wires.
+ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_RESULTS)/6_eco_routed.odb $(ECO_SDC) \
+                     flow/lib/route_guided.tcl
 ECO_REROUTED       = $(ECO_RESULTS)/6_eco_rerouted
-ECO_REROUTE_RUN    = rm -f $(ECO_REROUTED).odb $(ECO_REROUTED).def && \
-                     { $(ECO_FULL_REROUTE) || { test -f $(ECO_REROUTED).odb && $(ECO_ROUTE_MEND); }; }
-ECO_FULL_REROUTE   = ROUTE_FULL_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ROUTE_FULL_SDC=$(CURDIR)/$(ECO_SDC) \
-                     ROUTE_FULL_OUTPUT=$(CURDIR)/$(ECO_REROUTED) ROUTE_FULL_END_ITERATION=36 \
-                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_full.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
-ECO_ROUTE_MEND     = ROUTE_MEND_INPUT=$(CURDIR)/$(ECO_REROUTED).odb ROUTE_MEND_SDC=$(CURDIR)/$(ECO_SDC) \
-                     ROUTE_MEND_DRC=$(CURDIR)/$(ECO_WORK)/reports/asap7/d2d_link/base/route_full_drc.rpt \
-                     ROUTE_MEND_OUTPUT=$(CURDIR)/$(ECO_REROUTED) ROUTE_MEND_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
-                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=6_eco_mend run
+ECO_REROUTE_RUN    = ROUTE_GUIDED_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ROUTE_GUIDED_SDC=$(CURDIR)/$(ECO_SDC) \
+                     ROUTE_GUIDED_ROUTED=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ROUTE_GUIDED_OUTPUT=$(CURDIR)/$(ECO_REROUTED) \
+                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_guided.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
 
-$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_full.tcl flow/lib/route_mend.tcl
-	$(call eco_step,reroute,$(ECO_CORES) end 36,$(ECO_REROUTE_INPUTS),$@ $(ECO_REROUTED).odb,ECO_REROUTE_RUN)
+$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_guided.tcl
+	$(call eco_step,reroute,$(ECO_CORES),$(ECO_REROUTE_INPUTS),$@ $(ECO_REROUTED).odb,ECO_REROUTE_RUN)
 
 # Setup on the second route is mended by Vt alone, which needs no routing
 ECO_VT_INPUTS = $(ECO_RESULTS)/6_eco_rerouted.odb $(ECO_FROZEN)/6_final.odb $(ECO_SDC) \

@@ -38,24 +38,33 @@ if {![design_is_routed -verbose]} {
 # ----------------------------------------------------------------------------
 
 # The Vt flavors of a cell share its layout, so a swap needs no routing.
-# The added data cells of each failing path take SLVT, nearest the endpoint
-# first, until it meets the margin. Frozen cells keep their masters. The
-# paths are read before any swap, which leaves them stale.
+# The data cells of each failing path take SLVT, nearest the endpoint
+# first, the added cells before the frozen ones, until it meets the
+# margin. A frozen cell of another Vt keeps its place and footprint, which
+# is all that the frozen placement holds. The paths are read before any
+# swap, which leaves them stale.
 set margin [expr {5 * 1e-12}]
 set db [ord::get_db]
 set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin -sort_by_slack] {
-    set cells {}
+    set added {}
+    set kept {}
     foreach point [lreverse [get_property $path points]] {
         set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0 && [$frozen_block findInst [$inst getName]] eq "NULL"} {
-            lappend cells $inst
+        if {$inst eq "NULL" || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $kept $inst] >= 0} {
+            continue
+        }
+        if {[$frozen_block findInst [$inst getName]] eq "NULL"} {
+            lappend added $inst
+        } else {
+            lappend kept $inst
         }
     }
-    lappend failing [get_property $path endpoint] $cells
+    lappend failing [get_property $path endpoint] [concat $added $kept]
 }
 
 set swapped 0
+set frozen_swapped 0
 set left 0
 foreach {endpoint cells} $failing {
     foreach inst $cells {
@@ -69,6 +78,9 @@ foreach {endpoint cells} $failing {
             if {$faster ne "NULL"} {
                 $inst swapMaster $faster
                 incr swapped
+                if {[$frozen_block findInst [$inst getName]] ne "NULL"} {
+                    incr frozen_swapped
+                }
             }
         }
     }
@@ -79,7 +91,7 @@ foreach {endpoint cells} $failing {
 
 read_extracted_parasitics $copy $spef
 report_figures swapped
-note "vt: $swapped added cells to SLVT, $left endpoints left below the margin"
+note "vt: $swapped cells to SLVT ($frozen_swapped of them frozen), $left endpoints left below the margin"
 write_db $::env(RESULTS_DIR)/6_repaired_routed.odb
 file delete $copy $spef
 close $report

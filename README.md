@@ -114,10 +114,11 @@ partition trunk's shared chains take another Vt, in the counts that bring the ei
 together at SS and FF. The ECO script patches and places the late change on the routed partition with every frozen
 cell held and routes the partition in full (`flow/lib/route_full.tcl`). `flow/d2d_link/eco_repair.tcl` then
 reads that route's extracted wires, delays the added registers' clock nets to the mean, and repairs slew, setup
-and hold with frozen cells kept in place; the partition is routed in full again, and `flow/d2d_link/eco_vt.tcl`
-mends setup by Vt on the added cells. The second route stops after 36 iterations, and `flow/lib/route_mend.tcl`
-moves the added cell at each marker left and routes the nets near it again; that mend stopped on DRT-1231 in
-run 033, so the ECO chain fails there at present.
+and hold with frozen cells kept in place. The repaired partition is then routed again along the first route's
+guides (`flow/lib/route_guided.tcl`): only the changed nets get a new global route, every wire is dropped, and the
+detailed router follows the kept guides, so that the frozen nets take about the paths that they had. Last,
+`flow/d2d_link/eco_vt.tcl` mends setup by Vt, on the added cells first and then on frozen cells, whose places and
+footprints stay.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
@@ -127,7 +128,7 @@ is built again with every stage after it. The partition's views are kept by the 
 include the partition's views, routed database and GDS, a GDS being keyed without its write dates. A stage whose
 key holds is not handed to the flow at all. With an empty `build/` every stage is built. The ECO's steps
 (`eco/eco.mk`) are kept the same way, each by a key of the files it reads: the patched synthesis with its splice,
-the patch, both full routes, the repair, the Vt step, the fill, the final report and the views. Its placement and
+the patch, the first route, the repair, the second route, the Vt step, the fill, the final report and the views. Its placement and
 first route run at 8 threads and the rest at 14, the counts of the runs that made the ECO database, and the
 patch's key holds the frozen database and the sign-off version in place of sign-off's parasitics, whose file
 carries the date of each run. At 10 threads the
