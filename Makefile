@@ -386,9 +386,9 @@ test-flat-timing:
 #
 # Steps that share no files run side by side, with the threads split
 # between them. The top's flow reads the partition's views, so they are
-# written first. Beside the top's flow go the partition's sign-off and then
-# its ECO and the ECO's sign-off, and beside the top's sign-off go the
-# changed top's and the scripts on the finished databases.
+# written first. Beside the top's flow goes the partition's sign-off, and
+# beside the top's sign-off go the ECO with both ECO sign-offs and the
+# scripts on the finished databases.
 
 # make signoff SIGNOFF_FLAGS=--record writes the figures of each level's
 # run to runs/signoff.csv.
@@ -403,7 +403,7 @@ SIDE_BY_SIDE  = $(MAKE) --no-print-directory --output-sync=target -j 3
 
 .PHONY: signoff signoff-d2d_link signoff-d2d_top targets-d2d_link targets-d2d_top scan-check-final
 .PHONY: signoff-run-d2d_link signoff-run-d2d_top signoff-views signoff-scripts
-.PHONY: signoff-link-chain signoff-reset-chain signoff-eco-top-chain signoff-handoff-chain
+.PHONY: signoff-eco-chain signoff-reset-chain signoff-handoff-chain
 
 scan-check-final:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final
@@ -411,14 +411,16 @@ scan-check-final:
 # One step, with its verdict in the log. It never stops the others. The
 # flows take FLOW_CORES threads, and each step beside them the rest. The
 # ECO's placement and routes keep their own pinned counts (eco/eco.mk).
+# The ECO's sign-offs come after its second route, by which time the
+# top's sign-off beside them has mostly ended, so they take FLOW_CORES.
 CORES_signoff-views             = $(FLOW_CORES)
 CORES_final-d2d_top             = $(FLOW_CORES)
 CORES_signoff-run-d2d_top       = $(SIDE_CORES)
 CORES_signoff-run-d2d_link      = $(SIDE_CORES)
 CORES_eco-d2d_link              = $(SIDE_CORES)
-CORES_signoff-d2d_link_eco      = $(SIDE_CORES)
+CORES_signoff-d2d_link_eco      = $(FLOW_CORES)
 CORES_eco-d2d_top               = $(SIDE_CORES)
-CORES_signoff-d2d_top_eco       = $(SIDE_CORES)
+CORES_signoff-d2d_top_eco       = $(FLOW_CORES)
 CORES_signoff-scripts           = $(SIDE_CORES)
 
 step-%:
@@ -432,26 +434,23 @@ signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	: > $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory step-signoff-views
-	$(SIDE_BY_SIDE) step-final-d2d_top signoff-link-chain signoff-reset-chain
-	$(SIDE_BY_SIDE) step-signoff-run-d2d_top signoff-eco-top-chain step-signoff-scripts
+	$(SIDE_BY_SIDE) step-final-d2d_top step-signoff-run-d2d_link signoff-reset-chain
+	$(SIDE_BY_SIDE) step-signoff-run-d2d_top signoff-eco-chain step-signoff-scripts
 	$(SIDE_BY_SIDE) step-flat-timing step-flat-timing-eco signoff-handoff-chain
 	$(MAKE) --no-print-directory step-test-flat-timing
 	cat $(SIGNOFF_LOG)
 	! grep -q "^FAIL" $(SIGNOFF_LOG)
 
-signoff-link-chain:
-	$(MAKE) --no-print-directory step-signoff-run-d2d_link
+signoff-eco-chain:
 	$(MAKE) --no-print-directory step-eco-d2d_link
 	$(MAKE) --no-print-directory step-targets-d2d_link_eco
 	$(MAKE) --no-print-directory step-signoff-d2d_link_eco
+	$(MAKE) --no-print-directory step-eco-d2d_top
+	$(MAKE) --no-print-directory step-signoff-d2d_top_eco
 
 signoff-reset-chain:
 	$(MAKE) --no-print-directory step-reset-check
 	$(MAKE) --no-print-directory step-test-reset-check
-
-signoff-eco-top-chain:
-	$(MAKE) --no-print-directory step-eco-d2d_top
-	$(MAKE) --no-print-directory step-signoff-d2d_top_eco
 
 signoff-handoff-chain:
 	$(MAKE) --no-print-directory step-handoff

@@ -118,14 +118,29 @@ ECO_STEP_FLOW    = $(call ORFS_AT,$(ECO_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/d2d
 # header of a SPEF is left out.
 eco_key = $(STAGE_KEYS) $(1) --stamp $(ECO_KEYS)/$(2).key --undated-spef \
               --settings 'threads $(3) DONT_USE_CELLS=$(DONT_USE)' $(4)
+eco_failed_key = $(STAGE_KEYS) $(1) --stamp $(ECO_KEYS)/$(2).failed --undated-spef \
+                     --settings 'threads $(3) DONT_USE_CELLS=$(DONT_USE)' $(4)
 
-# A step: name, threads, inputs, results, command variable
+# A step: name, threads, inputs, results, command variable. A step takes a
+# lock, so that a second checkout on the same build folder waits for it
+# rather than running it beside it. A step that failed keeps its key as
+# failed, and fails again at once while its inputs stay the same, since
+# the routes take hours and repeat exactly. Removing NAME.failed from the
+# keys' folder runs it again.
 define eco_step
 	mkdir -p $(ECO_KEYS) $(ECO_RESULTS)
+	exec 9> $(ECO_KEYS)/$(1).lock; flock 9; \
 	if ls $(4) > /dev/null 2>&1 && $(call eco_key,fresh,$(1),$(2),$(3)); then \
 	    touch $(4); \
+	elif $(call eco_failed_key,fresh,$(1),$(2),$(3)); then \
+	    echo "$(1): failed before on the same inputs" && exit 1; \
 	else \
-	    rm -f $(ECO_KEYS)/$(1).key && $($(5)) && ls $(4) > /dev/null && $(call eco_key,stamp,$(1),$(2),$(3)); \
+	    rm -f $(ECO_KEYS)/$(1).key $(ECO_KEYS)/$(1).failed; \
+	    if $($(5)) && ls $(4) > /dev/null; then \
+	        $(call eco_key,stamp,$(1),$(2),$(3)); \
+	    else \
+	        $(call eco_failed_key,stamp,$(1),$(2),$(3)); exit 1; \
+	    fi; \
 	fi
 endef
 
@@ -199,21 +214,31 @@ ECO_REPAIR_RUN    = ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb E
 $(ECO_RESULTS)/6_eco_mended.odb: $(ECO_RESULTS)/6_eco_routed.def $(ECO_REPAIR_DEPS)
 	$(call eco_step,repair,$(ECO_CORES),$(ECO_REPAIR_INPUTS),$@,ECO_REPAIR_RUN)
 
+# The added cells are legalized again with padding, which spreads them out
+# of the two crowded squares of the kept area.
+ECO_SPREAD_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_FROZEN)/6_final.odb flow/d2d_link/eco_spread.tcl
+ECO_SPREAD_RUN    = ECO_SPREAD_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+                        $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_spread.tcl RUN_LOG_NAME_STEM=6_eco_spread run
+
+$(ECO_RESULTS)/6_eco_spread.odb: $(ECO_RESULTS)/6_eco_mended.odb flow/d2d_link/eco_spread.tcl
+	$(call eco_step,spread,$(ECO_CORES),$(ECO_SPREAD_INPUTS),$@,ECO_SPREAD_RUN)
+
 # A second full route of the repair, on a new global route, rerouted the
 # frozen nets too and ended 279 ps short at SS after its Vt step, with one
 # marker that neither its last iterations nor a local mend cleared (run
 # 033). The repair is therefore routed along the first route's guides
 # instead. Only the changed nets get a new global route, and the detailed
-# router starts from no wires.
-ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_RESULTS)/6_eco_routed.odb $(ECO_SDC) \
+# router starts from no wires. It stops after 30 iterations, and a route
+# that has not ended after 2 h 30 min fails.
+ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_spread.odb $(ECO_RESULTS)/6_eco_routed.odb $(ECO_SDC) \
                      flow/lib/route_guided.tcl
 ECO_REROUTED       = $(ECO_RESULTS)/6_eco_rerouted
-ECO_REROUTE_RUN    = ROUTE_GUIDED_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ROUTE_GUIDED_SDC=$(CURDIR)/$(ECO_SDC) \
+ECO_REROUTE_RUN    = ROUTE_GUIDED_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_spread.odb ROUTE_GUIDED_SDC=$(CURDIR)/$(ECO_SDC) \
                      ROUTE_GUIDED_ROUTED=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ROUTE_GUIDED_OUTPUT=$(CURDIR)/$(ECO_REROUTED) \
-                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_guided.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
+                     ROUTE_GUIDED_END_ITERATION=30 timeout 150m $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_guided.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
 
-$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_guided.tcl
-	$(call eco_step,reroute,$(ECO_CORES),$(ECO_REROUTE_INPUTS),$@ $(ECO_REROUTED).odb,ECO_REROUTE_RUN)
+$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_spread.odb flow/lib/route_guided.tcl
+	$(call eco_step,reroute,$(ECO_CORES) end 30,$(ECO_REROUTE_INPUTS),$@ $(ECO_REROUTED).odb,ECO_REROUTE_RUN)
 
 # Setup on the second route is mended by Vt alone, which needs no routing
 ECO_VT_INPUTS = $(ECO_RESULTS)/6_eco_rerouted.odb $(ECO_FROZEN)/6_final.odb $(ECO_SDC) \

@@ -132,6 +132,7 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args ROUTE_GUIDED_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
 set violations [drt::detailed_route_num_drvs]
