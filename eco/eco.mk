@@ -214,15 +214,6 @@ ECO_REPAIR_RUN    = ECO_REPAIR_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb E
 $(ECO_RESULTS)/6_eco_mended.odb: $(ECO_RESULTS)/6_eco_routed.def $(ECO_REPAIR_DEPS)
 	$(call eco_step,repair,$(ECO_CORES),$(ECO_REPAIR_INPUTS),$@,ECO_REPAIR_RUN)
 
-# The added cells are legalized again with padding, which spreads them out
-# of the two crowded squares of the kept area.
-ECO_SPREAD_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_FROZEN)/6_final.odb flow/d2d_link/eco_spread.tcl
-ECO_SPREAD_RUN    = ECO_SPREAD_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
-                        $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_spread.tcl RUN_LOG_NAME_STEM=6_eco_spread run
-
-$(ECO_RESULTS)/6_eco_spread.odb: $(ECO_RESULTS)/6_eco_mended.odb flow/d2d_link/eco_spread.tcl
-	$(call eco_step,spread,$(ECO_CORES),$(ECO_SPREAD_INPUTS),$@,ECO_SPREAD_RUN)
-
 # A second full route of the repair, on a new global route, rerouted the
 # frozen nets too and ended 279 ps short at SS after its Vt step, with one
 # marker that neither its last iterations nor a local mend cleared (run
@@ -230,14 +221,14 @@ $(ECO_RESULTS)/6_eco_spread.odb: $(ECO_RESULTS)/6_eco_mended.odb flow/d2d_link/e
 # instead. Only the changed nets get a new global route, and the detailed
 # router starts from no wires. It stops after 30 iterations, and a route
 # that has not ended after 2 h 30 min fails.
-ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_spread.odb $(ECO_RESULTS)/6_eco_routed.odb $(ECO_SDC) \
+ECO_REROUTE_INPUTS = $(ECO_RESULTS)/6_eco_mended.odb $(ECO_RESULTS)/6_eco_routed.odb $(ECO_SDC) \
                      flow/lib/route_guided.tcl
 ECO_REROUTED       = $(ECO_RESULTS)/6_eco_rerouted
-ECO_REROUTE_RUN    = ROUTE_GUIDED_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_spread.odb ROUTE_GUIDED_SDC=$(CURDIR)/$(ECO_SDC) \
+ECO_REROUTE_RUN    = ROUTE_GUIDED_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_mended.odb ROUTE_GUIDED_SDC=$(CURDIR)/$(ECO_SDC) \
                      ROUTE_GUIDED_ROUTED=$(CURDIR)/$(ECO_RESULTS)/6_eco_routed.odb ROUTE_GUIDED_OUTPUT=$(CURDIR)/$(ECO_REROUTED) \
                      ROUTE_GUIDED_END_ITERATION=30 timeout 150m $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/route_guided.tcl RUN_LOG_NAME_STEM=6_eco_reroute run
 
-$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_spread.odb flow/lib/route_guided.tcl
+$(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/route_guided.tcl
 	$(call eco_step,reroute,$(ECO_CORES) end 30,$(ECO_REROUTE_INPUTS),$@ $(ECO_REROUTED).odb,ECO_REROUTE_RUN)
 
 # Setup on the second route is mended by Vt alone, which needs no routing

@@ -242,6 +242,20 @@ foreach name $encoder {
 }
 set added [lmap name [dict keys $eco::created] {$block findInst $name}]
 set outside [eco::spread $added $boxes $rooms 20 25.0]
+
+# Drawn to their neighbours, the decoder's cells gathered in the east half
+# of the kept area, two 10 um squares there held about 80 um2 of cells each
+# against 11 in the square west of them, and every second route of the
+# change spent its last iterations in those squares (runs 032 to 034). The
+# kept area's cells are therefore spread evenly over it, in their order.
+set kept_cells {}
+foreach inst $added {
+    if {[dict exists $rooms [$inst getName]] && [dict get $rooms [$inst getName]] eq $kept} {
+        lappend kept_cells $inst
+    }
+}
+eco::even_out $kept_cells $kept 3
+note "placement: [llength $kept_cells] cells spread evenly over the kept area"
 note "placement: [llength $encoder] encoder cells, [expr {[dict size $rooms] - [llength $encoder]}] cells of the decoder and added stage"
 set gaps {}
 foreach inst $outside {

@@ -820,6 +820,52 @@ proc eco::spread {insts boxes rooms rounds reach} {
     return $outside
 }
 
+# Cells of one box (microns) spread evenly over it, in the order of their
+# places: each takes the x that its share of the cells' area gives, and
+# within each of the strips its y the same way. Neighbours stay near, and
+# the density is the same everywhere in the box.
+proc eco::even_out {insts box strips} {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set total 0.0
+    set entries {}
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set total [expr {$total + $area}]
+        lassign [$inst getLocation] x y
+        lappend entries [list $inst $area $x $y]
+    }
+    if {$total == 0} {
+        return
+    }
+    set share 0.0
+    set strip {}
+    set placed 0.0
+    foreach entry [lsort -integer -index 2 $entries] {
+        lassign $entry inst area
+        set master [$inst getMaster]
+        set fraction [expr {($share + $area / 2) / $total}]
+        set x [expr {$x0 + $fraction * ($x1 - $x0 - [$master getWidth])}]
+        lset entry 2 [expr {int($x)}]
+        lappend strip $entry
+        set share [expr {$share + $area}]
+        set placed [expr {$placed + $area}]
+        if {$placed >= $total / $strips || $share >= $total} {
+            set strip_total $placed
+            set strip_share 0.0
+            foreach cell [lsort -integer -index 3 $strip] {
+                lassign $cell cell_inst cell_area cell_x
+                set height [[$cell_inst getMaster] getHeight]
+                set y [expr {$y0 + ($strip_share + $cell_area / 2) / $strip_total * ($y1 - $y0 - $height)}]
+                $cell_inst setLocation $cell_x [expr {int($y)}]
+                set strip_share [expr {$strip_share + $cell_area}]
+            }
+            set strip {}
+            set placed 0.0
+        }
+    }
+}
+
 # Fill that overlaps any of the boxes (microns) is removed. Returns the
 # count.
 proc eco::clear_fill {boxes} {
