@@ -384,27 +384,26 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Neither level is signed off by one ``make signoff``. The state of each level
+Both levels are signed off by one ``make signoff`` of commit ``b8d6038``
+(run 034). Flat timing and the late change are not. The state of each level
 is summed up in the following table, which follows the project's list of
 pending misses.
 
 =============== ============================================ ====================
 Level           State                                        Run
 =============== ============================================ ====================
-d2d_link        SIGNOFF PASS, built in steps from the same   runs 027, 028, 030
-                stage keys, not yet by one ``make signoff``
-d2d_top         SIGNOFF PASS after the repair after routing  runs 031 and 032,
-                and the trunk's Vt balance, not yet by one   sign-off
-                ``make signoff``
-both, flat      setup -5.4 ps at SS from the top's PHY       run 032, flat timing
+d2d_link        SIGNOFF PASS, setup +2.7 ps at SS, hold      run 034,
+                +1.1 ps at FF                                ``make signoff``
+d2d_top         SIGNOFF PASS, setup +5.5 ps at SS, hold      run 034,
+                +4.0 ps at FF                                ``make signoff``
+both, flat      setup -5.4 ps at SS from the top's PHY       run 034, flat timing
                 inputs into link 7's PHY registers, hold
                 met, port registers -16.4 to +41.1 ps from
                 the top's mean at SS
-d2d_link_eco    first route signed off with setup -431 ps    runs 031 to 033
-                at SS; the repaired partition's second
-                route ends at one M3 marker and reads
-                -279.1 ps at SS in the flow, not signed
-                off
+d2d_link_eco    first route signed off with setup -431 ps    runs 031 to 034
+                at SS; no second route of the repaired
+                partition has finished, and the patch now
+                spreads the decoder over the kept area
 d2d_top_eco     not run, since the changed partition has     --
                 no finished database
 =============== ============================================ ====================

@@ -68,4 +68,10 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 033   link, ECO second route     route, stopped  --         --         --        79       1     --
 033   link, ECO route to 36 iter route, 1 marker -279.1     --         -15.0     79       1     --
 033   link, ECO mend of marker   route, failed   --         --         --        --       1127  --
+034   link, make signoff b8d6038 sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
+034   top, make signoff b8d6038  sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
+034   flat, make signoff b8d6038 flat timing     -5.4       -0.23      +1.3      --       --    --
+034   link, ECO guided route     route, stopped  --         --         --        --       1224  --
+034   link, ECO padding          global, stopped --         --         --        --       --    --
+034   link, ECO even spread      global route    -73.1      --         -13.2     0        --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -8,23 +8,23 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 031): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS (runs 027, 028 and 030, the last inside `make
-signoff` with `--record`). The top gives SIGNOFF PASS with 30 checks passed after its last stage, which repairs
-the routed top on its extracted wires and balances the trunk's two halves by Vt (run 032, commit `3315e69`: setup
-+5.5 ps at SS, hold +4.0 ps at FF and +5.8 ps at TT). Flat timing still fails on setup at SS by 5.4 ps (PHY
-inputs of link 7, where 5% OCV on some 630 ps of unshared clock path each way takes about 60 ps) and on the
-port-register window at SS and TT; flat hold now passes. The late change (SEC-DED on the W queue) has been routed
+**Status: not signed off.** `make signoff` ran through in one piece from a clean checkout of commit `b8d6038`
+(run 034, 1 h 39 min with the flows kept by their keys). It gives SIGNOFF PASS for the partition (27 checks) and
+for the top (28 checks), and the project's scripts pass: floorplan and target checks, scan shift through every
+chain, four-state reset and the frozen level's hand-off. Flat timing fails on setup at SS by 5.4 ps (PHY inputs
+of link 7, where 5% OCV on some 630 ps of unshared clock path each way takes about 60 ps) and on the
+port-register window at SS and TT, with flat hold met. The late change (SEC-DED on the W queue) has been routed
 and signed off once, on its first full route, with timing far off (setup -431 ps at SS, run 031). Its repair
-clocks the added registers at the partition's mean and leaves -82 ps at SS on that route's wires (run 032), but
-the second full route of the repaired partition ends at one M3 spacing marker that the router does not clear, and
-on its wires setup reads -297.6 ps at SS in the flow's extraction (run 033), so the changed W slice's and
-decoder's nets detour again in the crowded kept area. No ECO database is signed off and no release has been
-made. Every miss stands in `signoff/pending` with its figure and
-cause. No `make signoff` has run through in one piece from one commit. RTL freeze stands at commit `5c9cb9c`.
+leaves -82 ps at SS on that route's wires (run 032), but no second route of the repaired partition has finished:
+a full route rewires frozen nets (run 033), and a route along the first route's guides stalled in two crowded
+squares of the kept area (run 034), where the patch had gathered the decoder. The patch now spreads the decoder
+evenly over the kept area. No ECO database is signed off and no release has been made. Every miss stands in
+`signoff/pending` with its figure and cause. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
 
-Figures name the run that made them. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
+Figures name the run that made them. Run 034 is `make signoff` of commit `b8d6038` in one piece, whose figures
+for both levels and flat equal those of runs 030 and 032. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
 its partition is that of runs 027 and 028. Run 031 rebuilt the top's last stage with the repair after routing
 (commit `6a3f716` for the route, `0d802e9` for the Vt step), and run 032 rebuilt it again with the trunk balanced by
 Vt (commit `3315e69`). Timing rests on the
@@ -39,8 +39,8 @@ estimates.
 | Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
 | Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps, TNS 0 / +1.1 ps (hold at TT +8.8 ps) | runs 027, 028 and 030, sign-off |
 | Top setup at SS / hold at FF | 0 / 0 | +5.5 ps, TNS 0 / +4.0 ps (hold at TT +5.8 ps, at SS +10.0 ps) | runs 031 (`0d802e9`) and 032 (`3315e69`), sign-off |
-| Flat setup / hold across both levels | 0 / 0 | -5.4 ps at SS, 136 endpoints, TNS -227 ps / +1.3 ps at FF (TT +5.8 ps, SS +10.0 ps) | `make flat-timing`, run 032 |
-| Port registers against the top's mean | within 30 ps | -16.4 to +41.1 ps at SS, -14.2 to +32.6 ps at TT, -13.3 to +29.5 ps at FF (per link in run 032) | `make flat-timing`, run 032 |
+| Flat setup / hold across both levels | 0 / 0 | -5.4 ps at SS, 136 endpoints, TNS -227 ps / +1.3 ps at FF (TT +5.8 ps, SS +10.0 ps) | `make flat-timing`, runs 032 and 034 |
+| Port registers against the top's mean | within 30 ps | -16.4 to +41.1 ps at SS, -14.2 to +32.6 ps at TT, -13.3 to +29.5 ps at FF (per link in run 034) | `make flat-timing`, runs 032 and 034 |
 | Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | runs 025 and 027, sign-off |
 | Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 52.4% with the change, placed | runs 025 and 023 |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
@@ -55,13 +55,13 @@ estimates.
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS (run 030), top SIGNOFF PASS (run 032), flat timing FAIL, late change not signed off | runs 030, 032 and 033 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL, late change not signed off | `make signoff` of `b8d6038`, run 034 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Flat (run 032): setup at SS from the top's PHY inputs into link 7's PHY input registers, -5.4 ps. The input
+- Flat (runs 032 and 034): setup at SS from the top's PHY inputs into link 7's PHY input registers, -5.4 ps. The input
   delay refers to a register of the top, and that register's branch and the partition's branch part at the clock
   port, so the 5% derate acts on about 630 ps of clock path each way, against about 300 ps in the partition's own
   sign-off. Balancing the trunk took it from -9.2 ps and brought flat hold from -2.7 to +1.3 ps at FF. The
@@ -75,9 +75,13 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   added cell and routes the nets near it again, stopped on a pin without access (DRT-1231) after its second
   iteration. On the second route's wires, with the marker, setup reads -297.6 ps at SS and hold -15.0 ps at FF in
   the flow's extraction, and -279.1 ps after the Vt step (301 cells to SLVT), so routing the repaired partition
-  in full again brings new detours in the kept area and does not converge on timing. Neither `d2d_link_eco`
-  nor `d2d_top_eco` is signed off, and the ECO level's hand-off cannot be built.
-- `make signoff` has not run through in one piece from one commit, so no release has been made.
+  in full again brings new detours in the kept area and does not converge on timing. Routed along the first
+  route's guides instead (run 034), with only the changed nets given a new global route, the detailed route stalled
+  at 1,224 markers after 11 iterations, nearly all in two 10 um squares in the east half of the kept area, where
+  the patch had gathered the decoder. The patch now spreads the decoder evenly over the kept area, which removes
+  the global route's 20 overflows, but its first route, repair and second route have not finished. Neither
+  `d2d_link_eco` nor `d2d_top_eco` is signed off, and the ECO level's hand-off cannot be built.
+- No release has been made, since the late change is not signed off.
 
 ## Building and testing
 
@@ -101,8 +105,9 @@ machine's threads. CI passed in 608 s at the landing of commit `67e96b7`, and a 
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
 project's own scripts: the floorplan and target checks on the finished databases, `reset-check`, `scan-check` on
 the final databases, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
-its failing case. Steps that share no files run side by side, with the threads split between them. Every step
-runs, and `build/signoff/steps.txt` lists which passed. Each level's keyed flow stages run at `FLOW_CORES` (10)
+its failing case. Steps that share no files run side by side, with the threads split between them: the top's flow
+beside the partition's sign-off, and the top's sign-off beside the ECO with both ECO sign-offs and the scripts.
+Every step runs, and `build/signoff/steps.txt` lists which passed. Each level's keyed flow stages run at `FLOW_CORES` (10)
 threads whatever `NUM_CORES` is, because the results repeat exactly only at a fixed count, and a step that needs
 only a level's netlist would otherwise build the level again at its own count. `SIGNOFF_FLAGS=--record` writes
 each level's figures to `runs/signoff.csv`.
@@ -112,7 +117,8 @@ hold, with the partitions' inputs set aside, then a new global route of the chan
 route of the top along its own global route, and last a setup repair by Vt alone, which changes no wire. After the repair the
 partition trunk's shared chains take another Vt, in the counts that bring the eight partition clock pins closest
 together at SS and FF. The ECO script patches and places the late change on the routed partition with every frozen
-cell held and routes the partition in full (`flow/lib/route_full.tcl`). `flow/d2d_link/eco_repair.tcl` then
+cell held, spreads the decoder and the added stage evenly over the kept area, and routes the partition in full
+(`flow/lib/route_full.tcl`). `flow/d2d_link/eco_repair.tcl` then
 reads that route's extracted wires, delays the added registers' clock nets to the mean, and repairs slew, setup
 and hold with frozen cells kept in place. The repaired partition is then routed again along the first route's
 guides (`flow/lib/route_guided.tcl`): only the changed nets get a new global route, every wire is dropped, and the
@@ -131,9 +137,13 @@ key holds is not handed to the flow at all. With an empty `build/` every stage i
 the patch, the first route, the repair, the second route, the Vt step, the fill, the final report and the views. Its placement and
 first route run at 8 threads and the rest at 14, the counts of the runs that made the ECO database, and the
 patch's key holds the frozen database and the sign-off version in place of sign-off's parasitics, whose file
-carries the date of each run. At 10 threads the
+carries the date of each run. Each ECO step takes a lock, so that a second checkout on the same `build/` waits for
+it, and a step that failed keeps a failed key and fails again at once on the same inputs, since the routes take
+hours. Removing `build/eco/keys/NAME.failed` runs it again. The second route stops after 30 iterations and fails
+if it has not ended within 2 h 30 min. At 10 threads the
 partition's flow took about 1 h 10 min from an empty folder, 42 min of it in detailed routing, and the top's about
-1 h, 18 to 19 min of it in detailed routing (run 030); the top's sign-off took 30 min.
+1 h, 18 to 19 min of it in detailed routing (run 030); the top's sign-off took 30 min. `make signoff` of commit
+`b8d6038` with every level stage kept but the top's last took 1 h 39 min (run 034).
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
