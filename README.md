@@ -97,7 +97,7 @@ case in `tests/cases/`. The function checks of the two levels and the chain of f
 top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest, and
 the top's synthesis and early sign-off run beside them on one thread. Each step's time is written to
 `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
-machine's threads. CI passed in 608 s at the landing of commit `67e96b7`, and a dry run of `.ci/run` on a clean clone of commit `b6e5458` passed in 663 s with all 15 threads. Dry runs of `.ci/run` on clean clones passed in
+machine's threads. CI passed in 656 s at the landing of commit `87e962a`, and a dry run of `.ci/run` on a clean clone of commit `775e978` passed in 909 s with `NUM_CORES=6` beside an 8-thread route. Dry runs of `.ci/run` on clean clones passed in
 1,218 s with `NUM_CORES=5` (commit `0d29b4b`) and in 1,278 s with `NUM_CORES=4` beside the flows (commit
 `f049406`), nearly all of it the top's mutants.
 
