@@ -203,7 +203,68 @@ which brings its squares back to about 79 um2, but spread over the whole
 kept area the route needs 5% less wire and has no overflow. The keyed patch
 and first route were started on ``775e978`` at 8 threads after this trial.
 
-6. Not Run
+6. Spread Patch Routed
+======================
+
+The keyed patch of ``775e978`` (8 threads) was routed in full by the first
+route step at 8 threads. Its detailed route converged in 12 iterations,
+against 23 on the patch of run 031:
+
+.. code-block:: text
+
+   11426 2360 1808 380 283 236 166 76 31 3 3 0
+
+The repair on that route's extracted wires reads, in the flow's extraction:
+
+.. code-block:: text
+
+   before    slow  setup   -84.0 ps   hold     8.1 ps
+   before    fast  setup   118.9 ps   hold   -12.6 ps
+   before    93 setup and 217 hold endpoints violated, 41 slew and 0 capacitance pins over
+   repaired  slow  setup     4.8 ps   hold     8.1 ps
+   repaired  fast  setup   119.6 ps   hold   -10.4 ps
+   repaired  0 setup and 219 hold endpoints violated, 0 slew and 0 capacitance pins over
+   repair: 94 cells added (28 clock delays), 10 added cells resized, 6 frozen cells of another Vt, 6 frozen cells resized back
+   repair: 0 frozen cells away from their frozen places
+
+The first route of the spread patch thus starts at -84.0 ps at SS where
+that of run 031 started at -432.4 ps, with 41 slew pins over against 120,
+and its repair meets setup and slew with 94 cells against 420. Hold at FF
+reads -10.4 ps with both corners loaded, which read about 5 ps worse than
+sign-off's one-corner reading on the frozen partition (run 027). The clock
+delays bring every added register's net to within -9.0 ps of the mean, but
+the latest added registers stand 127.0 ps after it, which the delays
+cannot mend and which the port-skew check will show if they are port
+registers.
+
+The repair was then routed along the first route's guides
+(``flow/lib/route_guided.tcl``, 14 threads): 94 new nets, 200 changed nets
+given a new global route, every wire dropped. The detailed route converged
+in 17 iterations (about 45 min):
+
+.. code-block:: text
+
+   11516 2377 1838 479 305 277 213 123 99 94 39 19 6 6 1 1 0
+
+The Vt step on its extracted wires reads:
+
+.. code-block:: text
+
+   routed    slow  setup   -75.8 ps   hold    -4.0 ps
+   routed    fast  setup   119.2 ps   hold   -10.2 ps
+   routed    176 setup and 224 hold endpoints violated, 0 slew and 0 capacitance pins over
+   swapped   slow  setup   -52.3 ps   hold    -4.0 ps
+   swapped   17 setup and 224 hold endpoints violated, 0 slew and 0 capacitance pins over
+   vt: 14 cells to SLVT (7 of them frozen), 17 endpoints left below the margin
+
+So the change now has a routed database with no violation, whose setup at
+SS reads -52.3 ps in the flow's extraction, against -279.1 ps on the second
+full route of run 033. The repair read +4.8 ps on the first route's extracted
+wires, in which the nets that it creates or splits have no parasitics
+(EST-0027), so its figure was about 80 ps too kind. Hold at FF reads -10.2 ps with both corners
+loaded.
+
+7. Not Run
 ==========
 
 No finished ECO database exists, so neither ``d2d_link_eco`` nor
