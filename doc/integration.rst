@@ -400,10 +400,9 @@ both, flat      setup -5.4 ps at SS from the top's PHY       run 034, flat timin
                 inputs into link 7's PHY registers, hold
                 met, port registers -16.4 to +41.1 ps from
                 the top's mean at SS
-d2d_link_eco    first route signed off with setup -431 ps    runs 031 to 034
-                at SS; no second route of the repaired
-                partition has finished, and the patch now
-                spreads the decoder over the kept area
+d2d_link_eco    SIGNOFF FAIL, setup -60.6 ps at SS, hold     run 034
+                -8.5 ps at FF, port skew 135 ps on one
+                register, utilization 53.35%
 d2d_top_eco     not run, since the changed partition has     --
                 no finished database
 =============== ============================================ ====================

@@ -264,10 +264,41 @@ wires, in which the nets that it creates or splits have no parasitics
 (EST-0027), so its figure was about 80 ps too kind. Hold at FF reads -10.2 ps with both corners
 loaded.
 
-7. Not Run
+7. ECO Sign-off
+===============
+
+``make signoff-d2d_link_eco NUM_CORES=15`` then ran the fill, the final
+report and the views on that database and signed it off (not with
+``--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL d2d_link_eco (not signed off): 26 passed; failed: slack, electrical, record; open: clocks
+
+============================= ==========================================
+Figure                        ``d2d_link_eco``
+============================= ==========================================
+setup at SS                   -60.6 ps, 59 endpoints, TNS -0.49 ns, worst
+                              ``rst_n`` into the W slice's output gate
+setup at TT / FF              +70.8 / +115.1 ps
+hold at FF / TT / SS          -8.5 (8 endpoints) / -5.8 / -4.0 ps
+port skew                     135.0 ps, ``w_stage3_data_q[135]`` late
+slew, capacitance             met (worst 259.7 ps against 320 ps)
+utilization                   53.35% (4,998.6 um2 of cells)
+cells added, moved            3,444, 0
+nets rerouted                 23,603
+W path, acknowledge loop      10 cycles, 10 cycles
+routing, LVS, frozen, bench   pass
+============================= ==========================================
+
+The electrical failure is the project's own pending rows for slew and
+output setup, which no longer fail and were removed. The record check
+fails because the run was not recorded. ``d2d_top_eco``, the ECO level's
+flat timing and hand-off were not run.
+
+8. Not Run
 ==========
 
-No finished ECO database exists, so neither ``d2d_link_eco`` nor
-``d2d_top_eco`` was signed off, and flat timing and the hand-off of the ECO
-level did not run. The spread patch's first route, repair and second route
-along the guides are the next steps. No release was made.
+No release was made. The changed top, its flat timing and the ECO
+hand-off, and a ``make signoff`` of the commit that builds this database,
+are the next steps.

@@ -18,7 +18,7 @@ and signed off once, on its first full route, with timing far off (setup -431 ps
 decoder evenly over the kept area, where it had gathered in two crowded squares. On that patch the first route
 converged in 12 iterations with setup -84.0 ps at SS in the flow's extraction (against -432.4 ps), the repair
 added 94 cells, and the second route along the first route's guides converged with no violation; after the Vt
-step setup reads -52.3 ps at SS and hold -10.2 ps at FF in the flow's extraction (run 034). No ECO database is signed off and no release has been made. Every miss stands in
+step setup reads -52.3 ps at SS in the flow's extraction, and sign-off reads -60.6 ps at SS, hold -8.5 ps at FF and port skew 135 ps on one added register, with utilization 53.35% (run 034). No ECO database is signed off and no release has been made. Every miss stands in
 `signoff/pending` with its figure and cause. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
@@ -79,8 +79,8 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   route's guides instead (run 034), the detailed route stalled in two 10 um squares in the east half of the kept
   area, where the patch had gathered the decoder. With the decoder spread evenly over the kept area, the first
   route, the repair and the second route along the guides all converged (run 034), and the database's setup at SS
-  reads -52.3 ps after the Vt step in the flow's extraction. Neither `d2d_link_eco` nor `d2d_top_eco` is signed
-  off on it yet, and the ECO level's flat timing and hand-off have not run.
+  reads -60.6 ps in `d2d_link_eco`'s sign-off, with hold -8.5 ps at FF and one port register 135 ps late.
+  `d2d_top_eco` was not run on it, and the ECO level's flat timing and hand-off have not run.
 - No release has been made, since the late change is not signed off.
 
 ## Building and testing
