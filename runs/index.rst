@@ -76,4 +76,5 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 034   link, ECO even spread      global route    -73.1      --         -13.2     0        --    --
 034   link, ECO spread, 1st route route            -84.0      --         -12.6     0        0     --
 034   link, ECO guided 2nd route route and Vt    -52.3      --         -10.2     --       0     --
+034   link, ECO sign-off         sign-off        -60.6      -0.49      -8.5      --       0     53.35% utilization
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -42,7 +42,7 @@ estimates.
 | Flat setup / hold across both levels | 0 / 0 | -5.4 ps at SS, 136 endpoints, TNS -227 ps / +1.3 ps at FF (TT +5.8 ps, SS +10.0 ps) | `make flat-timing`, runs 032 and 034 |
 | Port registers against the top's mean | within 30 ps | -16.4 to +41.1 ps at SS, -14.2 to +32.6 ps at TT, -13.3 to +29.5 ps at FF (per link in run 034) | `make flat-timing`, runs 032 and 034 |
 | Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | runs 025 and 027, sign-off |
-| Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 52.4% with the change, placed | runs 025 and 023 |
+| Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 53.35% with the change, routed | runs 030 and 034, sign-off |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
 | Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 031 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
