@@ -340,10 +340,10 @@ scheme = "qualified"
 from   = ["u_core_regs.read_data"]
 reason = "status snapshot, held by the core side from the acknowledge toggle until the next request"
 
-[[crossing]]
-scheme = "other"
-from   = ["g_link[*].u_link.err_event"]
-reason = "err_event leaves a register on core_clk inside the partition, and the register slice samples it on core_clk; the hardened partition is seen only through its timing view, which times these paths"
+# The frozen top lists err_event of every link as an asynchronous crossing,
+# because codes 6 and 7 are tied low in the frozen partition and its timing
+# view gives them no arc from the clock. With the change, both come from
+# registers and every bit is timed on core_clk, so no crossing is left.
 
 # ----------------------------------------------------------------------------
 # Structure
