@@ -271,6 +271,8 @@ $(ECO_RESULTS)/d2d_link_typical.lib: $(ECO_RESULTS)/6_final.gds
 
 # The top is not built again. Its frozen DEF is read against the changed
 # partition's abstract, and its stream takes the changed partition's GDS.
+# Its own wires are the frozen top's, so the flow's SPEF of the frozen top
+# serves its hand-off views.
 ECO_TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/d2d_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) \
                LINK_VIEWS=$(CURDIR)/$(ECO_RESULTS) LINK_ROUTED=$(CURDIR)/$(ECO_RESULTS)
 
@@ -278,7 +280,7 @@ eco-d2d_top: $(ECO_TOP_RESULTS)/6_final.gds
 
 $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_RESULTS)/d2d_link_typical.lib $(TOP_RESULTS)/6_final.def flow/d2d_top/eco.tcl
 	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef $(ECO_TOP_RESULTS)/
 	$(ECO_TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $@
 
