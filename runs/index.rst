@@ -77,4 +77,11 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 034   link, ECO spread, 1st route route            -84.0      --         -12.6     0        0     --
 034   link, ECO guided 2nd route route and Vt    -52.3      --         -10.2     --       0     --
 034   link, ECO sign-off         sign-off        -60.6      -0.49      -8.5      --       0     53.35% utilization
+035   link, empty build f459ed3  sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
+035   top, empty build f459ed3   sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
+035   flat, empty build f459ed3  flat timing     -5.4       -0.23      +1.3      --       --    --
+035   link, ECO, empty build     sign-off OPEN   -60.6      -0.49      -8.5      --       0     53.35% utilization
+035   top with ECO partition     sign-off FAIL   +2.7       0          +3.9      --       0     87.2% utilization
+035   flat, ECO levels           flat timing     -19.0      -0.14      -8.5      --       --    --
+035   link, ECO fix step         route, stopped  +3.1       --         -10.2     --       2969  --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

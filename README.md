@@ -8,23 +8,23 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 031): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Status: not signed off.** `make signoff` ran through in one piece from a clean checkout of commit `b8d6038`
-(run 034, 1 h 39 min with the flows kept by their keys). It gives SIGNOFF PASS for the partition (27 checks) and
-for the top (28 checks), and the project's scripts pass: floorplan and target checks, scan shift through every
-chain, four-state reset and the frozen level's hand-off. Flat timing fails on setup at SS by 5.4 ps (PHY inputs
-of link 7, where 5% OCV on some 630 ps of unshared clock path each way takes about 60 ps) and on the
-port-register window at SS and TT, with flat hold met. The late change (SEC-DED on the W queue) has been routed
-and signed off once, on its first full route, with timing far off (setup -431 ps at SS, run 031). The patch now spreads the
-decoder evenly over the kept area, where it had gathered in two crowded squares. On that patch the first route
-converged in 12 iterations with setup -84.0 ps at SS in the flow's extraction (against -432.4 ps), the repair
-added 94 cells, and the second route along the first route's guides converged with no violation; after the Vt
-step setup reads -52.3 ps at SS in the flow's extraction, and sign-off reads -60.6 ps at SS, hold -8.5 ps at FF and port skew 135 ps on one added register, with utilization 53.35% (run 034). No ECO database is signed off and no release has been made. Every miss stands in
-`signoff/pending` with its figure and cause. RTL freeze stands at commit `5c9cb9c`.
+**Status: not signed off.** `make signoff` ran through from a clean checkout of commit `f459ed3` with an empty
+build folder (run 035, 4 h 12 min), building every stage of both levels and every step of the late change. It
+gives SIGNOFF PASS for the partition (27 checks) and for the top (28 checks), with the figures of runs 030 to 034,
+and the project's scripts pass: floorplan and target checks, scan shift through every chain, four-state reset and
+the frozen level's hand-off. Flat timing fails on setup at SS by 5.4 ps (PHY inputs of link 7, where 5% OCV on
+some 630 ps of unshared clock path each way takes about 60 ps) and on the port-register window at SS and TT. The
+late change (SEC-DED on the W queue) is routed at 53.35% utilization and signed off OPEN: setup -60.6 ps at SS
+(`rst_n` into the changed W slice's output clock gate), hold -8.5 ps at FF on eight scan hops, and one port
+register 135 ps late, an added flop that heads scan chain 9. The unchanged top assembles the changed partition and
+meets its own timing (setup +2.7 ps at SS, hold +3.9 ps at FF, IR 2.20%), and is open only because the partition
+is. Flat timing of the changed levels misses setup by 19.0 ps at SS, hold by 8.5 ps at FF and the port window.
+Every miss stands in `signoff/pending` with its figure, cause and attempts. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
 
-Figures name the run that made them. Run 034 is `make signoff` of commit `b8d6038` in one piece, whose figures
-for both levels and flat equal those of runs 030 and 032. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
+Figures name the run that made them. Run 035 is `make signoff` of commit `f459ed3` from an empty build folder,
+whose figures for both levels and flat equal those of runs 030, 032 and 034. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
 its partition is that of runs 027 and 028. Run 031 rebuilt the top's last stage with the repair after routing
 (commit `6a3f716` for the route, `0d802e9` for the Vt step), and run 032 rebuilt it again with the trunk balanced by
 Vt (commit `3315e69`). Timing rests on the
@@ -55,33 +55,34 @@ estimates.
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL, late change not signed off | `make signoff` of `b8d6038`, run 034 |
+| Late change: partition setup at SS / hold at FF | 0 / 0 | -60.6 ps, 59 endpoints / -8.5 ps, 8 endpoints | `d2d_link_eco` sign-off, run 035 |
+| Late change: partition port registers | within 44.45 ps | 135.0 ps, one added register at the head of scan chain 9 | `d2d_link_eco` sign-off, run 035 |
+| Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% | `d2d_top_eco` sign-off, run 035 |
+| Late change: flat setup / hold | 0 / 0 | -19.0 ps at SS, 9 endpoints / -8.5 ps at FF; port registers -7.8 to +52.6 ps at SS | `make flat-timing-eco`, run 035 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL; changed partition OPEN, changed top open on its partition, flat FAIL | `make signoff` of `f459ed3`, run 035 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Flat (runs 032 and 034): setup at SS from the top's PHY inputs into link 7's PHY input registers, -5.4 ps. The input
+- Flat (runs 032, 034 and 035): setup at SS from the top's PHY inputs into link 7's PHY input registers, -5.4 ps. The input
   delay refers to a register of the top, and that register's branch and the partition's branch part at the clock
   port, so the 5% derate acts on about 630 ps of clock path each way, against about 300 ps in the partition's own
   sign-off. Balancing the trunk took it from -9.2 ps and brought flat hold from -2.7 to +1.3 ps at FF. The
   port-register window is missed at SS and TT, since the port registers inside each partition span about 53 ps.
   Both need the partition's PHY input budget or its port-register spread changed, that is, the partition built
   again and the late change taken again on it.
-- Late change: the only sign-off (run 031, first full route) misses setup by 431 ps at SS, slew, hold at FF and
-  the port window. The repair of run 032 puts the added registers at the mean and leaves -82 ps at SS on that
-  route's wires. The second full route of the repaired partition (run 033) comes down to one M3 spacing marker
-  against a VDD shape in the kept area at its 36th iteration and keeps it. The mend of that marker, which moves the
-  added cell and routes the nets near it again, stopped on a pin without access (DRT-1231) after its second
-  iteration. On the second route's wires, with the marker, setup reads -297.6 ps at SS and hold -15.0 ps at FF in
-  the flow's extraction, and -279.1 ps after the Vt step (301 cells to SLVT), so routing the repaired partition
-  in full again brings new detours in the kept area and does not converge on timing. Routed along the first
-  route's guides instead (run 034), the detailed route stalled in two 10 um squares in the east half of the kept
-  area, where the patch had gathered the decoder. With the decoder spread evenly over the kept area, the first
-  route, the repair and the second route along the guides all converged (run 034), and the database's setup at SS
-  reads -60.6 ps in `d2d_link_eco`'s sign-off, with hold -8.5 ps at FF and one port register 135 ps late.
-  `d2d_top_eco` was not run on it, and the ECO level's flat timing and hand-off have not run.
-- No release has been made, since the late change is not signed off.
+- Late change (run 035): setup at SS on `rst_n` into the changed W slice's output clock gate, -60.6 ps, whose
+  path runs from the shared reset inverter in `g_rx_lane[0]` over two repair buffers and read +87.2 ps on the
+  placement's estimate; hold at FF on eight scan hops of the W slice, -8.5 ps; and the port window on
+  `w_stage3_data_q[135]`, which the patch put at the head of scan chain 9, 135 ps after the mean on the added
+  gate's tree. Earlier attempts are a full second route (run 033, -279.1 ps), a guided second route with the
+  decoder spread (run 034) and a fix step that puts each chain's first frozen flop back at its head and repairs
+  setup and hold on the routed database (run 035), whose route of 327 changed nets stopped twice on SI pins
+  without access (DRT-1231) and which was withdrawn. The flow's SPEF of the changed partition names three nets of
+  the added clock gate in a form that the view sessions do not find, so its Liberty views time them without wires. The scan shift check does
+  not run on the changed partition's chains.
+- No `signoff run --release` has been made, since the changed levels and flat timing do not pass.
 
 ## Building and testing
 
@@ -140,10 +141,11 @@ patch's key holds the frozen database and the sign-off version in place of sign-
 carries the date of each run. Each ECO step takes a lock, so that a second checkout on the same `build/` waits for
 it, and a step that failed keeps a failed key and fails again at once on the same inputs, since the routes take
 hours. Removing `build/eco/keys/NAME.failed` runs it again. The second route stops after 30 iterations and fails
-if it has not ended within 2 h 30 min. At 10 threads the
-partition's flow took about 1 h 10 min from an empty folder, 42 min of it in detailed routing, and the top's about
-1 h, 18 to 19 min of it in detailed routing (run 030); the top's sign-off took 30 min. `make signoff` of commit
-`b8d6038` with every level stage kept but the top's last took 1 h 39 min (run 034).
+if it has not ended within 2 h 30 min. `make signoff NUM_CORES=15` from an empty build folder took 4 h 12 min
+(run 035): the partition's flow 55 min to its views, 38 min of it in detailed routing, the top's flow 1 h 16 min,
+and the late change's steps 2 h 43 min, 49 min in its first route and 40 min in its second. The top's sign-offs
+took 52 to 71 min beside the other steps, the partition's 9 to 14 min. `make signoff` of commit `b8d6038` with
+every level stage kept but the top's last took 1 h 39 min (run 034).
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
