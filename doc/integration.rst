@@ -384,28 +384,30 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Both levels are signed off by one ``make signoff`` of commit ``f459ed3``
-from an empty build folder (run 035). Flat timing and the late change are
-not. The state of each level is summed up in the following table, which
-follows the project's list of pending misses.
+Release 1.0 is commit ``94efb9e``. Both frozen levels are signed off by
+its ``make signoff`` (run 036), whose figures equal those of run 035, which
+built every stage from an empty build folder. Flat timing and the late
+change are not signed off. The state of each level is summed up in the
+following table, which follows the project's list of pending misses.
 
 =============== ============================================ ====================
 Level           State                                        Run
 =============== ============================================ ====================
-d2d_link        SIGNOFF PASS, setup +2.7 ps at SS, hold      run 035,
+d2d_link        SIGNOFF PASS, setup +2.7 ps at SS, hold      run 036,
                 +1.1 ps at FF                                ``make signoff``
-d2d_top         SIGNOFF PASS, setup +5.5 ps at SS, hold      run 035,
+d2d_top         SIGNOFF PASS, setup +5.5 ps at SS, hold      run 036,
                 +4.0 ps at FF                                ``make signoff``
-both, flat      setup -5.4 ps at SS from the top's PHY       run 035, flat timing
+both, flat      setup -5.4 ps at SS from the top's PHY       run 036, flat timing
                 inputs into link 7's PHY registers, hold
                 met, port registers -16.4 to +41.1 ps from
                 the top's mean at SS
-d2d_link_eco    SIGNOFF OPEN, setup -60.6 ps at SS, hold     run 035,
+d2d_link_eco    SIGNOFF OPEN, setup -60.6 ps at SS, hold     run 036,
                 -8.5 ps at FF, port skew 135 ps on one       ``make signoff``
                 register, utilization 53.35%
-d2d_top_eco     setup +2.7 ps at SS, hold +3.9 ps at FF,     run 035,
-                IR 2.20%; open on the changed partition      ``make signoff``
-both changed,   setup -19.0 ps at SS into the changed W      run 035, flat timing
+d2d_top_eco     SIGNOFF OPEN, setup +2.7 ps at SS, hold      run 036,
+                +3.9 ps at FF, IR 2.20%; open on the         ``make signoff``
+                changed partition
+both changed,   setup -19.0 ps at SS into the changed W      run 036, flat timing
 flat            slice's output gate, hold -8.5 ps at FF,
                 port registers -7.8 to +52.6 ps at SS
 =============== ============================================ ====================

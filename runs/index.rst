@@ -84,4 +84,10 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 035   top with ECO partition     sign-off FAIL   +2.7       0          +3.9      --       0     87.2% utilization
 035   flat, ECO levels           flat timing     -19.0      -0.14      -8.5      --       --    --
 035   link, ECO fix step         route, stopped  +3.1       --         -10.2     --       2969  --
+036   link, release 94efb9e      sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
+036   top, release 94efb9e       sign-off PASS   +5.5       0          +4.0      0        0     87.2% utilization
+036   flat, release 94efb9e      flat timing     -5.4       -0.23      +1.3      --       --    --
+036   link, ECO, release         sign-off OPEN   -60.6      -0.49      -8.5      --       0     53.35% utilization
+036   top with ECO, release      sign-off OPEN   +2.7       0          +3.9      --       0     87.2% utilization
+036   flat, ECO levels, release  flat timing     -19.0      -0.14      -8.5      --       --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

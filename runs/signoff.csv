@@ -14,6 +14,22 @@ d2d_link,setup_slack_ns,0.002697
 d2d_link,synth_cells,22862
 d2d_link,timed_endpoints,27426
 d2d_link,wire_length_um,200980
+d2d_link_eco,bench_ack_loop_cycles,10
+d2d_link_eco,bench_rx_flits_per_cycle,1
+d2d_link_eco,bench_tx_flits_per_cycle,1
+d2d_link_eco,bench_w_path_cycles,10
+d2d_link_eco,cell_area_um2,4998.64
+d2d_link_eco,core_area_um2,14785.6
+d2d_link_eco,die_area_um2,15327
+d2d_link_eco,excepted_endpoints,0
+d2d_link_eco,exceptions,4
+d2d_link_eco,hold_slack_ns,-0.008521
+d2d_link_eco,period_ns,0.889
+d2d_link_eco,power_mw,87.6346
+d2d_link_eco,setup_slack_ns,-0.06059
+d2d_link_eco,synth_cells,24063
+d2d_link_eco,timed_endpoints,28114
+d2d_link_eco,wire_length_um,240220
 d2d_top,bench_rx_flits_per_cycle,1
 d2d_top,bench_tx_flits_per_cycle,1
 d2d_top,cell_area_um2,2878.51
@@ -24,8 +40,23 @@ d2d_top,exceptions,10
 d2d_top,hold_slack_ns,0.004009
 d2d_top,max_delays_ns,0.889
 d2d_top,period_ns,0.889
-d2d_top,power_mw,696.464
+d2d_top,power_mw,696.474
 d2d_top,setup_slack_ns,0.005472
 d2d_top,synth_cells,13115
 d2d_top,timed_endpoints,26374
 d2d_top,wire_length_um,233754
+d2d_top_eco,bench_rx_flits_per_cycle,1
+d2d_top_eco,bench_tx_flits_per_cycle,1
+d2d_top_eco,cell_area_um2,2878.51
+d2d_top_eco,core_area_um2,144216
+d2d_top_eco,die_area_um2,146713
+d2d_top_eco,excepted_endpoints,248
+d2d_top_eco,exceptions,10
+d2d_top_eco,hold_slack_ns,0.003932
+d2d_top_eco,max_delays_ns,0.889
+d2d_top_eco,period_ns,0.889
+d2d_top_eco,power_mw,710.218
+d2d_top_eco,setup_slack_ns,0.002669
+d2d_top_eco,synth_cells,13115
+d2d_top_eco,timed_endpoints,26374
+d2d_top_eco,wire_length_um,233754

@@ -8,8 +8,9 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 031): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Status: not signed off.** `make signoff` ran through from a clean checkout of commit `f459ed3` with an empty
-build folder (run 035, 4 h 12 min), building every stage of both levels and every step of the late change. It
+**Release 1.0 is commit `94efb9e`. Status: not signed off.** `make signoff` of a clean checkout of the release
+commit ran through in 1 h 26 min with every stage kept by its key (run 036), after run 035 had built every stage
+of both levels and every step of the late change from an empty build folder (commit `f459ed3`, 4 h 12 min). It
 gives SIGNOFF PASS for the partition (27 checks) and for the top (28 checks), with the figures of runs 030 to 034,
 and the project's scripts pass: floorplan and target checks, scan shift through every chain, four-state reset and
 the frozen level's hand-off. Flat timing fails on setup at SS by 5.4 ps (PHY inputs of link 7, where 5% OCV on
@@ -17,14 +18,15 @@ some 630 ps of unshared clock path each way takes about 60 ps) and on the port-r
 late change (SEC-DED on the W queue) is routed at 53.35% utilization and signed off OPEN: setup -60.6 ps at SS
 (`rst_n` into the changed W slice's output clock gate), hold -8.5 ps at FF on eight scan hops, and one port
 register 135 ps late, an added flop that heads scan chain 9. The unchanged top assembles the changed partition and
-meets its own timing (setup +2.7 ps at SS, hold +3.9 ps at FF, IR 2.20%), and is open only because the partition
-is. Flat timing of the changed levels misses setup by 19.0 ps at SS, hold by 8.5 ps at FF and the port window.
+meets its own timing (setup +2.7 ps at SS, hold +3.9 ps at FF, IR 2.20%), and is SIGNOFF OPEN only because the
+partition is. The hand-off views of both versions are built by `make handoff` and `make handoff-eco`. Flat timing of the changed levels misses setup by 19.0 ps at SS, hold by 8.5 ps at FF and the port window.
 Every miss stands in `signoff/pending` with its figure, cause and attempts. RTL freeze stands at commit `5c9cb9c`.
 
 ## Targets and results
 
 Figures name the run that made them. Run 035 is `make signoff` of commit `f459ed3` from an empty build folder,
-whose figures for both levels and flat equal those of runs 030, 032 and 034. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
+whose figures for both levels and flat equal those of runs 030, 032 and 034, and run 036 is `make signoff` of the
+release commit `94efb9e`, which gave the same figures. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
 its partition is that of runs 027 and 028. Run 031 rebuilt the top's last stage with the repair after routing
 (commit `6a3f716` for the route, `0d802e9` for the Vt step), and run 032 rebuilt it again with the trunk balanced by
 Vt (commit `3315e69`). Timing rests on the
@@ -57,9 +59,9 @@ estimates.
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
 | Late change: partition setup at SS / hold at FF | 0 / 0 | -60.6 ps, 59 endpoints / -8.5 ps, 8 endpoints | `d2d_link_eco` sign-off, run 035 |
 | Late change: partition port registers | within 44.45 ps | 135.0 ps, one added register at the head of scan chain 9 | `d2d_link_eco` sign-off, run 035 |
-| Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% | `d2d_top_eco` sign-off, run 035 |
+| Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% | `d2d_top_eco` sign-off, runs 035 and 036 |
 | Late change: flat setup / hold | 0 / 0 | -19.0 ps at SS, 9 endpoints / -8.5 ps at FF; port registers -7.8 to +52.6 ps at SS | `make flat-timing-eco`, run 035 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL; changed partition OPEN, changed top open on its partition, flat FAIL | `make signoff` of `f459ed3`, run 035 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL; changed partition SIGNOFF OPEN, changed top SIGNOFF OPEN on its partition, flat FAIL | `make signoff` of `94efb9e` (release 1.0), run 036 |
 
 ## Open items
 
@@ -82,7 +84,8 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   without access (DRT-1231) and which was withdrawn. The flow's SPEF of the changed partition names three nets of
   the added clock gate in a form that the view sessions do not find, so its Liberty views time them without wires. The scan shift check does
   not run on the changed partition's chains.
-- No `signoff run --release` has been made, since the changed levels and flat timing do not pass.
+- Release 1.0 (`94efb9e`) is not signed off. No `signoff run --release` has been made, since the changed levels
+  and flat timing do not pass.
 
 ## Building and testing
 
