@@ -360,7 +360,8 @@ and on one without its SPEF. The sessions run one at a time.
 ``HANDOFF_LEVEL=eco`` hands off the late change by the same rules, from
 ``build/eco/d2d_link`` and ``build/eco/d2d_top`` and the sign-off runs
 ``build/signoff/d2d_link_eco`` and ``build/signoff/d2d_top_eco``, into
-``build/handoff/eco``. The variables ``HANDOFF_LINK_WORK``,
+``build/handoff/eco``. The changed top's wires are the frozen top's, so its
+Liberty views are written from the frozen top's flow SPEF. The variables ``HANDOFF_LINK_WORK``,
 ``HANDOFF_TOP_WORK``, ``HANDOFF_LINK_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``
 name other folders.
 
