@@ -57,7 +57,9 @@
       "+test=core_reset",
       "+test=far_reset",
       "+test=retrain",
-      "+test=link_loss"
+      "+test=link_loss",
+      "+test=ts1_data",
+      "+test=grant_cut"
     ],
     "timescale": "1ns/1ps"
   },

@@ -73,7 +73,8 @@
       "+test=error_counters",
       "+test=sequencer",
       "+test=link_stress",
-      "+test=training"
+      "+test=training",
+      "+test=train_timeout"
     ],
     "timescale": "1ns/1ps"
   },

@@ -75,6 +75,7 @@
       "+test=sequencer",
       "+test=link_stress",
       "+test=training",
+      "+test=train_timeout",
       "+test=secded_counts +wq_flip=1@3:7,1@40:130.131,3@16:153,3@17:0.145,3@18:144,6@1:144.152,6@2:64,6@100:5.6"
     ],
     "timescale": "1ns/1ps"

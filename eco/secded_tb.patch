@@ -6,12 +6,12 @@ diff --git a/designs/d2d_link.json b/designs/d2d_link.json
 index b2850c7..7d5f15e 100644
 --- a/designs/d2d_link.json
 +++ b/designs/d2d_link.json
-@@ -57,7 +57,9 @@
-       "+test=core_reset",
-       "+test=far_reset",
+@@ -59,7 +59,9 @@
        "+test=retrain",
--      "+test=link_loss"
-+      "+test=link_loss",
+       "+test=link_loss",
+       "+test=ts1_data",
+-      "+test=grant_cut"
++      "+test=grant_cut",
 +      "+test=secded_single +wq_flip=16:walk,180:144,184:154.191,194:40,197:3.150,209:77",
 +      "+test=secded_double +wq_flip=1:0.127,3:128.143,5:144.60,7:145.153,9:10.150,11:135.147,13:144.145,16:20.21,17:40.41,18:129.130,19:63.64,20:100,32:144.152,40:127.128,48:0.153,65:144,81:3.4,97:30.31,113:7,115:50.51,117:140,123:9"
      ],
@@ -21,12 +21,12 @@ diff --git a/designs/d2d_top.json b/designs/d2d_top.json
 index 9325284..8b55a61 100644
 --- a/designs/d2d_top.json
 +++ b/designs/d2d_top.json
-@@ -73,7 +73,8 @@
-       "+test=error_counters",
+@@ -74,7 +74,8 @@
        "+test=sequencer",
        "+test=link_stress",
--      "+test=training"
-+      "+test=training",
+       "+test=training",
+-      "+test=train_timeout"
++      "+test=train_timeout",
 +      "+test=secded_counts +wq_flip=1@3:7,1@40:130.131,3@16:153,3@17:0.145,3@18:144,6@1:144.152,6@2:64,6@100:5.6"
      ],
      "timescale": "1ns/1ps"

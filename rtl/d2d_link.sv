@@ -129,7 +129,6 @@ module d2d_link
   logic [LANES-1:0]     lane_locked_next;
   logic [LANES-1:0]     lane_started;
   logic [LANES-1:0]     lane_fill_limit;
-  logic [LANES-1:0]     lane_ts1_run;
   logic [FLIT_BITS-1:0] lane_words;
   logic                 align_enable;
   logic                 align_restart;
@@ -151,7 +150,6 @@ module d2d_link
       .locked_next      (lane_locked_next[l]),
       .write_started    (lane_started[l]),
       .fill_limit       (lane_fill_limit[l]),
-      .ts1_run          (lane_ts1_run[l]),
       .lane_word        (lane_words[16*l +: 16])
     );
   end
@@ -527,7 +525,7 @@ module d2d_link
     .sts_state         (sts_state),
     .aligned           (reading),
     .skew_error        (skew_error),
-    .ts1_run           (|lane_ts1_run),
+    .checked_training  (checked_training),
     .checked_valid     (checked_valid),
     .checked_ts2       (checked_ts2),
     .flit_bad          (flit_bad),

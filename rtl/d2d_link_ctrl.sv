@@ -18,8 +18,8 @@ module d2d_link_ctrl
   // Receiver status
   input  logic        aligned,
   input  logic        skew_error,
-  input  logic        ts1_run,
   input  logic        checked_valid,
+  input  logic        checked_training,
   input  logic        checked_ts2,
   input  logic        flit_bad,
   input  logic        flit_good,
@@ -103,9 +103,34 @@ module d2d_link_ctrl
   // Link loss
   // ==========================================================================
 
+  // A far side that was reset sends TS1 on every lane. A flit counts towards
+  // link loss when it is made of training words only, at least one of them a
+  // TS1 word; the fourth such flit in a row is link loss. A flit with a
+  // legal header is never made of training words only (header bits 47:45
+  // are 0, and no training word starts with three zeros), so no legal flit
+  // counts, whatever its data. TS2 flits do not count: the far side may
+  // still be finishing its training when this side leaves its own.
   logic [4:0] bad_count_q;
+  logic [1:0] ts1_flits_q;
+  logic       ts1_flit;
+  logic       ts1_run;
   logic       link_loss;
   logic       leave;
+
+  assign ts1_flit = checked_valid && checked_training && !checked_ts2;
+  assign ts1_run  = ts1_flit && (ts1_flits_q == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !receiving) begin
+      ts1_flits_q <= 2'd0;
+    end else if (checked_valid) begin
+      if (!ts1_flit) begin
+        ts1_flits_q <= 2'd0;
+      end else if (ts1_flits_q != 2'd3) begin
+        ts1_flits_q <= ts1_flits_q + 2'd1;
+      end
+    end
+  end
 
   assign link_loss = receiving && (ts1_run || (flit_bad && bad_count_q == 5'd31));
   assign leave     = receiving && (retrain || link_loss);

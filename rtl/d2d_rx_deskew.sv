@@ -48,11 +48,14 @@ module d2d_rx_deskew
   // An attempt that starts at a late lane's marker fails even at a legal
   // skew, because the early lanes' next marker is a training cycle away. It
   // restarts without a report and the retry starts at an early lane, so only
-  // a second failure in a row is a lane error.
+  // a second failure in a row is a lane error. When the lock enable falls,
+  // alignment stops a cycle before the lanes stop writing: in that cycle a
+  // late lane can no longer start while the early ones reach their fill
+  // limit, so an overrun is a lane error only while alignment is enabled.
   assign align_enable  = align_enable_q;
   assign all_started   = &lane_started;
   assign fill_overrun  = !reading_q && !all_started && (|lane_fill_limit);
-  assign skew_error    = fill_overrun && retry_q;
+  assign skew_error    = fill_overrun && retry_q && align_enable_q;
   assign align_restart = fill_overrun;
 
   always_ff @(posedge clk) begin

@@ -20,7 +20,6 @@ module d2d_rx_lane
   output logic        locked_next,
   output logic        write_started,
   output logic        fill_limit,
-  output logic        ts1_run,
   output logic [15:0] lane_word
 );
 
@@ -49,11 +48,9 @@ module d2d_rx_lane
 
   logic is_marker;
   logic is_fill;
-  logic is_ts1;
 
   assign is_marker = (rx_word_q == TS1_MARK) | (rx_word_q == TS2_MARK);
   assign is_fill   = (rx_word_q == TS1_FILL) | (rx_word_q == TS2_FILL);
-  assign is_ts1    = (rx_word_q == TS1_MARK) | (rx_word_q == TS1_FILL);
 
   // ==========================================================================
   // Lock enable copy
@@ -94,29 +91,6 @@ module d2d_rx_lane
 
   assign locked      = locked_q;
   assign locked_next = lock_enable_q && (locked_q || ((pattern_count_q == PATTERN_FULL) && is_marker));
-
-  // ==========================================================================
-  // TS1 run for link loss
-  // ==========================================================================
-
-  logic [2:0] ts1_count_q;
-  logic       ts1_run_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ts1_count_q <= 3'd0;
-      ts1_run_q   <= 1'b0;
-    end else begin
-      if (!is_ts1) begin
-        ts1_count_q <= 3'd0;
-      end else if (ts1_count_q != 3'd4) begin
-        ts1_count_q <= ts1_count_q + 3'd1;
-      end
-      ts1_run_q <= is_ts1 && (ts1_count_q >= 3'd3);
-    end
-  end
-
-  assign ts1_run = ts1_run_q;
 
   // ==========================================================================
   // Alignment and FIFO pointers

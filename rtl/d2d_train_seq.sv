@@ -79,11 +79,35 @@ module d2d_train_seq (
   // TRAIN_FAILS
   // ==========================================================================
 
+  // A grant that runs out is judged at the partition's ports. The partition
+  // sees the grant one cycle late through its slice register, and a
+  // training that ends in its last granted cycle drops trn_req at the
+  // partition's port one cycle later, which reaches this sequencer through
+  // the slice one more cycle on. So a grant that runs out is judged three
+  // cycles after it: the link failed if its request still stands then. A
+  // timeout of 0 can run out every other cycle, so each of the three
+  // cycles holds its own link.
+  logic [2:0]      judge_q;
+  logic [2:0][2:0] judge_link_q;
+  logic            failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judge_q      <= 3'b000;
+      judge_link_q <= '0;
+    end else begin
+      judge_q      <= {judge_q[1:0], timed_out};
+      judge_link_q <= {judge_link_q[1:0], current};
+    end
+  end
+
+  assign failed = judge_q[2] & request[judge_link_q[2]];
+
   for (genvar k = 0; k < 8; k++) begin : g_fails
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         train_fails[k] <= 16'd0;
-      end else if (timed_out && current == 3'(k) && train_fails[k] != 16'hFFFF) begin
+      end else if (failed && judge_link_q[2] == 3'(k) && train_fails[k] != 16'hFFFF) begin
         train_fails[k] <= train_fails[k] + 16'd1;
       end
     end
