@@ -135,14 +135,15 @@ C3   With sequence and            high     After a reset and an INIT    ``d2d_li
      the sender never replays it,          (rule 9b).
      every later payload is
      ahead, and the link hangs.
-C4   When the chiplet alone is    high     TS1 words on a running lane, ``d2d_link_tb
-     reset, nothing returns the            or 32 consecutive CRC        +test=link_loss``,
-     running partition to                  errors, are link loss. The   message model
-     training, so the two sides            running side requests
-     never train together and the          training, sends the pattern
-     link never resumes.                   and suspends flit
-                                           processing until both sides
-                                           have locked (rule 10).
+C4   When the chiplet alone is    high     Four flits of training       ``d2d_link_tb
+     reset, nothing returns the            words with a TS1 word, or    +test=link_loss``
+     running partition to                  32 consecutive CRC errors,   and ``+test=ts1_data``,
+     training, so the two sides            are link loss. The running   message model
+     never train together and the          side requests training,
+     link never resumes.                   sends the pattern and
+                                           suspends flit processing
+                                           until both sides have
+                                           locked (rule 10).
 CE1  After a retrain the sender   medium   Whenever ``far_ack``         ``d2d_link_tb
      rewinds to ``far_ack`` + 1,           advances, a replay pointer   +test=retrain``
      and then an acknowledge               outside ``far_ack`` + 1 to   (CE1 case),

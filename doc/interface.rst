@@ -198,8 +198,10 @@ apb_pslverr    out   1
 4. Flit Format
 ==============
 
-A flit is 256 bits and crosses the PHY in one cycle, 16 bits on each lane. The
-header and the CRC are laid out as in the following table.
+A flit is 256 bits and crosses the PHY in one cycle, 16 bits on each lane.
+Flit bit i travels on bit i of ``phy_rx_data`` and ``phy_tx_data``, so lane l
+carries flit bits 16l + 15 to 16l. The header and the CRC are laid out as in
+the following table.
 
 =========== ======= ==========================================================
 Bits        Field   Description
@@ -252,6 +254,9 @@ BPAIR  19:12      B slot 1 ID
 BPAIR  21:20      B slot 1 response
 ====== ========== ============================================================
 
+A BPAIR carries one or two B responses in the order in which the fabric
+returned them, the first in slot 0. An invalid slot is sent as 0.
+
 An AW or AR request is 85 bits, laid out as in the following table.
 
 ====== ========
@@ -295,7 +300,8 @@ credit for each valid slot. The depths of the chiplet's R and B queues are
 During training each lane carries a 16-word cycle: a marker, then fifteen fill
 words. The cycle is longer than twice the largest tolerated skew at any legal
 ``DESKEW_DEPTH`` (3 to 6), so a skew and its complement to the cycle length
-cannot be confused. The words are listed in the following table.
+cannot be confused. Every lane sends the same training word in each cycle. The
+words are listed in the following table.
 
 ======== ======== =========================================================
 Word     Value    Sent
@@ -339,14 +345,20 @@ TS2 words have been sent on each lane; ``trn_req`` then falls. The next state
 is INIT_WAIT if the partition has been reset since its last INIT exchange, and
 ACTIVE with a rewind to the far side's acknowledge + 1 otherwise.
 
-From INIT_WAIT, ANSWER or ACTIVE the link returns to WAIT_TRAIN on a
-``cfg_retrain`` pulse, or on link loss: four consecutive TS1 words on any lane,
-or 32 consecutive flits with a bad CRC.
+From INIT_WAIT, INIT_ANSWER or ACTIVE the link returns to WAIT_TRAIN on a
+``cfg_retrain`` pulse, or on link loss: four consecutive received flits made of
+training words only with a TS1 word among them, or 32 consecutive flits with a
+bad CRC.
 
-Link loss is counted only in INIT_WAIT, INIT_ANSWER and ACTIVE. The TS1 count
-of a lane restarts at any word that is not a TS1 marker or fill. The count of
-bad flits restarts at every flit with a good CRC. A flit whose 16 words are all
-training words is discarded without a report and neither adds to that count
+Link loss is counted only in INIT_WAIT, INIT_ANSWER and ACTIVE, and both counts
+restart in every other state. A flit counts towards the first rule when each of
+its 16 words is a training word and at least one of them is a TS1 word, and
+that count restarts at any other received flit. A flit with a legal header
+never counts, because header bits 47:45 are 0 and every training word has a 1
+among its top three bits. Data words of 16'h4A1E and a header whose lane 1
+reads 16'hBC1E are therefore carried like any others. The count of bad flits
+restarts at every flit with a good CRC. A flit whose 16 words are all training
+words is discarded without a report and neither adds to the count of bad flits
 nor restarts it. Link loss is reported as code 4, and the 32nd bad flit is
 reported as code 0 as well.
 
@@ -367,9 +379,8 @@ may be a payload flit. The chiplet is then in INIT_WAIT and discards them.
 
 Requests are issued on each channel in the order in which they arrived over the
 link. AW and AR are issued independently, so a write and a read to one address
-may reach the fabric in either order, and the order is free. W beats are issued
-only for bursts whose AW has been issued, in the same or an earlier cycle. The
-partition presents the first W beat of a burst only after the handshake of its
+may reach the fabric in either order, and the order is free. The partition
+presents the first W beat of a burst only in a cycle after the handshake of its
 AW. ``axi_wlast`` is derived from the burst's ``awlen``. R and B responses are
 sent to the chiplet in the order in which the fabric returned them, across IDs.
 After an INIT request is received in ACTIVE, every burst already begun is
@@ -378,8 +389,9 @@ requests are accepted and discarded, and no new AW or AR is issued until none
 is owed. A request already taken into an output register slice (up to three AW
 and three AR) counts as begun, because AXI forbids withdrawing a valid. It is
 still issued, its write beats carry no strobes, and its response is
-discarded. A W beat that is already presented on the port when the INIT
-request arrives keeps its strobes, for the same reason.
+discarded. A W beat first presented on the port up to six cycles after the
+INIT request's last word is at the RX pins keeps its strobes, for the same
+reason, and every later beat of a begun burst carries none.
 
 Each W beat is stored in the W queue with a Hsiao SEC-DED code of 9 check
 bits over its data, strobes and last bit, and is checked when it is read. A
@@ -416,6 +428,10 @@ Code  Event
       strobes and data 0
 ===== ======================================================================
 
+Codes 0, 1 and 2, code 5 for a reserved type, and code 4 for the 32nd bad
+flit pulse six cycles after the last word of the flit that causes them is at
+the RX pins.
+
 Codes 6 and 7 pulse once for each beat read from the W queue, in the first
 cycle in which the beat is held in the W register slice. That is the cycle in
 which the beat is presented on the port when no earlier beat waits. A beat
@@ -450,6 +466,8 @@ training grant is not reported, because an attempt that starts between the
 markers of an early and a late lane fails at a legal skew. Every later failed
 attempt within the same grant pulses code 4. A lane skew of ``DESKEW_DEPTH``
 cycles or more therefore gives one code 4 fewer than it gives failed attempts.
+An attempt cut short because alignment stops, when ``trn_grant`` or
+``cfg_enable`` falls during training, is not reported.
 
 6. Registers
 ============
@@ -458,7 +476,8 @@ cycles or more therefore gives one code 4 fewer than it gives failed attempts.
 ----------------
 
 Registers are 32 bits wide and word aligned. Bits not listed read as 0 and
-ignore writes. An access to an unlisted address completes with ``apb_pslverr``.
+ignore writes. An access to an unlisted address completes with ``apb_pslverr``
+and without wait states.
 APB-domain registers complete without wait states. Core-domain registers are
 reached through a request and acknowledge handshake across the clock domains,
 so an access to them takes four wait states, six ``pclk`` cycles in all. While
@@ -525,11 +544,16 @@ One sequencer serves the eight links, one at a time in round-robin order from
 the link after the last one served. It raises ``trn_grant`` of a link whose
 ``trn_req`` is 1 and whose LINK_ENABLE bit is 1, and holds it until ``trn_req``
 falls or TRAIN_TIMEOUT cycles have passed. A timeout adds one to that link's
-TRAIN_FAILS and moves on; the link asks again.
+TRAIN_FAILS and moves on, and the link asks again. A grant keeps the
+TRAIN_TIMEOUT value with which it began.
 
 A grant that times out lasts exactly TRAIN_TIMEOUT cycles of ``clk`` at the
-sequencer, and one cycle for a value of 0. A ``trn_req`` that falls in the last
-cycle of a grant counts as a success. The search starts at link 0 after a
+sequencer, and one cycle for a value of 0. Its end is judged at the
+partition's ports, which see ``trn_grant`` one cycle after the sequencer. A
+training that ends in a cycle in which the partition's ``trn_grant`` is 1
+counts as a success, although the partition's ``trn_req`` falls in the next
+cycle. Only a grant that returns the partition to WAIT_TRAIN adds to
+TRAIN_FAILS. The search starts at link 0 after a
 reset. At least one cycle without a grant separates two grants, so a link that
 timed out and is the only one asking is granted again after that one cycle.
 

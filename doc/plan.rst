@@ -100,8 +100,8 @@ received from the other side.
 4.  A CRC error, a reserved type or an ahead payload starts a NAK episode when
     none is open. The receiver toggles its transmitted NAK epoch bit once, and
     the episode ends when the expected payload is accepted. Duplicates never
-    start an episode. A flit with a CRC error received in INIT_WAIT or
-    INIT_ANSWER is discarded and starts no episode.
+    start an episode. A flit with a CRC error or a reserved type received in
+    INIT_WAIT or INIT_ANSWER starts no episode.
 
 5.  Acknowledge and credits are cumulative, and every transmitted flit carries
     their current values, so a lost flit loses no acknowledge or credit.
@@ -160,7 +160,10 @@ received from the other side.
        keeps all link state and rewinds to ``far_ack`` + 1 when training ends.
 
 10. A side that is not training declares link loss when it receives four
-    consecutive TS1 words on any lane, or 32 consecutive flits with a bad CRC.
+    consecutive flits made of training words only, each with at least one TS1
+    word, or 32 consecutive flits with a bad CRC. No flit with a legal header
+    is made of training words only (Interface Manual, section 5.1), so no
+    payload data or header value can take the link down.
     It then stops processing flits, requests training and, once training is
     granted, sends the training pattern until both sides have locked.
 
@@ -209,7 +212,10 @@ longer than twice the largest legal skew (5 cycles at a depth of 6), so the
 next attempt starts at the early lane's marker and succeeds. The first
 failed attempt of a grant is therefore not reported, and every later one is
 reported as a lane error (code 4), which happens for every skew of
-``DESKEW_DEPTH`` cycles or more.
+``DESKEW_DEPTH`` cycles or more. When alignment stops because the grant ends
+or ``cfg_enable`` falls, the lanes stop writing a cycle later, so an early
+lane can reach its fill limit in a cycle in which a late lane can no longer
+start. An overrun is therefore a lane error only while alignment is enabled.
 
 A side ends training when it is aligned, has received 8 flits of TS2 words and
 has sent 16 TS2 words on each lane. It then sends INIT requests if it has been
@@ -242,8 +248,8 @@ following steps.
 1. While the partition is in reset its TX lanes send zeros. The chiplet sees a
    CRC error on every flit and declares link loss after 32 of them.
 2. The partition leaves reset, requests training and sends TS1 once it is
-   granted. A chiplet that has not yet declared link loss does so on the TS1
-   words.
+   granted. A chiplet that has not yet declared link loss does so on the
+   fourth flit of TS1 words.
 3. Both sides train. The chiplet was not reset, so it ends training with a
    rewind and replays its unacknowledged payloads. The partition is in
    INIT_WAIT, sends INIT requests and discards the replayed flits whole.
@@ -426,9 +432,9 @@ The RTL of the partition settles the following details of the implementation.
 * Alignment restarts at once on a fill overrun. A flag set by the first failed
   attempt, and cleared only when the lanes stop locking, turns later failures
   into lane errors.
-* Each lane counts TS1 words, and the link controller counts bad flits with a
-  5-bit counter. Either count declares link loss only in INIT_WAIT,
-  INIT_ANSWER and ACTIVE.
+* The link controller counts flits of training words with a TS1 word, after
+  the CRC stage, in a 2-bit counter, and bad flits in a 5-bit counter. Either
+  count declares link loss only in INIT_WAIT, INIT_ANSWER and ACTIVE.
 * A flag set by reset and cleared on entering INIT_ANSWER or ACTIVE records
   that an INIT is owed. While it is set, the header merge forms INIT requests
   in every state, training included, so the three flits in the TX pipeline when
