@@ -1088,7 +1088,8 @@ proc eco::read_chains {path} {
 }
 
 # Added flops go to the shortest chains, each chain taking those nearest
-# its stripe of the die, as one run before the chain's nearest flop
+# its stripe of the die, as one run before the chain's nearest flop other
+# than its head
 proc eco::insert_scan {path flops} {
     set block [ord::get_db_block]
     set chains [read_chains $path]
@@ -1136,6 +1137,12 @@ proc eco::insert_scan {path flops} {
             incr position
         }
         set position [lindex $best 1]
+
+        # The head keeps scan_in, because an added flop there would be a port
+        # register on the added logic's clock branch
+        if {$position == 0 && [llength $names] > 1} {
+            set position 1
+        }
         set successor [$block findInst [lindex $names $position]]
 
         # Nearest neighbour order from the successor, then reversed
