@@ -272,10 +272,12 @@ pictures:
 # Four-state reset simulation
 # ----------------------------------------------------------------------------
 
-RESET_OUT  = build/reset-check
-RESET_CASE = tests/cases/reset_d2d_axi_out_slice.sv
+RESET_OUT      = build/reset-check
+RESET_CASE     = tests/cases/reset_d2d_axi_out_slice.sv
+RESET_ECO_OUT  = $(RESET_OUT)/eco
+RESET_ECO_CASE = tests/cases/reset_d2d_axi_manager.sv
 
-.PHONY: reset-check test-reset-check
+.PHONY: reset-check test-reset-check reset-check-eco test-reset-check-eco
 
 # Every run goes, and the target fails if any of them failed.
 reset-check: synth-d2d_link
@@ -292,6 +294,25 @@ test-reset-check:
 	grep -q "axi_awvalid = x in reset" $(RESET_OUT)/case.log
 	grep -q "axi_awvalid = x in cycle 1 after reset" $(RESET_OUT)/case.log
 	grep "RESET CHECK FAIL" $(RESET_OUT)/case.log
+
+# The changed design, from the patched copy and the spliced netlist. Its
+# synthesis is not started here, so a missing netlist fails its run.
+reset-check-eco: eco-src
+	status=0; \
+	scripts/reset_check.sh d2d_link --src $(ECO_SRC) --out $(RESET_ECO_OUT) || status=1; \
+	scripts/reset_check.sh d2d_top --src $(ECO_SRC) --out $(RESET_ECO_OUT) || status=1; \
+	scripts/reset_check.sh d2d_link --src $(ECO_SRC) --netlist $(ECO_RESULTS)/1_2_yosys.v \
+	    --out $(RESET_ECO_OUT) || status=1; \
+	exit $$status
+
+# The check must fail on a manager that takes codes 6 and 7 from the
+# decoder unqualified.
+test-reset-check-eco: eco-src
+	mkdir -p $(RESET_ECO_OUT)
+	! scripts/reset_check.sh d2d_link --src $(ECO_SRC) --case $(RESET_ECO_CASE) --out $(RESET_ECO_OUT) \
+	    > $(RESET_ECO_OUT)/case.log 2>&1
+	grep -q "err_event = X0 in cycle 1 after reset" $(RESET_ECO_OUT)/case.log
+	grep "RESET CHECK FAIL" $(RESET_ECO_OUT)/case.log
 
 
 # ----------------------------------------------------------------------------
@@ -443,6 +464,8 @@ signoff:
 
 signoff-eco-chain:
 	$(MAKE) --no-print-directory step-eco-d2d_link
+	$(MAKE) --no-print-directory step-reset-check-eco
+	$(MAKE) --no-print-directory step-test-reset-check-eco
 	$(MAKE) --no-print-directory step-targets-d2d_link_eco
 	$(MAKE) --no-print-directory step-signoff-d2d_link_eco
 	$(MAKE) --no-print-directory step-eco-d2d_top

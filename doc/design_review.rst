@@ -198,8 +198,13 @@ L4   Every beat is encoded at     high     The W macro's model flips    ``d2d_li
 L5   Codes 6 and 7 taken from     medium   They pulse once when a beat  ``d2d_link_tb
      the decoder unqualified are           read from the queue leaves   +test=secded_single``
      unknown after reset and               the added stage; drain       (exact counts), ``make
-     repeat every idle cycle and           beats never count (section   reset-check`` on the
-     on drain beats.                       10.1).                       changed RTL
+     repeat every idle cycle and           beats never count (section   reset-check-eco`` on the
+     on drain beats.                       10.1).                       changed RTL of both
+                                                                        levels and the spliced
+                                                                        netlist (run 037), ``make
+                                                                        test-reset-check-eco``
+                                                                        (fails on codes taken
+                                                                        unqualified)
 L6   A double-bit error sends     high     The beat is sent with all    ``d2d_link_tb
      known-bad data, and possibly          strobes and data 0 and       +test=secded_double``
      byte lanes never enabled, to          WLAST from the burst         (strobes 0, data 0,

@@ -44,8 +44,10 @@ $(ECO_SRC)/.rtl_patched: $(ECO_RTL_PATCH) $(ECO_SOURCES)
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
 	touch $@
 
+# A copy that the testbench patch failed on is half patched, so its RTL
+# stamp goes too and the next run starts from a fresh copy.
 $(ECO_SRC)/.tb_patched: $(ECO_SRC)/.rtl_patched $(ECO_TB_PATCH)
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH) || { rm -f $(ECO_SRC)/.rtl_patched; exit 1; }
 	touch $@
 
 # ----------------------------------------------------------------------------

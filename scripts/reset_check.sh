@@ -8,18 +8,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 level=""
+source_dir=.
 netlist=""
 case_file=""
 out=build/reset-check
 
 while [ $# -gt 0 ]; do
     case $1 in
+        --src)     source_dir=$2; shift 2 ;;
         --netlist) netlist=$2; shift 2 ;;
         --case)    case_file=$2; shift 2 ;;
         --out)     out=$2; shift 2 ;;
         d2d_link|d2d_top) level=$1; shift ;;
         *)
-            echo "usage: $0 d2d_link|d2d_top [--netlist FILE.v|FILE.odb] [--case tests/cases/reset_NAME.sv] [--out DIR]" >&2
+            echo "usage: $0 d2d_link|d2d_top [--src DIR] [--netlist FILE.v|FILE.odb] [--case tests/cases/reset_NAME.sv] [--out DIR]" >&2
             exit 2 ;;
     esac
 done
@@ -31,7 +33,8 @@ fail() {
 }
 
 [ -n "$level" ] || fail "no level given (d2d_link or d2d_top)"
-design=designs/$level.json
+[ -d "$source_dir" ] || fail "missing source folder $source_dir"
+design=$source_dir/designs/$level.json
 [ -f "$design" ] || fail "missing $design"
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 command -v iverilog > /dev/null || fail "iverilog not found"
@@ -53,6 +56,7 @@ fi
 run_dir=$out/$run
 rm -rf "$run_dir"
 mkdir -p "$run_dir/rtl" "$run_dir/cells"
+echo "reset_check: $run from ${netlist:-$design}"
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -66,10 +70,10 @@ mapfile -t macros < <(python3 -c 'import json, sys; print("\n".join(json.load(op
 models=()
 for macro in "${macros[@]}"; do
     [ -n "$macro" ] || continue
-    if [ -f "rtl/macros/$macro.sv" ]; then
-        models+=("rtl/macros/$macro.sv")
+    if [ -f "$source_dir/rtl/macros/$macro.sv" ]; then
+        models+=("$source_dir/rtl/macros/$macro.sv")
     elif ! printf '%s\n' "${files[@]}" | grep -qx "rtl/$macro.sv"; then
-        fail "no model of macro $macro in rtl/macros"
+        fail "no model of macro $macro in $source_dir/rtl/macros"
     fi
 done
 
@@ -85,6 +89,12 @@ if [ -n "$case_file" ]; then
     [ $swapped = 1 ] || fail "$case_file replaces no file of $design ($target)"
     echo "reset_check: $target replaced by $case_file"
 fi
+
+# The lists name files within the source folder, and a case is named from
+# the repository.
+for i in "${!files[@]}"; do
+    [ "${files[$i]}" = "$case_file" ] || files[$i]=$source_dir/${files[$i]}
+done
 
 # Icarus 13 cannot take a variable index into a packed array of packed
 # arrays, neither as an lvalue (stage1_partial_q[b][g]) nor in a parameter
@@ -142,7 +152,8 @@ if [ -n "$netlist" ]; then
 else
     sources=("${files[@]}")
 fi
-bench=tb/reset_check/reset_check_${level#d2d_}_tb.sv
+bench_dir=$source_dir/tb/reset_check
+bench=$bench_dir/reset_check_${level#d2d_}_tb.sv
 [ -f "$bench" ] || fail "missing bench $bench"
 
 # ----------------------------------------------------------------------------
@@ -151,7 +162,7 @@ bench=tb/reset_check/reset_check_${level#d2d_}_tb.sv
 
 start=$(date +%s)
 
-if ! iverilog -g2012 -I tb/reset_check -s "reset_check_${level#d2d_}_tb" -o "$run_dir/sim.vvp" \
+if ! iverilog -g2012 -I "$bench_dir" -s "reset_check_${level#d2d_}_tb" -o "$run_dir/sim.vvp" \
         "$bench" "${sources[@]}" "${models[@]}" "${cell_models[@]}" > "$run_dir/compile.log" 2>&1; then
     sed 's/^/    /' "$run_dir/compile.log" | head -40
     fail "compile of $run failed, see $run_dir/compile.log"
