@@ -127,6 +127,10 @@ module d2d_chiplet_model
   bit          inject_wlast;
   bit          inject_overrun;
 
+  // Whole flits replaced, before the lane skew
+  logic [255:0] forced_flit;
+  int unsigned  forced_left;
+
   initial begin
     where           = $sformatf("chiplet%0d", LINK);
     tx_delay        = 3;
@@ -172,6 +176,8 @@ module d2d_chiplet_model
     ts1_left          = 0;
     inject_wlast      = 0;
     inject_overrun    = 0;
+    forced_flit       = '0;
+    forced_left       = 0;
   end
 
   // ==========================================================================
@@ -247,7 +253,7 @@ module d2d_chiplet_model
   int unsigned  ts2_received;
   int unsigned  ts2_sent;
   int unsigned  tx_phase;
-  int unsigned  ts1_run [16];
+  int unsigned  ts1_flits;
   int unsigned  bad_run;
   bit           lost_replay_first;
 
@@ -436,6 +442,12 @@ module d2d_chiplet_model
       ts1_left--;
     end
 
+    // Whole flits replaced
+    if (forced_left > 0) begin
+      outgoing = forced_flit;
+      forced_left--;
+    end
+
     tx_pointer++;
     tx_history[tx_pointer % 64] = outgoing;
     for (int lane = 0; lane < 16; lane++) begin
@@ -508,12 +520,12 @@ module d2d_chiplet_model
       lane_started[lane] = 0;
       lane_start[lane]   = 0;
       lane_delay[lane]   = 0;
-      ts1_run[lane]      = 0;
     end
     collecting   = 0;
     aligned      = 0;
     ts2_received = 0;
     ts2_sent     = 0;
+    ts1_flits    = 0;
     bad_run      = 0;
   endtask
 
@@ -561,19 +573,16 @@ module d2d_chiplet_model
       return;
     end
 
-    // Link loss on the training pattern
-    for (int lane = 0; lane < 16; lane++) begin
-      ts1_run[lane] = is_ts1(raw[16*lane +: 16]) ? ts1_run[lane] + 1 : 0;
-      if (ts1_run[lane] >= 4) begin
-        link_loss();
-        return;
-      end
-    end
-
+    // Link loss on the fourth training flit in a row with a TS1 word
     flit = deskew();
     if (all_training(flit)) begin
+      ts1_flits = any_ts1(flit) ? ts1_flits + 1 : 0;
+      if (ts1_flits >= 4) begin
+        link_loss();
+      end
       return;
     end
+    ts1_flits = 0;
 
     // Errors on the way in
     if (inject_rx_any > 0 || (inject_rx_payload > 0 && is_payload(flit.header.kind) && crc_good(flit))) begin
@@ -902,7 +911,7 @@ module d2d_chiplet_model
       bad_run     = 0;
       ack_held    = 0;
       ack_hold_at = -1;
-      foreach (ts1_run[lane]) ts1_run[lane] = 0;
+      ts1_flits   = 0;
       if (reset_since_init) begin
         state = STATE_INIT_WAIT;
       end else begin

@@ -129,6 +129,15 @@ package d2d_flit_pkg;
     return 1;
   endfunction
 
+  function automatic bit any_ts1(logic [255:0] flit);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (is_ts1(flit[16*lane +: 16])) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic bit all_ts2(logic [255:0] flit);
     for (int lane = 0; lane < 16; lane++) begin
       if (!is_ts2(flit[16*lane +: 16])) begin
@@ -142,15 +151,25 @@ package d2d_flit_pkg;
   // Data patterns
   // ==========================================================================
 
+  // Same word throughout W and R data
+  bit          fixed_data = 0;
+  logic [15:0] fixed_word = 16'h0000;
+
   // Read data of an address that was never written
   function automatic logic [127:0] read_pattern(logic [47:0] addr);
     logic [63:0] word;
+    if (fixed_data) begin
+      return {8{fixed_word}};
+    end
     word = {16'h0, addr[47:4], 4'h0};
     return {word * 64'h9E37_79B9_7F4A_7C15, (word ^ 64'hD2D2_5A5A_0F0F_3C3C) * 64'hC2B2_AE3D_27D4_EB4F};
   endfunction
 
   function automatic logic [127:0] write_pattern(int unsigned index, int unsigned beat);
     logic [63:0] word;
+    if (fixed_data) begin
+      return {8{fixed_word}};
+    end
     word = {index, beat};
     return {word * 64'hFF51_AFD7_ED55_8CCD, ~word * 64'hC4CE_B9FE_1A85_EC53};
   endfunction

@@ -255,6 +255,7 @@ module d2d_link_tb;
   int unsigned train_timeout;
   int unsigned grant_cycles;
   int unsigned train_fails;
+  int unsigned grants;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -270,6 +271,7 @@ module d2d_link_tb;
       grant_cycles++;
     end else if (trn_req && grant_enable) begin
       trn_grant <= 1;
+      grants++;
     end
   end
 
@@ -398,6 +400,26 @@ module d2d_link_tb;
     end
     if (!measure_ack) begin
       arrivals.delete();
+    end
+  end
+
+  // ==========================================================================
+  // Data beats made of TS1 fill words
+  // ==========================================================================
+
+  int unsigned fill_wbeats;
+  int unsigned fill_rbeats;
+
+  always @(posedge clk) begin
+    flit_t received;
+    flit_t sent;
+    received = phy_rx_data;
+    sent     = phy_tx_data;
+    if (crc_good(received) && received.header.kind == TYPE_WBEAT && received.payload[127:0] == {8{TS1_FILL}}) begin
+      fill_wbeats++;
+    end
+    if (crc_good(sent) && sent.header.kind == TYPE_RBEAT && sent.payload[127:0] == {8{TS1_FILL}}) begin
+      fill_rbeats++;
     end
   end
 
@@ -587,6 +609,12 @@ module d2d_link_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
+
+  localparam int GRANT_SHORTEST = 44;
+  localparam int GRANT_LONGEST  = 66;
+  localparam int GRANT_REPEATS  = 120;
+  localparam int BURST_CYCLES   = 80;
+  localparam int IDLE_CYCLES    = 500;
 
   task automatic run_workload();
     real rx_rate, tx_rate;
@@ -1008,6 +1036,7 @@ module d2d_link_tb;
 
   task automatic run_link_loss();
     int unsigned losses;
+    int unsigned crc_errors;
     set_far_depths(128, 128);
     power_up();
     full_traffic();
@@ -1024,17 +1053,50 @@ module d2d_link_tb;
       fail("bench", "three TS1 words taken as link loss");
     end
 
-    // Four TS1 words on each lane: link loss, retrain without INIT. Odd lanes
-    // get a run that starts with a marker.
+    // Four TS1 words on each lane, a whole pattern cycle on odd lanes: each
+    // flit is a CRC error, since the other lanes hold no training word
+    crc_errors = err_count[0];
     for (int lane = 0; lane < 16; lane++) begin
       u_chiplet.ts1_lane = lane;
       u_chiplet.ts1_left = (lane % 2 == 1) ? TRAIN_CYCLE : 4;
-      `WAIT_FOR(sts_state == STATE_WAIT_TRAIN || sts_state == STATE_TRAINING, 40,
-                $sformatf("link loss on four TS1 words on lane %0d", lane))
-      `WAIT_FOR(link_up(), 4000, "the link coming up after TS1 words")
-      wait_cycles(100);
+      wait_cycles(60);
     end
-    wait_cycles(400);
+    wait_cycles(100);
+    if (entered[STATE_WAIT_TRAIN] != 1 || err_count[4] != 0) begin
+      fail("bench", "TS1 words on one lane taken as link loss");
+    end
+    if (err_count[0] - crc_errors != 8 * 4 + 8 * TRAIN_CYCLE) begin
+      fail("bench", $sformatf("%0d CRC errors for %0d flits with TS1 words on one lane", err_count[0] - crc_errors,
+                              8 * 4 + 8 * TRAIN_CYCLE));
+    end
+
+    // Training flits on every lane: three TS1 flits twice with one flit of
+    // traffic between, and six TS2 flits, are no link loss
+    u_chiplet.forced_flit = {16{TS1_FILL}};
+    u_chiplet.forced_flit[15:0] = TS1_MARK;
+    u_chiplet.forced_left = 3;
+    wait_cycles(4);
+    u_chiplet.forced_left = 3;
+    wait_cycles(100);
+    u_chiplet.forced_flit = {16{TS2_FILL}};
+    u_chiplet.forced_left = 6;
+    wait_cycles(100);
+    if (entered[STATE_WAIT_TRAIN] != 1 || err_count[4] != 0) begin
+      fail("bench", "three TS1 flits or six TS2 flits taken as link loss");
+    end
+    wait_cycles(300);
+
+    // Four training flits in a row with a TS1 word: link loss, retrain
+    // without INIT. TS1 on every lane first, then on lane 7 alone among TS2.
+    for (int round = 0; round < 2; round++) begin
+      u_chiplet.forced_flit = (round == 0) ? {16{TS1_FILL}} : {16{TS2_FILL}};
+      u_chiplet.forced_flit[16*7 +: 16] = TS1_FILL;
+      u_chiplet.forced_left = 4;
+      `WAIT_FOR(sts_state == STATE_WAIT_TRAIN || sts_state == STATE_TRAINING, 40,
+                $sformatf("link loss on four training flits, round %0d", round))
+      `WAIT_FOR(link_up(), 4000, "the link coming up after training flits")
+      wait_cycles(300);
+    end
 
     // 31 bad flits: errors only; 32: link loss
     losses = entered[STATE_WAIT_TRAIN];
@@ -1068,14 +1130,148 @@ module d2d_link_tb;
     wait_cycles(500);
     drain(6000);
 
-    expect_count(4, 16 + 3, 16 + 3);
+    expect_count(4, 2 + 3, 2 + 3);
     expect_count(5, 0, 0);
-    if (err_count[0] < 16 * 3 + 31 + 32) begin
+    if (err_count[0] < 16 * 3 + 8 * 4 + 8 * TRAIN_CYCLE + 31 + 32) begin
       fail("bench", $sformatf("%0d CRC errors counted", err_count[0]));
     end
     if (u_chiplet.stat_clears != 0) begin
       fail("bench", "chiplet cleared by an INIT request from a partition that was not reset");
     end
+  endtask
+
+  // W data of TS1 fill words at full rate, then an idle chiplet whose header
+  // carries the TS1 marker on lane 1. The partition's R data is TS1 fill as
+  // well, which the chiplet must not take as link loss.
+  task automatic run_ts1_data();
+    int unsigned sent;
+    int unsigned first_beat;
+    int unsigned burst_beats;
+    longint      sent_at;
+    longint      first_at;
+    longint      burst_cycles;
+    longint      beat_cycles;
+    int unsigned marker_cycles;
+
+    fixed_data = 1;
+    fixed_word = TS1_FILL;
+    set_far_depths(128, 128);
+    power_up();
+
+    // One AW of 64 beats, the beats back to back
+    u_chiplet.random_strobes = 0;
+    u_chiplet.write_percent  = 100;
+    u_chiplet.read_percent   = 0;
+    u_chiplet.write_len_min  = 63;
+    u_chiplet.write_len_max  = 63;
+    first_beat = u_fabric.stat_w;
+    sent = u_chiplet.stat_tx_new;
+    u_chiplet.traffic = 1;
+    `WAIT_FOR(u_chiplet.stat_tx_new != sent, 20, "the AW of 64 beats")
+    u_chiplet.traffic = 0;
+    sent_at = cycle;
+    `WAIT_FOR(u_fabric.stat_w != first_beat, BURST_CYCLES, "the first W beat at the fabric")
+    first_at = cycle;
+    `WAIT_FOR(u_fabric.stat_w == first_beat + 64, BURST_CYCLES, "64 W beats at the fabric")
+    burst_beats  = u_fabric.stat_w - first_beat;
+    burst_cycles = cycle - sent_at;
+    beat_cycles  = cycle - first_at + 1;
+    phase($sformatf("%0d W beats of TS1 fill words at the fabric in %0d cycles, %0d cycles after the AW was sent",
+                    burst_beats, beat_cycles, burst_cycles));
+    drain(2000);
+    if (fill_wbeats < 64) begin
+      fail("bench", $sformatf("%0d WBEAT flits of TS1 fill words at the RX pins", fill_wbeats));
+    end
+
+    // Ten more writes, eleven B responses in all
+    u_chiplet.write_len_min = 0;
+    u_chiplet.write_len_max = 0;
+    for (int write = 0; write < 10; write++) begin
+      sent = u_chiplet.next_index;
+      u_chiplet.traffic = 1;
+      `WAIT_FOR(u_chiplet.next_index != sent, 20, "a write request")
+      u_chiplet.traffic = 0;
+    end
+    drain(2000);
+
+    // 193 R beats, the first lost once
+    u_chiplet.inject_rx_payload = 1;
+    single_read(193);
+    drain(2000);
+    if (fill_rbeats < 193) begin
+      fail("bench", $sformatf("%0d RBEAT flits of TS1 fill words at the TX pins", fill_rbeats));
+    end
+
+    // Lane 1 of the chiplet's IDLE header is ack[7:5], epoch, credit0 and
+    // credit1[3:0]: 110, 1, 0xC1 and 0xB make the TS1 marker.
+    `WAIT_FOR(phy_rx_data[31:16] == TS1_MARK, 100, "the TS1 marker on lane 1 of the chiplet's header")
+    if (u_chiplet.ack[7:5] != 3'b110 || u_chiplet.epoch != 1 || u_chiplet.freed_r != 8'hC1
+        || u_chiplet.freed_b != 8'h0B) begin
+      fail("bench", $sformatf("chiplet header ack %02h epoch %0d credits %02h %02h", u_chiplet.ack,
+                              u_chiplet.epoch, u_chiplet.freed_r, u_chiplet.freed_b));
+    end
+    marker_cycles = 0;
+    repeat (IDLE_CYCLES) begin
+      @(negedge clk);
+      marker_cycles += (phy_rx_data[31:16] == TS1_MARK) ? 1 : 0;
+    end
+    phase($sformatf("TS1 marker on lane 1 in %0d of %0d idle cycles", marker_cycles, IDLE_CYCLES));
+    if (marker_cycles != IDLE_CYCLES) begin
+      fail("bench", $sformatf("TS1 marker on lane 1 in %0d of %0d idle cycles", marker_cycles, IDLE_CYCLES));
+    end
+
+    if (burst_beats != 64 || beat_cycles != 64 || burst_cycles > BURST_CYCLES) begin
+      fail("bench", $sformatf("%0d W beats in %0d cycles, the last %0d cycles after the AW", burst_beats,
+                              beat_cycles, burst_cycles));
+    end
+    if (sts_state != STATE_ACTIVE || entered[STATE_WAIT_TRAIN] != 1 || u_chiplet.stat_link_loss != 0) begin
+      fail("bench", $sformatf("state %0d after %0d trainings, %0d link losses at the chiplet", sts_state,
+                              entered[STATE_WAIT_TRAIN], u_chiplet.stat_link_loss));
+    end
+    if (u_chiplet.stat_writes_done != 11 || u_chiplet.stat_reads_done != 1 || u_chiplet.stat_epoch_toggles != 1) begin
+      fail("bench", $sformatf("%0d writes, %0d reads and %0d NAK epochs at the chiplet", u_chiplet.stat_writes_done,
+                              u_chiplet.stat_reads_done, u_chiplet.stat_epoch_toggles));
+    end
+    expect_count(0, 0, 0);
+    expect_count(2, 1, 1);
+    expect_count(3, 0, 0);
+    expect_count(4, 0, 0);
+    expect_count(5, 0, 0);
+  endtask
+
+  // Lane 0 arrives DESKEW_DEPTH - 1 cycles after the others, and training
+  // grants are cut at every length around the training time.
+  task automatic run_grant_cut();
+    set_far_depths(64, 64);
+    u_chiplet.lane_skew[0] = DESKEW_DEPTH - 1;
+    power_up();
+    cycle_limit = 250000;
+    for (int length = GRANT_SHORTEST; length <= GRANT_LONGEST; length++) begin
+      int unsigned first_grant;
+      int unsigned first_fail;
+      int unsigned lane_errors;
+      first_grant   = grants;
+      first_fail    = train_fails;
+      lane_errors   = err_count[4];
+      train_timeout = length - 1;
+      while (grants - first_grant < GRANT_REPEATS) begin
+        cfg_retrain = sts_state == STATE_ACTIVE;
+        @(negedge clk);
+      end
+      cfg_retrain = 0;
+      phase($sformatf("grants of %0d cycles: %0d cut, %0d lane errors", length, train_fails - first_fail,
+                      err_count[4] - lane_errors));
+      if (train_fails - first_fail < GRANT_REPEATS - 1) begin
+        fail("bench", $sformatf("training finished within %0d of the grants of %0d cycles",
+                                GRANT_REPEATS - (train_fails - first_fail), length));
+      end
+    end
+    train_timeout = 32'hFFFF_FFFF;
+    `WAIT_FOR(link_up(), 4000, "the link coming up after the cut grants")
+    full_traffic();
+    wait_cycles(500);
+    drain(6000);
+    expect_count(4, 0, 0);
   endtask
 
   // Lanes lock on TS1 alone, and never on a pattern with a wrong word
@@ -1161,6 +1357,9 @@ module d2d_link_tb;
     grant_enable       = 1;
     train_timeout      = 32'hFFFF_FFFF;
     train_fails        = 0;
+    grants             = 0;
+    fill_wbeats        = 0;
+    fill_rbeats        = 0;
     measure_ack        = 0;
     ack_watch          = 0;
     watch_clock        = 0;
@@ -1207,6 +1406,8 @@ module d2d_link_tb;
       "far_reset":     run_far_reset();
       "retrain":       run_retrain();
       "link_loss":     run_link_loss();
+      "ts1_data":      run_ts1_data();
+      "grant_cut":     run_grant_cut();
       default:         fail("bench", $sformatf("unknown test %s", test));
     endcase
     report();
