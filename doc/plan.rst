@@ -996,9 +996,20 @@ d2d_link_tb    far_reset       chiplet reset alone, bursts completed without
 d2d_link_tb    retrain         ``cfg_retrain`` in mid-traffic and with errors
                                in flight, no loss and no duplicate, retrain in
                                INIT_WAIT and INIT_ANSWER, CE1 (section 9.2)
-d2d_link_tb    link_loss       three and four TS1 words, 31 and 32 bad flits,
-                               chiplet reset and held in reset, return to
-                               training, INIT exchange
+d2d_link_tb    link_loss       three TS1 words on each lane, four and sixteen
+                               on one lane counted as CRC errors, three TS1
+                               flits twice and six TS2 flits with no link
+                               loss, four training flits with a TS1 word
+                               (code 4), 31 and 32 bad flits, chiplet reset
+                               and held in reset, return to training, INIT
+                               exchange
+d2d_link_tb    ts1_data        W and R data of TS1 fill words, 64 W beats at
+                               the fabric in 64 cycles, an idle chiplet
+                               header with the TS1 marker on lane 1, no
+                               code 4 and no retrain on either side
+d2d_link_tb    grant_cut       lane 0 late by ``DESKEW_DEPTH`` - 1 cycles,
+                               120 training grants cut at each length from
+                               44 to 66 cycles, no code 4
 d2d_top_tb     workload        all eight links, both figures as the minimum
                                over links, every counter 0
 d2d_top_tb     registers       reset values, masks, read-only and write-only
@@ -1017,14 +1028,24 @@ d2d_top_tb     error_counters  injected errors counted per link, ERR_CLEAR of
 d2d_top_tb     sequencer       round-robin order after reset, LINK_ENABLE,
                                RETRAIN, TRAIN_FAILS after a timeout while
                                other links still train
+d2d_top_tb     train_timeout   link 0 alone, TRAIN_TIMEOUT swept from five
+                               cycles above its training time to three below
+                               the shortest training, TRAIN_FAILS equal to
+                               the grants that cut training, seen at the TX
+                               lanes, at least one training ending in the
+                               last three granted cycles, no count on other
+                               links
 d2d_top_tb     link_stress     small chiplet R and B depths filled exactly,
                                requests held at every fabric port then
                                released into stalls, all chiplets reset in
                                mid-traffic with bursts begun
 d2d_top_tb     training        chiplets sending TS1 only, zeros in place of
                                TS1, a skew of ``DESKEW_DEPTH`` on one link,
-                               three and four TS1 words on every lane, a lost
-                               marker
+                               bursts of three flits of TS1 words on every
+                               lane without link loss, four and sixteen such
+                               flits with one link loss and retrain each,
+                               four and sixteen TS1 words on one lane with
+                               CRC errors only, a wrong word and a lost marker
 ============== =============== ===============================================
 
 Mutants drawn by the sign-off command that no run catches are listed here,

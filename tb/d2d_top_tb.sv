@@ -235,6 +235,8 @@ module d2d_top_tb;
   int unsigned inject_bad_run [LINKS];
   int unsigned ts1_lane [LINKS];
   int unsigned ts1_left [LINKS];
+  logic [255:0] forced_flit [LINKS];
+  int unsigned forced_left [LINKS];
   int          bad_fill_lane [LINKS];
   int          drop_marker [LINKS];
   int          skew_link;
@@ -362,6 +364,11 @@ module d2d_top_tb;
         u_chiplet.ts1_left = ts1_left[k];
         ts1_left[k] = 0;
       end
+      if (forced_left[k] > 0) begin
+        u_chiplet.forced_flit = forced_flit[k];
+        u_chiplet.forced_left = forced_left[k];
+        forced_left[k] = 0;
+      end
       u_fabric.set_stalls(stall_percent[k]);
       u_fabric.aw_hold = request_hold[k];
       u_fabric.ar_hold = request_hold[k];
@@ -399,6 +406,10 @@ module d2d_top_tb;
   int          train_order [$];
   int unsigned train_overlap;
   int unsigned train_starts [LINKS];
+  int unsigned train_cycles [LINKS];
+  int unsigned train_length [LINKS];
+  int unsigned train_ends [LINKS];
+  int unsigned train_cuts [LINKS];
   bit          training_only;
 
   // Zeros from the third edge after rst_n falls to the third after it rises:
@@ -414,6 +425,7 @@ module d2d_top_tb;
     end
     if (!fabric_rst_n) begin
       foreach (training_now[k]) training_now[k] = 0;
+      foreach (train_cycles[k]) train_cycles[k] = 0;
       fabric_reset_seen = 1;
     end else if (fabric_reset_seen) begin
       training = 0;
@@ -434,6 +446,21 @@ module d2d_top_tb;
         end
         if (training_only && lanes != '0 && !now) begin
           fail("bench", $sformatf("link %0d sends flits while its chiplet sends TS1 alone", k));
+        end
+
+        // Training words followed by zeros mean WAIT_TRAIN, which an enabled
+        // partition enters from TRAINING only when its trn_grant falls. A
+        // flit is never all zeros, since the CRC of a zero body is not zero.
+        if (now) begin
+          train_cycles[k]++;
+        end else if (training_now[k]) begin
+          if (lanes == '0) begin
+            train_cuts[k]++;
+          end else begin
+            train_ends[k]++;
+            train_length[k] = train_cycles[k];
+          end
+          train_cycles[k] = 0;
         end
         training_now[k] = now;
         training += now;
@@ -596,6 +623,12 @@ module d2d_top_tb;
     apb_read(link_reg(link, ERR_COUNT0 + 12'(4 * code)), data);
     if (data < low || data > high) begin
       fail("bench", $sformatf("link %0d ERR_COUNT%0d reads %0d, expected %0d to %0d", link, code, data, low, high));
+    end
+  endtask
+
+  task automatic clear_counts(logic [31:0] codes);
+    for (int k = 0; k < LINKS; k++) begin
+      apb_write(link_reg(k, ERR_CLEAR), codes);
     end
   endtask
 
@@ -1172,36 +1205,70 @@ module d2d_top_tb;
     wait_links(8'hFF, 8000);
     apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
 
-    // Three TS1 words on every lane: no link loss
-    phase("three TS1 words");
+    // Bursts of three TS1 flits on every lane: no link loss
+    // The bursts start five cycles apart, so that at least one flit of the
+    // chiplet's own separates them in whichever order the negedge blocks run.
+    phase("three flits of TS1");
+    clear_counts(32'h11);
     starts_before = train_starts;
-    for (int lane = 0; lane < 16; lane++) begin
-      foreach (ts1_left[k]) begin
-        ts1_lane[k] = lane;
-        ts1_left[k] = 3;
+    for (int burst = 0; burst < 16; burst++) begin
+      foreach (forced_left[k]) begin
+        forced_flit[k] = {16{(burst % 2 == 0) ? TS1_MARK : TS1_FILL}};
+        forced_left[k] = 3;
       end
-      wait_cycles(40);
+      wait_cycles(5);
     end
     wait_cycles(100);
-    if (train_starts != starts_before) begin
-      fail("bench", "three TS1 words taken as link loss");
+    for (int k = 0; k < LINKS; k++) begin
+      if (train_starts[k] != starts_before[k]) begin
+        fail("bench", $sformatf("link %0d retrained after bursts of three TS1 flits", k));
+      end
+      expect_counts(k, 0, 0, 0);
+      expect_counts(k, 4, 0, 0);
     end
 
-    // Four TS1 words on two lanes of each link: one retrain each
+    // Four and sixteen TS1 flits on every lane: one link loss and retrain each
     for (int round = 0; round < 2; round++) begin
-      phase("four TS1 words");
+      int unsigned flits;
+      flits = (round == 1) ? TRAIN_CYCLE : 4;
+      phase($sformatf("%0d flits of TS1", flits));
+      clear_counts(32'h10);
       starts_before = train_starts;
-      foreach (ts1_left[k]) begin
-        ts1_lane[k] = 2 * k + round;
-        ts1_left[k] = (round == 1) ? TRAIN_CYCLE : 4;
+      foreach (forced_left[k]) begin
+        forced_flit[k] = {16{(round == 1) ? TS1_FILL : TS1_MARK}};
+        forced_left[k] = flits;
       end
       wait_cycles(100);
       wait_links(8'hFF, 8000);
       for (int k = 0; k < LINKS; k++) begin
         if (train_starts[k] != starts_before[k] + 1) begin
-          fail("bench", $sformatf("link %0d trained %0d times after four TS1 words on lane %0d",
-                                  k, train_starts[k] - starts_before[k], 2 * k + round));
+          fail("bench", $sformatf("link %0d trained %0d times after %0d TS1 flits",
+                                  k, train_starts[k] - starts_before[k], flits));
         end
+        expect_counts(k, 4, 1, 1);
+      end
+    end
+
+    // Four and sixteen TS1 words on one lane: CRC errors only
+    for (int round = 0; round < 2; round++) begin
+      int unsigned words;
+      words = (round == 1) ? TRAIN_CYCLE : 4;
+      phase($sformatf("%0d TS1 words on one lane", words));
+      clear_counts(32'h11);
+      starts_before = train_starts;
+      foreach (ts1_left[k]) begin
+        ts1_lane[k] = 2 * k + round;
+        ts1_left[k] = words;
+      end
+      wait_cycles(100);
+      for (int k = 0; k < LINKS; k++) begin
+        if (train_starts[k] != starts_before[k]) begin
+          fail("bench", $sformatf("link %0d retrained after %0d TS1 words on lane %0d",
+                                  k, words, 2 * k + round));
+        end
+        apb_expect(link_reg(k, STATUS), 32'(STATE_ACTIVE), 32'h7);
+        expect_counts(k, 0, words, words);
+        expect_counts(k, 4, 0, 0);
       end
     end
 
@@ -1236,6 +1303,100 @@ module d2d_top_tb;
     end
   endtask
 
+  task automatic read_fails(output int unsigned fails [LINKS]);
+    logic [31:0] data;
+    for (int k = 0; k < LINKS; k++) begin
+      apb_read(link_reg(k, TRAIN_FAILS), data);
+      fails[k] = data;
+    end
+  endtask
+
+  // One RETRAIN of link 0, after which TRAIN_FAILS must have risen by the
+  // grants that cut its training as seen at its TX lanes. A timeout no longer
+  // than the shortest training never lets the partition finish, so after four
+  // cut grants the timeout goes back to 0x1000. The grant then running is
+  // still cut and counted. The chiplet can finish its own training in a grant
+  // that the partition does not, so only the partition's TX lanes tell when
+  // training has ended.
+  task automatic retrain_counted(int timeout, output bit late);
+    logic [31:0] fails_before;
+    logic [31:0] fails_after;
+    int unsigned starts_before;
+    int unsigned ends_before;
+    int unsigned cuts_before;
+    int unsigned cuts;
+    bit          rescued;
+    string       note;
+    apb_read(link_reg(0, TRAIN_FAILS), fails_before);
+    starts_before = train_starts[0];
+    ends_before   = train_ends[0];
+    cuts_before   = train_cuts[0];
+    apb_write(REG_RETRAIN, 32'h0000_0001);
+    `WAIT_FOR(train_ends[0] != ends_before || train_cuts[0] - cuts_before >= 4, 6000,
+              "training of link 0 ended or cut four times")
+    rescued = train_ends[0] == ends_before;
+    if (rescued) begin
+      apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
+    end
+    wait_links(8'h01, 6000);
+    apb_read(link_reg(0, TRAIN_FAILS), fails_after);
+
+    cuts = train_cuts[0] - cuts_before;
+    late = !rescued && (timeout - int'(train_length[0])) inside {[1:3]};
+    note = rescued ? " then 4096" : "";
+    $display("TRAIN_TIMEOUT %0d%s: %0d grants, %0d cut, training of %0d cycles, TRAIN_FAILS +%0d",
+             timeout, note, train_starts[0] - starts_before, cuts, train_length[0],
+             fails_after - fails_before);
+    if (fails_after - fails_before != cuts) begin
+      fail("bench", $sformatf("TRAIN_TIMEOUT %0d: TRAIN_FAILS of link 0 rose by %0d for %0d cut grants",
+                              timeout, fails_after - fails_before, cuts));
+    end
+  endtask
+
+  task automatic run_train_timeout();
+    int unsigned fails_start [LINKS];
+    int unsigned fails_end [LINKS];
+    int          training;
+    int          shortest;
+    int          late_ends;
+    bit          late;
+    power_up();
+    apb_write(REG_LINK_ENABLE, 32'h0000_0001);
+    wait_cycles(100);
+    read_fails(fails_start);
+
+    phase("training time");
+    retrain_counted(32'h1000, late);
+    training = int'(train_length[0]);
+    $display("link 0 trains in %0d cycles", training);
+
+    // Down from five above that time to three below the shortest training
+    // seen, since a training that follows a cut grant is shorter. At least
+    // one training must end in one of the last three cycles of its grant.
+    shortest  = training;
+    late_ends = 0;
+    for (int timeout = training + 5; timeout >= shortest - 3; timeout--) begin
+      phase($sformatf("TRAIN_TIMEOUT %0d", timeout));
+      apb_write(REG_TRAIN_TIMEOUT, 32'(timeout));
+      retrain_counted(timeout, late);
+      late_ends += int'(late);
+      if (int'(train_length[0]) < shortest) begin
+        shortest = int'(train_length[0]);
+      end
+    end
+    if (late_ends == 0) begin
+      fail("bench", "no training ended in the last three cycles of its grant");
+    end
+
+    read_fails(fails_end);
+    for (int k = 1; k < LINKS; k++) begin
+      if (fails_end[k] != fails_start[k]) begin
+        fail("bench", $sformatf("TRAIN_FAILS of disabled link %0d moved from %0d to %0d",
+                                k, fails_start[k], fails_end[k]));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1264,9 +1425,15 @@ module d2d_top_tb;
       inject_rx[k]      = 0;
       training_now[k]   = 0;
       train_starts[k]   = 0;
+      train_cycles[k]   = 0;
+      train_length[k]   = 0;
+      train_ends[k]     = 0;
+      train_cuts[k]     = 0;
       drain_hold[k]     = 0;
       ts1_lane[k]       = 0;
       ts1_left[k]       = 0;
+      forced_flit[k]    = '0;
+      forced_left[k]    = 0;
       bad_fill_lane[k]  = -1;
       drop_marker[k]    = -1;
       inject_bad_run[k] = 0;
@@ -1301,6 +1468,7 @@ module d2d_top_tb;
       "sequencer":      run_sequencer();
       "link_stress":    run_link_stress();
       "training":       run_training();
+      "train_timeout":  run_train_timeout();
       default:          fail("bench", $sformatf("unknown test %s", test));
     endcase
     report();
