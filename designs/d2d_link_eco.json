@@ -59,8 +59,7 @@
       "+test=far_reset",
       "+test=retrain",
       "+test=link_loss",
-      "+test=ts1_data",
-      "+test=grant_cut",
+      "+test=ts1_data,grant_cut",
       "+test=secded_single +wq_flip=16:walk,180:144,184:154.191,194:40,197:3.150,209:77",
       "+test=secded_double +wq_flip=1:0.127,3:128.143,5:144.60,7:145.153,9:10.150,11:135.147,13:144.145,16:20.21,17:40.41,18:129.130,19:63.64,20:100,32:144.152,40:127.128,48:0.153,65:144,81:3.4,97:30.31,113:7,115:50.51,117:140,123:9"
     ],

@@ -3,25 +3,26 @@
 # ============================================================================
 
 diff --git a/designs/d2d_link.json b/designs/d2d_link.json
-index b2850c7..7d5f15e 100644
+index be0e8c9..e4e12fd 100644
 --- a/designs/d2d_link.json
 +++ b/designs/d2d_link.json
-@@ -59,7 +59,9 @@
+@@ -59,8 +59,9 @@
+       "+test=far_reset",
        "+test=retrain",
        "+test=link_loss",
-       "+test=ts1_data",
+-      "+test=ts1_data",
 -      "+test=grant_cut"
-+      "+test=grant_cut",
++      "+test=ts1_data,grant_cut",
 +      "+test=secded_single +wq_flip=16:walk,180:144,184:154.191,194:40,197:3.150,209:77",
 +      "+test=secded_double +wq_flip=1:0.127,3:128.143,5:144.60,7:145.153,9:10.150,11:135.147,13:144.145,16:20.21,17:40.41,18:129.130,19:63.64,20:100,32:144.152,40:127.128,48:0.153,65:144,81:3.4,97:30.31,113:7,115:50.51,117:140,123:9"
      ],
      "timescale": "1ns/1ps"
    },
 diff --git a/designs/d2d_top.json b/designs/d2d_top.json
-index 9325284..8b55a61 100644
+index 4a2babb..7dd90c8 100644
 --- a/designs/d2d_top.json
 +++ b/designs/d2d_top.json
-@@ -74,7 +74,8 @@
+@@ -75,7 +75,8 @@
        "+test=sequencer",
        "+test=link_stress",
        "+test=training",
@@ -205,7 +206,7 @@ index 70a0cda..a8edcd1 100644
    end
  
 diff --git a/tb/d2d_chiplet_model.sv b/tb/d2d_chiplet_model.sv
-index 164b53b..d9c7191 100644
+index 7071d34..f341d5e 100644
 --- a/tb/d2d_chiplet_model.sv
 +++ b/tb/d2d_chiplet_model.sv
 @@ -83,6 +83,7 @@ module d2d_chiplet_model
@@ -216,7 +217,7 @@ index 164b53b..d9c7191 100644
    bit          random_strobes;
  
    // Own R and B queues, which the partition fills under credits
-@@ -142,6 +143,7 @@ module d2d_chiplet_model
+@@ -146,6 +147,7 @@ module d2d_chiplet_model
      id_count        = 63;
      max_writes      = 1000;
      max_reads       = 1000;
@@ -224,7 +225,7 @@ index 164b53b..d9c7191 100644
      random_strobes  = 1;
      r_depth         = 32;
      b_depth         = 32;
-@@ -199,6 +201,9 @@ module d2d_chiplet_model
+@@ -205,6 +207,9 @@ module d2d_chiplet_model
    int unsigned stat_discarded;
    int unsigned stat_r_queue_max;
    int unsigned stat_b_queue_max;
@@ -234,7 +235,7 @@ index 164b53b..d9c7191 100644
    int unsigned open_writes;
    int unsigned open_reads;
  
-@@ -356,13 +361,184 @@ module d2d_chiplet_model
+@@ -362,13 +367,184 @@ module d2d_chiplet_model
      stat_discarded             = 0;
      stat_r_queue_max           = 0;
      stat_b_queue_max           = 0;
@@ -419,7 +420,7 @@ index 164b53b..d9c7191 100644
    // ==========================================================================
    // Bench interface
    // ==========================================================================
-@@ -974,6 +1150,9 @@ module d2d_chiplet_model
+@@ -983,6 +1159,9 @@ module d2d_chiplet_model
      end
      open_writes++;
      consumed[0]++;
@@ -429,7 +430,7 @@ index 164b53b..d9c7191 100644
      request = t.request;
    endtask
  
-@@ -1007,7 +1186,7 @@ module d2d_chiplet_model
+@@ -1016,7 +1195,7 @@ module d2d_chiplet_model
      found = 0;
      flit  = '0;
      can_w   = w_send.size() > 0 && credit_ok(2);
@@ -438,7 +439,7 @@ index 164b53b..d9c7191 100644
      overrun = inject_overrun && traffic && !credit_ok(1);
      ar_ok   = traffic && read_percent > 0 && (credit_ok(1) || overrun) && open_reads < max_reads;
  
-@@ -1018,6 +1197,13 @@ module d2d_chiplet_model
+@@ -1027,6 +1206,13 @@ module d2d_chiplet_model
        ref_beat = w_send.pop_front();
        t = txns[ref_beat.index];
        last = ref_beat.beat == int'(t.request.len);
@@ -452,7 +453,7 @@ index 164b53b..d9c7191 100644
        if (inject_wlast) begin
          inject_wlast = 0;
          last = ~last;
-@@ -1374,24 +1560,43 @@ module d2d_chiplet_model
+@@ -1383,24 +1569,43 @@ module d2d_chiplet_model
          int unsigned  beat;
          logic [127:0] data;
          logic [15:0]  strobe;
@@ -498,10 +499,10 @@ index 164b53b..d9c7191 100644
          t.fabric_beats++;
          if (beat == 32'(t.request.len)) begin
 diff --git a/tb/d2d_flit_pkg.sv b/tb/d2d_flit_pkg.sv
-index e008669..d93ce25 100644
+index 986d847..fd41d74 100644
 --- a/tb/d2d_flit_pkg.sv
 +++ b/tb/d2d_flit_pkg.sv
-@@ -201,6 +201,8 @@ package d2d_flit_pkg;
+@@ -220,6 +220,8 @@ package d2d_flit_pkg;
      int unsigned received_beats;
      bit          lenient;
      int          bad_beat;
@@ -510,7 +511,7 @@ index e008669..d93ce25 100644
  
      function new(int unsigned index, bit is_write, int unsigned generation);
        this.index          = index;
-@@ -215,6 +217,8 @@ package d2d_flit_pkg;
+@@ -234,6 +236,8 @@ package d2d_flit_pkg;
        this.received_beats = 0;
        this.lenient        = 0;
        this.bad_beat       = -1;
@@ -520,10 +521,10 @@ index e008669..d93ce25 100644
    endclass
  
 diff --git a/tb/d2d_link_tb.sv b/tb/d2d_link_tb.sv
-index e655010..f883061 100644
+index 2b58ecd..177324a 100644
 --- a/tb/d2d_link_tb.sv
 +++ b/tb/d2d_link_tb.sv
-@@ -453,6 +453,107 @@ module d2d_link_tb;
+@@ -476,6 +476,107 @@ module d2d_link_tb;
      end
    end
  
@@ -631,7 +632,7 @@ index e655010..f883061 100644
    // ==========================================================================
    // Common tasks
    // ==========================================================================
-@@ -538,6 +639,69 @@ module d2d_link_tb;
+@@ -561,6 +662,69 @@ module d2d_link_tb;
      end
    endtask
  
@@ -701,10 +702,10 @@ index e655010..f883061 100644
    task automatic check_crc_vectors();
      logic [255:0] vectors [128];
      int unsigned  checked;
-@@ -576,6 +740,15 @@ module d2d_link_tb;
-     $display("error events: %0d %0d %0d %0d %0d %0d %0d %0d", err_count[0], err_count[1], err_count[2],
-              err_count[3], err_count[4], err_count[5], err_count[6], err_count[7]);
-     $display("cycles: %0d", cycle);
+@@ -606,6 +770,15 @@ module d2d_link_tb;
+     if (tests.size() <= 1) begin
+       summary();
+     end
 +    if (u_chiplet.w_flips.size() > 0) begin
 +      $display("codes 6 and 7 checked in the cycle of their beat: %0d beats", code_cycle_checks);
 +      if (code_cycle_checks == 0) begin
@@ -717,7 +718,45 @@ index e655010..f883061 100644
      if (error_count == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -601,12 +774,18 @@ module d2d_link_tb;
+@@ -646,6 +819,19 @@ module d2d_link_tb;
+     ack_clock        = 0;
+     ack_loop_max     = 0;
+     ack_loop_samples = 0;
++    path_clock          = 0;
++    w_path_min          = 32'hFFFF_FFFF;
++    w_path_max          = 0;
++    w_path_samples      = 0;
++    corrected_last      = 0;
++    uncorrectable_last  = 0;
++    corrected_extra     = 0;
++    uncorrectable_extra = 0;
++    w_idle_before       = 1;
++    w_waiting_before    = 0;
++    code_cycle_checks   = 0;
++    w_arrival.delete();
++    code_dues.delete();
+     reset_acted      = 0;
+     reset_edges      = 0;
+     tx_training      = 0;
+@@ -713,6 +899,7 @@ module d2d_link_tb;
+     u_chiplet.id_count          = 63;
+     u_chiplet.max_writes        = 1000;
+     u_chiplet.max_reads         = 1000;
++    u_chiplet.write_quota       = -1;
+     u_chiplet.random_strobes    = 1;
+     u_chiplet.r_depth           = 32;
+     u_chiplet.b_depth           = 32;
+@@ -768,6 +955,9 @@ module d2d_link_tb;
+     u_chiplet.stat_discarded        = 0;
+     u_chiplet.stat_r_queue_max      = 0;
+     u_chiplet.stat_b_queue_max      = 0;
++    u_chiplet.stat_w_writes            = 0;
++    u_chiplet.stat_corrected_beats     = 0;
++    u_chiplet.stat_uncorrectable_beats = 0;
+     u_chiplet.open_writes           = 0;
+     u_chiplet.open_reads            = 0;
+ 
+@@ -859,12 +1049,18 @@ module d2d_link_tb;
      $display("FIGURE rx_flits_per_cycle %0.4f", rx_rate);
      $display("FIGURE tx_flits_per_cycle %0.4f", tx_rate);
      $display("FIGURE ack_loop_cycles %0d", ack_loop_max);
@@ -736,8 +775,8 @@ index e655010..f883061 100644
      for (int code = 0; code < 8; code++) begin
        expect_count(code, 0, 0);
      end
-@@ -1078,6 +1257,123 @@ module d2d_link_tb;
-     end
+@@ -1504,6 +1700,123 @@ module d2d_link_tb;
+     expect_count(4, 0, 0);
    endtask
  
 +  // Every stored bit of the W-queue word flipped alone, then beats held in
@@ -860,35 +899,40 @@ index e655010..f883061 100644
    // Lanes lock on TS1 alone, and never on a pattern with a wrong word
    task automatic lane_lock();
      localparam int LOCK_CYCLES = 4 * TRAIN_CYCLE;
-@@ -1169,6 +1465,17 @@ module d2d_link_tb;
-     ack_clock          = 0;
-     ack_loop_max       = 0;
-     ack_loop_samples   = 0;
-+    path_clock         = 0;
-+    w_path_min         = 32'hFFFF_FFFF;
-+    w_path_max         = 0;
-+    w_path_samples     = 0;
-+    corrected_last     = 0;
-+    uncorrectable_last = 0;
-+    corrected_extra    = 0;
-+    w_idle_before      = 1;
-+    w_waiting_before   = 0;
-+    code_cycle_checks  = 0;
-+    uncorrectable_extra = 0;
-     reset_acted        = 0;
-     reset_edges        = 0;
-     tx_training        = 0;
-@@ -1207,6 +1514,8 @@ module d2d_link_tb;
-       "far_reset":     run_far_reset();
-       "retrain":       run_retrain();
+@@ -1588,7 +1901,7 @@ module d2d_link_tb;
+   function automatic bit known_test(string name);
+     case (name)
+       "workload", "crc_errors", "skew_tolerated", "skew_too_large", "credits", "core_reset", "far_reset",
+-      "retrain", "link_loss", "ts1_data", "grant_cut": return 1;
++      "retrain", "link_loss", "ts1_data", "grant_cut", "secded_single", "secded_double": return 1;
+       default: return 0;
+     endcase
+   endfunction
+@@ -1606,6 +1919,8 @@ module d2d_link_tb;
        "link_loss":     run_link_loss();
+       "ts1_data":      run_ts1_data();
+       "grant_cut":     run_grant_cut();
 +      "secded_single": run_secded_single();
 +      "secded_double": run_secded_double();
-       default:         fail("bench", $sformatf("unknown test %s", test));
      endcase
-     report();
+   endtask
+ 
+@@ -1643,6 +1958,13 @@ module d2d_link_tb;
+       end
+     end
+ 
++    // The W macro model numbers its writes from power-up, and no reset
++    // restarts that count, so a run with +wq_flip holds one test only.
++    if (tests.size() > 1 && u_chiplet.w_flips.size() > 0) begin
++      fail("bench", "+wq_flip with more than one test");
++      names_known = 0;
++    end
++
+     random_start = process::self().get_randstate();
+     for (int index = 0; index < tests.size() && names_known; index++) begin
+       if (index > 0) begin
 diff --git a/tb/d2d_top_tb.sv b/tb/d2d_top_tb.sv
-index 32d1d67..a205799 100644
+index 280c81c..8d46156 100644
 --- a/tb/d2d_top_tb.sv
 +++ b/tb/d2d_top_tb.sv
 @@ -227,6 +227,11 @@ module d2d_top_tb;
@@ -903,7 +947,7 @@ index 32d1d67..a205799 100644
  
    // Further controls of each chiplet and fabric port
    bit          drain_hold [LINKS];
-@@ -388,6 +393,11 @@ module d2d_top_tb;
+@@ -395,6 +400,11 @@ module d2d_top_tb;
        b_queue_max[k]     = u_chiplet.stat_b_queue_max;
        strobeless[k]      = u_chiplet.stat_strobeless_beats;
        discarded[k]       = u_chiplet.stat_discarded;
@@ -915,7 +959,7 @@ index 32d1d67..a205799 100644
      end
    end
  
-@@ -606,6 +616,11 @@ module d2d_top_tb;
+@@ -639,6 +649,11 @@ module d2d_top_tb;
      end
      $display("training order: %p, %0d cycles with two links training", train_order, train_overlap);
      $display("cycles: %0d", cycle);
@@ -927,7 +971,7 @@ index 32d1d67..a205799 100644
      if (error_count == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -970,6 +985,48 @@ module d2d_top_tb;
+@@ -1003,6 +1018,48 @@ module d2d_top_tb;
      end
    endtask
  
@@ -976,7 +1020,7 @@ index 32d1d67..a205799 100644
    task automatic run_sequencer();
      logic [31:0] data;
      int          first;
-@@ -1298,6 +1355,7 @@ module d2d_top_tb;
+@@ -1465,6 +1522,7 @@ module d2d_top_tb;
        "apb_reset":      run_apb_reset();
        "core_reset":     run_core_reset();
        "error_counters": run_error_counters();

@@ -30,6 +30,7 @@ module d2d_link_tb;
   logic   rst_n;
   logic   chiplet_rst_n;
   string  test;
+  string  tests [$];
   longint cycle;
   longint cycle_limit;
 
@@ -586,7 +587,7 @@ module d2d_link_tb;
     end
   endtask
 
-  task automatic report();
+  task automatic summary();
     $display("chiplet: %0d payloads sent, %0d received, %0d replays, %0d NAK rewinds, %0d timer rewinds, %0d link losses, %0d clears",
              u_chiplet.stat_tx_new, u_chiplet.stat_rx_payload, u_chiplet.stat_replays, u_chiplet.stat_nak_rewinds,
              u_chiplet.stat_timer_rewinds, u_chiplet.stat_link_loss, u_chiplet.stat_clears);
@@ -598,12 +599,241 @@ module d2d_link_tb;
     $display("error events: %0d %0d %0d %0d %0d %0d %0d %0d", err_count[0], err_count[1], err_count[2],
              err_count[3], err_count[4], err_count[5], err_count[6], err_count[7]);
     $display("cycles: %0d", cycle);
+  endtask
+
+  // A run of several tests has printed each test's summary already
+  task automatic report();
+    if (tests.size() <= 1) begin
+      summary();
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d errors)", error_count);
     end
     $finish;
+  endtask
+
+  // ==========================================================================
+  // Restart between tests
+  // ==========================================================================
+
+  // Each test of a list starts as if alone. The models' values below repeat
+  // their initial blocks, so a setting added to a model belongs here as well.
+
+  function automatic void default_config();
+    cfg_enable         = 1;
+    cfg_retrain        = 0;
+    cfg_far_r_depth    = 8'h20;
+    cfg_far_b_depth    = 8'h20;
+    cfg_replay_timeout = 10'h100;
+  endfunction
+
+  function automatic void clear_bench();
+    cycle            = 0;
+    cycle_limit      = 60000;
+    grant_enable     = 1;
+    train_timeout    = 32'hFFFF_FFFF;
+    train_fails      = 0;
+    grants           = 0;
+    fill_wbeats      = 0;
+    fill_rbeats      = 0;
+    measure_ack      = 0;
+    ack_watch        = 0;
+    watch_clock      = 0;
+    old_acked_at     = -1;
+    next_seen        = 0;
+    ack_clock        = 0;
+    ack_loop_max     = 0;
+    ack_loop_samples = 0;
+    reset_acted      = 0;
+    reset_edges      = 0;
+    tx_training      = 0;
+    tx_was_training  = 0;
+    last_state       = STATE_DISABLED;
+    state_age        = 0;
+    granted_waiting  = 0;
+    fixed_data       = 0;
+    fixed_word       = 16'h0000;
+    arrivals.delete();
+    foreach (err_count[code]) err_count[code] = 0;
+    foreach (entered[code]) entered[code] = 0;
+  endfunction
+
+  task automatic clear_fabric();
+    u_fabric.set_stalls(0);
+    u_fabric.aw_hold         = 0;
+    u_fabric.w_hold          = 0;
+    u_fabric.ar_hold         = 0;
+    u_fabric.r_hold          = 0;
+    u_fabric.b_hold          = 0;
+    u_fabric.latency_min     = 2;
+    u_fabric.latency_max     = 6;
+    u_fabric.reorder         = 0;
+
+    u_fabric.memory.delete();
+    u_fabric.write_bursts.delete();
+    u_fabric.write_responses.delete();
+    u_fabric.read_bursts.delete();
+    u_fabric.cycle           = 0;
+    u_fabric.reset_seen      = 0;
+    u_fabric.reset_samples   = 0;
+    u_fabric.release_samples = 0;
+    u_fabric.read_current    = -1;
+    u_fabric.read_beat       = 0;
+    u_fabric.aw_count        = 0;
+    u_fabric.w_burst_count   = 0;
+    u_fabric.w_beat          = 0;
+    u_fabric.stat_aw         = 0;
+    u_fabric.stat_ar         = 0;
+    u_fabric.stat_w          = 0;
+    u_fabric.stat_b          = 0;
+    u_fabric.stat_r          = 0;
+    u_fabric.aw_waiting      = 0;
+    u_fabric.w_waiting       = 0;
+    u_fabric.ar_waiting      = 0;
+    u_fabric.last_aw         = '0;
+    u_fabric.last_w          = '0;
+    u_fabric.last_ar         = '0;
+  endtask
+
+  task automatic clear_chiplet();
+
+    // Settings
+    u_chiplet.tx_delay          = 3;
+    u_chiplet.rx_delay          = 3;
+    for (int lane = 0; lane < 16; lane++) u_chiplet.lane_skew[lane] = 0;
+    u_chiplet.traffic           = 0;
+    u_chiplet.write_percent     = 100;
+    u_chiplet.read_percent      = 100;
+    u_chiplet.write_len_min     = 15;
+    u_chiplet.write_len_max     = 15;
+    u_chiplet.read_len_min      = 15;
+    u_chiplet.read_len_max      = 31;
+    u_chiplet.id_count          = 63;
+    u_chiplet.max_writes        = 1000;
+    u_chiplet.max_reads         = 1000;
+    u_chiplet.random_strobes    = 1;
+    u_chiplet.r_depth           = 32;
+    u_chiplet.b_depth           = 32;
+    u_chiplet.r_drain_percent   = 100;
+    u_chiplet.b_drain_percent   = 100;
+    u_chiplet.drain_hold        = 0;
+    u_chiplet.replay_timeout    = 300;
+    u_chiplet.mute              = 0;
+    u_chiplet.hold_training     = 0;
+    u_chiplet.hold_requests     = 0;
+    u_chiplet.start_training    = 0;
+    u_chiplet.ack_hold_at       = -1;
+    u_chiplet.ts1_only          = 0;
+    u_chiplet.ts1_muted         = 0;
+    u_chiplet.bad_fill_lane     = -1;
+    u_chiplet.bad_fill_word     = 16'h0000;
+    u_chiplet.drop_marker_lane  = -1;
+    u_chiplet.drop_marker_after = 0;
+    u_chiplet.inject_payload    = 0;
+    u_chiplet.inject_idle       = 0;
+    u_chiplet.inject_nak        = 0;
+    u_chiplet.inject_reserved   = 0;
+    u_chiplet.inject_bad_run    = 0;
+    u_chiplet.inject_rx_payload = 0;
+    u_chiplet.inject_rx_any     = 0;
+    u_chiplet.lost_replay_ack   = -1;
+    u_chiplet.ts1_lane          = 0;
+    u_chiplet.ts1_left          = 0;
+    u_chiplet.inject_wlast      = 0;
+    u_chiplet.inject_overrun    = 0;
+    u_chiplet.forced_flit       = '0;
+    u_chiplet.forced_left       = 0;
+
+    // Statistics
+    u_chiplet.stat_rx_payload       = 0;
+    u_chiplet.stat_tx_acked         = 0;
+    u_chiplet.stat_tx_new           = 0;
+    u_chiplet.stat_replays          = 0;
+    u_chiplet.stat_nak_rewinds      = 0;
+    u_chiplet.stat_timer_rewinds    = 0;
+    u_chiplet.stat_crc_errors       = 0;
+    u_chiplet.stat_ahead            = 0;
+    u_chiplet.stat_duplicates       = 0;
+    u_chiplet.stat_link_loss        = 0;
+    u_chiplet.stat_trained          = 0;
+    u_chiplet.stat_clears           = 0;
+    u_chiplet.stat_epoch_toggles    = 0;
+    u_chiplet.stat_writes_done      = 0;
+    u_chiplet.stat_reads_done       = 0;
+    u_chiplet.stat_init_answers     = 0;
+    u_chiplet.stat_init_requests    = 0;
+    u_chiplet.stat_strobeless_beats = 0;
+    u_chiplet.stat_discarded        = 0;
+    u_chiplet.stat_r_queue_max      = 0;
+    u_chiplet.stat_b_queue_max      = 0;
+    u_chiplet.open_writes           = 0;
+    u_chiplet.open_reads            = 0;
+
+    // Scoreboard
+    u_chiplet.txns.delete();
+    u_chiplet.by_addr.delete();
+    u_chiplet.aw_order.delete();
+    u_chiplet.ar_order.delete();
+    u_chiplet.w_send.delete();
+    u_chiplet.pending_deadline.delete();
+    u_chiplet.fabric_bursts.delete();
+    u_chiplet.fabric_r.delete();
+    u_chiplet.fabric_b.delete();
+    u_chiplet.owed.delete();
+    for (int id = 0; id < 256; id++) begin
+      u_chiplet.write_wait[id].delete();
+      u_chiplet.read_wait[id].delete();
+      u_chiplet.fabric_writes[id].delete();
+      u_chiplet.fabric_reads[id].delete();
+    end
+
+    // Link and PHY path
+    u_chiplet.cycle                      = 0;
+    u_chiplet.generation                 = 0;
+    u_chiplet.state                      = STATE_DISABLED;
+    u_chiplet.in_reset                   = 1;
+    u_chiplet.reset_since_init           = 1;
+    u_chiplet.next_index                 = 1;
+    u_chiplet.tx_pointer                 = 0;
+    u_chiplet.tx_phase                   = 0;
+    u_chiplet.lost_replay_first          = 0;
+    u_chiplet.cleared_since_core_reset   = 1;
+    u_chiplet.rx_pointer                 = 0;
+    for (int i = 0; i < 64; i++) begin
+      u_chiplet.tx_history[i] = '0;
+      u_chiplet.rx_history[i] = '0;
+    end
+    u_chiplet.fabric_in_reset            = 1;
+    u_chiplet.monitor_armed              = 0;
+    u_chiplet.aw_pending                 = 0;
+    u_chiplet.w_pending                  = 0;
+    u_chiplet.ar_pending                 = 0;
+    u_chiplet.aw_rise                    = 0;
+    u_chiplet.w_rise                     = 0;
+    u_chiplet.ar_rise                    = 0;
+    u_chiplet.core_reset_pending_init    = 1;
+    u_chiplet.exchange_seen              = 0;
+    u_chiplet.requested_since_core_reset = 0;
+    u_chiplet.clear_link();
+    u_chiplet.restart_training();
+  endtask
+
+  // All processes draw from one random state in this simulator, so restoring
+  // the state of time 0 repeats the draws of the test run alone.
+  // The models' outputs are left to their own reset, since a write from here
+  // would change the order in which the simulator runs their processes. The
+  // chiplet's PHY path holds 64 flits, so its output is zero after 64 cycles.
+  task automatic restart(string random_start);
+    rst_n         = 0;
+    chiplet_rst_n = 0;
+    wait_cycles(64);
+    default_config();
+    clear_bench();
+    clear_fabric();
+    clear_chiplet();
+    process::self().set_randstate(random_start);
   endtask
 
   // ==========================================================================
@@ -1350,53 +1580,21 @@ module d2d_link_tb;
   // Bench state is set here, apart from the sequence below, because a
   // variable set in a process that then waits may be folded to that value.
   initial begin
-    error_count        = 0;
-    error_limit        = 20;
-    cycle              = 0;
-    cycle_limit        = 60000;
-    grant_enable       = 1;
-    train_timeout      = 32'hFFFF_FFFF;
-    train_fails        = 0;
-    grants             = 0;
-    fill_wbeats        = 0;
-    fill_rbeats        = 0;
-    measure_ack        = 0;
-    ack_watch          = 0;
-    watch_clock        = 0;
-    old_acked_at       = -1;
-    next_seen          = 0;
-    ack_clock          = 0;
-    ack_loop_max       = 0;
-    ack_loop_samples   = 0;
-    reset_acted        = 0;
-    reset_edges        = 0;
-    tx_training        = 0;
-    tx_was_training    = 0;
-    last_state         = STATE_DISABLED;
-    state_age          = 0;
-    granted_waiting    = 0;
-    foreach (err_count[code]) err_count[code] = 0;
-    foreach (entered[code]) entered[code] = 0;
+    error_count = 0;
+    error_limit = 20;
+    clear_bench();
   end
 
-  initial begin
-    rst_n              = 0;
-    chiplet_rst_n      = 0;
-    cfg_enable         = 1;
-    cfg_retrain        = 0;
-    cfg_far_r_depth    = 8'h20;
-    cfg_far_b_depth    = 8'h20;
-    cfg_replay_timeout = 10'h100;
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "crc_errors", "skew_tolerated", "skew_too_large", "credits", "core_reset", "far_reset",
+      "retrain", "link_loss", "ts1_data", "grant_cut": return 1;
+      default: return 0;
+    endcase
+  endfunction
 
-    if ($value$plusargs("error_limit=%d", error_limit)) begin
-      $display("stopping after %0d errors", error_limit);
-    end
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    check_crc_vectors();
-
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload":      run_workload();
       "crc_errors":    run_crc_errors();
       "skew_tolerated": run_skew(0);
@@ -1408,8 +1606,58 @@ module d2d_link_tb;
       "link_loss":     run_link_loss();
       "ts1_data":      run_ts1_data();
       "grant_cut":     run_grant_cut();
-      default:         fail("bench", $sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  initial begin
+    string       random_start;
+    bit          names_known;
+    int unsigned first_error;
+    int          start;
+
+    rst_n         = 0;
+    chiplet_rst_n = 0;
+    default_config();
+
+    if ($value$plusargs("error_limit=%d", error_limit)) begin
+      $display("stopping after %0d errors", error_limit);
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    check_crc_vectors();
+
+    // +test=NAME[,NAME...]
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    names_known = 1;
+    foreach (tests[index]) begin
+      if (!known_test(tests[index])) begin
+        fail("bench", $sformatf("unknown test %s", tests[index]));
+        names_known = 0;
+      end
+    end
+
+    random_start = process::self().get_randstate();
+    for (int index = 0; index < tests.size() && names_known; index++) begin
+      if (index > 0) begin
+        restart(random_start);
+      end
+      if (tests.size() > 1) begin
+        phase($sformatf("test %s", tests[index]));
+      end
+      first_error = error_count;
+      run_test(tests[index]);
+      if (tests.size() > 1) begin
+        summary();
+        $display("test %s: %0d errors", tests[index], error_count - first_error);
+      end
+    end
     report();
   end
 
