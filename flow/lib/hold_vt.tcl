@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_vt.tcl : last hold misses mended by a slower Vt
+# hold_vt.tcl : last hold and setup misses mended by Vt
 # ============================================================================
 #
 # Hold repair adds whole buffers, and on the PHY inputs one more BUFx2 costs
@@ -129,8 +129,67 @@ dict for {pin slack} $hold {
         lappend left $pin
     }
 }
-file delete $::hold_vt_copy $::hold_vt_spef
 puts "hold_vt: $swapped buffers to a slower Vt, [llength $left] register inputs below $hold_margin ps at FF left as they were"
 foreach pin $left {
     puts "hold_vt: left [join $pin /], hold [dict get $hold $pin] ps at FF"
 }
+
+# ----------------------------------------------------------------------------
+# Faster Vt on the last setup misses
+# ----------------------------------------------------------------------------
+#
+# The PHY inputs run through a chain of hold buffers, and a few of them can
+# miss setup at SS by a few ps. A buffer on such a path that drives it alone
+# takes L for R, where the register keeps 4 ps of hold at FF. Each round
+# swaps one buffer a path and times both corners again.
+
+set setup_margin 1
+set hold_guard   4
+for {set round 1} {$round <= 4} {incr round} {
+    write_db $::hold_vt_copy
+    set hold  [register_slacks FF fast $::env(FAST_LIB_FILES) min]
+    set setup [register_slacks SS slow $::env(SLOW_LIB_FILES) max]
+    set swapped 0
+    set left {}
+    dict for {pin slack} $setup {
+        if {$slack >= $setup_margin} {
+            continue
+        }
+        lassign $pin inst_name pin_name
+        set hold_slack [expr {[dict exists $hold $pin] ? [dict get $hold $pin] : -1e9}]
+        set done 0
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        for {set depth 0} {$depth < 8 && !$done && $hold_slack >= $hold_guard && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[llength [$net getITerms]] == 2 && [regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+                $driver swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+                puts [format "setup_vt: round %d, %s %s to L, setup %.2f ps at SS, hold %.2f ps at FF" \
+                    $round [$driver getName] $master $slack $hold_slack]
+                incr swapped
+                set done 1
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {!$done} {
+            lappend left [list $pin $slack $hold_slack]
+        }
+    }
+    puts "setup_vt: round $round, $swapped buffers to a faster Vt, [llength $left] register inputs below $setup_margin ps at SS left"
+    if {$swapped == 0} {
+        foreach entry $left {
+            lassign $entry pin slack hold_slack
+            puts [format "setup_vt: left %s, setup %.2f ps at SS, hold %.2f ps at FF" [join $pin /] $slack $hold_slack]
+        }
+        break
+    }
+}
+file delete $::hold_vt_copy $::hold_vt_spef
