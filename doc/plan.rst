@@ -1051,8 +1051,11 @@ d2d_top_tb     training        chiplets sending TS1 only, zeros in place of
 Mutants drawn by the sign-off command that no run catches are listed here,
 since each still wants a better test. In the partition they are the reset value
 of the packer's R and B turn, which the specification leaves free because it
-orders each channel separately, and a lane's pattern counter stuck below its
-wrap, which changes no lock decision. At the top they are the same R and B
+orders each channel separately, a lane's pattern counter stuck below its
+wrap, which changes no lock decision, and the upper bit of the link
+controller's count of TS1 flits inverted. That count then steps through 2, 1,
+0 and 3 and still declares link loss on the fourth flit of a run, so no input
+tells it from the design. At the top they are the same R and B
 turn, a configuration value that exists only in reset, the W read register
 loading in every cycle, ``link_clear`` outside ACTIVE, and the read-valid
 reset of the core registers.
