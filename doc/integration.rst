@@ -385,35 +385,38 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Release 1.0 is commit ``94efb9e``. Both frozen levels are signed off by
-its ``make signoff`` (run 036), whose figures equal those of run 035, which
-built every stage from an empty build folder. Flat timing and the late
-change are not signed off. The state of each level is summed up in the
-following table, which follows the project's list of pending misses.
+Release 1.1 is commit ``6927ac9``. Both levels were built again at that
+commit with three RTL mends, and their stages, sign-offs and scripts were run
+by target (run 037). Flat timing and the late change are not signed off. The
+late change was started again on the new partition and had not reached
+sign-off when this was written, so its figures are those of release 1.0
+(``94efb9e``, run 036), whose partition carries the three RTL faults. The
+state of each level is summed up in the following table, which follows the
+project's list of pending misses.
 
 =============== ============================================ ====================
 Level           State                                        Run
 =============== ============================================ ====================
-d2d_link        SIGNOFF PASS, setup +2.7 ps at SS, hold      run 036,
-                +1.1 ps at FF                                ``make signoff``
-d2d_top         SIGNOFF PASS, setup +5.5 ps at SS, hold      run 036,
-                +4.0 ps at FF                                ``make signoff``
-both, flat      setup -5.4 ps at SS from the top's PHY       run 036, flat timing
-                inputs into link 7's PHY registers, hold
-                met, port registers -16.4 to +41.1 ps from
-                the top's mean at SS
-d2d_link_eco    SIGNOFF OPEN, setup -60.6 ps at SS, hold     run 036,
-                -8.5 ps at FF, port skew 135 ps on one       ``make signoff``
-                register, utilization 53.35%
-d2d_top_eco     SIGNOFF OPEN, setup +2.7 ps at SS, hold      run 036,
-                +3.9 ps at FF, IR 2.20%; open on the         ``make signoff``
-                changed partition
+d2d_link        SIGNOFF PASS, setup +1.0 ps at SS, hold      run 037
+                +1.0 ps at FF
+d2d_top         SIGNOFF PASS, setup +10.5 ps at SS, hold      run 037
+                +3.3 ps at FF
+both, flat      setup +3.4 ps at SS, hold -7.4 ps at FF      run 037, flat timing
+                from the top's PHY inputs into link 6,
+                port registers -10.5 to +50.8 ps from the
+                top's mean at SS
+d2d_link_eco    SIGNOFF OPEN on release 1.0's partition,     run 036
+                setup -60.6 ps at SS, hold -8.5 ps at FF,
+                port skew 135 ps on one register
+d2d_top_eco     SIGNOFF OPEN on release 1.0, setup +2.7 ps   run 036
+                at SS, hold +3.9 ps at FF, IR 2.20%; open
+                on the changed partition
 both changed,   setup -19.0 ps at SS into the changed W      run 036, flat timing
 flat            slice's output gate, hold -8.5 ps at FF,
                 port registers -7.8 to +52.6 ps at SS
 =============== ============================================ ====================
 
-The changed partition's Liberty views time three nets of the added clock
+On release 1.0 the changed partition's Liberty views timed three nets of the added clock
 gate (``u_axi_manager/u_w_stage3_gate``) without wires, because the flow's
 SPEF names them in a form that the view session does not find. The changed
 top's own figures rest on those views.

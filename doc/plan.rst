@@ -1055,10 +1055,15 @@ orders each channel separately, a lane's pattern counter stuck below its
 wrap, which changes no lock decision, and the upper bit of the link
 controller's count of TS1 flits inverted. That count then steps through 2, 1,
 0 and 3 and still declares link loss on the fourth flit of a run, so no input
-tells it from the design. At the top they are the same R and B
-turn, a configuration value that exists only in reset, the W read register
-loading in every cycle, ``link_clear`` outside ACTIVE, and the read-valid
-reset of the core registers.
+tells it from the design. At the top (run 037) they are the same R and B
+turn, a configuration value that exists only in reset, the W read pending
+flag stuck at 1, ``link_clear`` outside ACTIVE, the top bit of one lane's
+fill count stuck at 0, and the restart of the TS1-flit count outside
+INIT_WAIT, INIT_ANSWER and ACTIVE. The fill count still wants a better test.
+The fill limit is the OR of the lanes that have started, so one lane's count
+matters only when that lane alone has started, which no run of the top
+drives. The restart cannot be caught, because training ends only after eight
+TS2 flits, which restart the count as well.
 
 The workload run of ``d2d_top_tb`` also gives the activity for the power
 analysis. The workload run of ``d2d_link_tb`` measures 1.0 payload flits per
@@ -1069,7 +1074,8 @@ cycle in each direction and an acknowledge loop of 10 cycles.
 
 RTL freeze stands at commit ``5c9cb9c``, after the four-state reset simulation
 found ``axi_wlast`` unknown after reset. From then on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The RTL last changed in
+commit ``d38e636``, for three faults each shown by a failing bench run.
 
 The sign-off is the installed ``signoff`` command, run on each level with its
 configuration (``signoff/d2d_link.toml``, ``signoff/d2d_top.toml``, and

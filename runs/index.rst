@@ -74,7 +74,7 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 034   link, ECO guided route     route, stopped  --         --         --        --       1224  --
 034   link, ECO padding          global, stopped --         --         --        --       --    --
 034   link, ECO even spread      global route    -73.1      --         -13.2     0        --    --
-034   link, ECO spread, 1st route route            -84.0      --         -12.6     0        0     --
+034   link, ECO spread, route 1  route           -84.0      --         -12.6     0        0     --
 034   link, ECO guided 2nd route route and Vt    -52.3      --         -10.2     --       0     --
 034   link, ECO sign-off         sign-off        -60.6      -0.49      -8.5      --       0     53.35% utilization
 035   link, empty build f459ed3  sign-off PASS   +2.7       0          +1.1      0        0     50.9% (7,521 um2)
@@ -90,4 +90,8 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 036   link, ECO, release         sign-off OPEN   -60.6      -0.49      -8.5      --       0     53.35% utilization
 036   top with ECO, release      sign-off OPEN   +2.7       0          +3.9      --       0     87.2% utilization
 036   flat, ECO levels, release  flat timing     -19.0      -0.14      -8.5      --       --    --
+037   link, RTL mends            sign-off FAIL   -3.2       -0.02      +1.0      0        0     51.0% utilization
+037   link, setup Vt step        sign-off PASS   +1.0       0          +1.0      0        0     51.0% utilization
+037   top, RTL mends             sign-off PASS   +10.5      0          +3.3      0        0     87.2% utilization
+037   flat, RTL mends            flat timing     +3.4       0          -7.4      --       --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

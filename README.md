@@ -6,86 +6,77 @@ Borba-D2D is the die-to-die link subsystem of a chiplet-based server processor's
 replay and credit flow control. The top (`d2d_top`) holds the APB register block, the shared training sequencer
 and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
-![The block after routing (run 031): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
+![The block after routing (run 037): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Release 1.0 is commit `94efb9e`. Status: not signed off.** `make signoff` of a clean checkout of the release
-commit ran through in 1 h 26 min with every stage kept by its key (run 036), after run 035 had built every stage
-of both levels and every step of the late change from an empty build folder (commit `f459ed3`, 4 h 12 min). It
-gives SIGNOFF PASS for the partition (27 checks) and for the top (28 checks), with the figures of runs 030 to 034,
-and the project's scripts pass: floorplan and target checks, scan shift through every chain, four-state reset and
-the frozen level's hand-off. Flat timing fails on setup at SS by 5.4 ps (PHY inputs of link 7, where 5% OCV on
-some 630 ps of unshared clock path each way takes about 60 ps) and on the port-register window at SS and TT. The
-late change (SEC-DED on the W queue) is routed at 53.35% utilization and signed off OPEN: setup -60.6 ps at SS
-(`rst_n` into the changed W slice's output clock gate), hold -8.5 ps at FF on eight scan hops, and one port
-register 135 ps late, an added flop that heads scan chain 9. The unchanged top assembles the changed partition and
-meets its own timing (setup +2.7 ps at SS, hold +3.9 ps at FF, IR 2.20%), and is SIGNOFF OPEN only because the
-partition is. The hand-off views of both versions are built by `make handoff` and `make handoff-eco`. Flat timing of the changed levels misses setup by 19.0 ps at SS, hold by 8.5 ps at FF and the port window.
-Every miss stands in `signoff/pending` with its figure, cause and attempts. RTL freeze stands at commit `5c9cb9c`.
+**Release 1.1 is commit `6927ac9`. Status: not signed off.** Both levels were built again from their
+synthesis with three RTL mends (commit `d38e636`: link loss on flits of training words instead of TS1 words on a
+lane, no lane error when alignment stops at a legal skew, TRAIN_FAILS judged at the partition's ports), and their
+stages, sign-offs and scripts were run by target at that commit (run 037). The mends were taken by building both levels
+again rather than as an ECO, so no metal-change script or patch belongs to them. The partition is SIGNOFF PASS (28 checks)
+and the top is SIGNOFF PASS (29 checks). The project's scripts pass: floorplan and target checks, scan shift through every
+chain, four-state reset and the frozen levels' hand-off. Flat timing of the two levels now meets setup (+3.4 ps at
+SS) and fails on hold at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register
+window (50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue)
+was started again on the new partition and had not reached sign-off when this was written. Its last sign-off is
+that of release 1.0 (`94efb9e`, run 036), whose partition carries the three RTL faults. Every miss stands in
+`signoff/pending` with its figure, cause and attempts. The RTL last changed in commit `d38e636`.
 
 ## Targets and results
 
-Figures name the run that made them. Run 035 is `make signoff` of commit `f459ed3` from an empty build folder,
-whose figures for both levels and flat equal those of runs 030, 032 and 034, and run 036 is `make signoff` of the
-release commit `94efb9e`, which gave the same figures. Run 030 rebuilt both levels from a clean checkout with the RTL of `5c9cb9c`;
-its partition is that of runs 027 and 028. Run 031 rebuilt the top's last stage with the repair after routing
-(commit `6a3f716` for the route, `0d802e9` for the Vt step), and run 032 rebuilt it again with the trunk balanced by
-Vt (commit `3315e69`). Timing rests on the
-typical-only SRAM views with a 10% derate, and power and drop on their typical power, so those figures are
-estimates.
+Figures name the run that made them. Run 037 built both levels at commit `6927ac9` by the targets of
+`make signoff`, one after another: the partition's stages and views, its sign-off, the top's stages, its
+sign-off, the scripts, flat timing and the hand-off. Figures of the late change come from release 1.0 (runs 035
+and 036), on the partition from before the RTL mends. Timing rests on the typical-only SRAM views with a 10%
+derate, and power and drop on their typical power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Payload flits per cycle, RX / TX | 1.0 / 1.0 | 1.0 / 1.0 (partition), 1.0 / 1.0 (minimum of eight links) | `d2d_link_tb`, `d2d_top_tb +test=workload` |
 | Acknowledge loop | at most 12 cycles | 10 cycles | `d2d_link_tb +test=workload`, pipeline model |
-| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,862 at `DESKEW_DEPTH` 6 | run 027 |
-| Top's own cells after synthesis | about 13,000 | 13,115 | run 022 |
-| Partition setup at SS / hold at FF | 0 / 0 | +2.7 ps, TNS 0 / +1.1 ps (hold at TT +8.8 ps) | runs 027, 028 and 030, sign-off |
-| Top setup at SS / hold at FF | 0 / 0 | +5.5 ps, TNS 0 / +4.0 ps (hold at TT +5.8 ps, at SS +10.0 ps) | runs 031 (`0d802e9`) and 032 (`3315e69`), sign-off |
-| Flat setup / hold across both levels | 0 / 0 | -5.4 ps at SS, 136 endpoints, TNS -227 ps / +1.3 ps at FF (TT +5.8 ps, SS +10.0 ps) | `make flat-timing`, runs 032 and 034 |
-| Port registers against the top's mean | within 30 ps | -16.4 to +41.1 ps at SS, -14.2 to +32.6 ps at TT, -13.3 to +29.5 ps at FF (per link in run 034) | `make flat-timing`, runs 032 and 034 |
-| Partition port registers against its own mean | within 30 ps | port skew 31.3 ps; PHY inputs -21.4 to -9.3 ps at SS, -11.3 to -1.6 ps at FF | runs 025 and 027, sign-off |
-| Partition utilization | 53% with the late change | 50.9% of a 14,786 um2 core (frozen); 53.35% with the change, routed | runs 030 and 034, sign-off |
+| Partition cells after synthesis | about 25,000, `DESKEW_DEPTH` 3 to 6 | 22,868 at `DESKEW_DEPTH` 6 | run 037 |
+| Top's own cells after synthesis | about 13,000 | 13,147 | run 037 |
+| Partition setup at SS / hold at FF | 0 / 0 | +1.0 ps, TNS 0 / +1.0 ps (hold at TT +9.0 ps, at SS +6.5 ps) | run 037, sign-off |
+| Top setup at SS / hold at FF | 0 / 0 | +10.5 ps, TNS 0 / +3.3 ps (hold at TT +6.9 ps, at SS +21.2 ps) | run 037, sign-off |
+| Flat setup / hold across both levels | 0 / 0 | +3.4 ps at SS / -7.4 ps at FF, 376 endpoints (TT +4.4 ps, SS +8.3 ps) | `make flat-timing`, run 037 |
+| Port registers against the top's mean | within 30 ps | -10.5 to +50.8 ps at SS, -9.0 to +39.5 ps at TT, -10.2 to +33.0 ps at FF | `make flat-timing`, run 037 |
+| Partition port registers against its own mean | within 44.45 ps | port skew 28.4 ps at SS, 21.6 ps at TT, 18.5 ps at FF | run 037, sign-off |
+| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 53.35% with the change on release 1.0's partition (run 035) | sign-off |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
-| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 031 |
+| Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 037 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
-| SLVT share | at most 35% of cells | partition 19.3%, top 14.6% | `make targets-d2d_link`, `targets-d2d_top`, run 030 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.49%, top 1.81% VDD / 2.16% VSS | runs 030 and 031, sign-off |
-| Clock slew at TT | at most 60 ps | partition 31.6 ps, top 45.6 ps | runs 030 and 031, sign-off |
-| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make signoff-scripts`, run 032 |
-| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist | `make reset-check`, run 019 |
+| SLVT share | at most 35% of cells | partition 20.4%, top 14.2% | `make targets-d2d_link`, `targets-d2d_top`, run 037 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.49% VDD / 0.48% VSS, top 1.80% VDD / 2.15% VSS | run 037, sign-off |
+| Clock slew at TT | at most 60 ps | partition 39.3 ps, top 45.8 ps | run 037, sign-off |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make signoff-scripts`, run 037 |
+| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist, for the frozen design and for the late change, codes 6 and 7 included | `make reset-check` and `make reset-check-eco`, run 037 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Late change: partition setup at SS / hold at FF | 0 / 0 | -60.6 ps, 59 endpoints / -8.5 ps, 8 endpoints | `d2d_link_eco` sign-off, run 035 |
-| Late change: partition port registers | within 44.45 ps | 135.0 ps, one added register at the head of scan chain 9 | `d2d_link_eco` sign-off, run 035 |
-| Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% | `d2d_top_eco` sign-off, runs 035 and 036 |
-| Late change: flat setup / hold | 0 / 0 | -19.0 ps at SS, 9 endpoints / -8.5 ps at FF; port registers -7.8 to +52.6 ps at SS | `make flat-timing-eco`, run 035 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL; changed partition SIGNOFF OPEN, changed top SIGNOFF OPEN on its partition, flat FAIL | `make signoff` of `94efb9e` (release 1.0), run 036 |
+| Late change: partition setup at SS / hold at FF | 0 / 0 | -60.6 ps, 59 endpoints / -8.5 ps, 8 endpoints (release 1.0's partition) | `d2d_link_eco` sign-off, run 035 |
+| Late change: partition port registers | within 44.45 ps | 135.0 ps, one added register at the head of scan chain 9 (release 1.0's partition; chain heads are now kept) | `d2d_link_eco` sign-off, run 035 |
+| Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% (release 1.0) | `d2d_top_eco` sign-off, runs 035 and 036 |
+| Late change: flat setup / hold | 0 / 0 | -19.0 ps at SS, 9 endpoints / -8.5 ps at FF; port registers -7.8 to +52.6 ps at SS (release 1.0) | `make flat-timing-eco`, run 035 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); the late change not yet signed off on the new partition | run 037 by target at `6927ac9` |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Flat (runs 032, 034 and 035): setup at SS from the top's PHY inputs into link 7's PHY input registers, -5.4 ps. The input
-  delay refers to a register of the top, and that register's branch and the partition's branch part at the clock
-  port, so the 5% derate acts on about 630 ps of clock path each way, against about 300 ps in the partition's own
-  sign-off. Balancing the trunk took it from -9.2 ps and brought flat hold from -2.7 to +1.3 ps at FF. The
-  port-register window is missed at SS and TT, since the port registers inside each partition span about 53 ps.
-  Both need the partition's PHY input budget or its port-register spread changed, that is, the partition built
-  again and the late change taken again on it.
-- Late change (run 035): setup at SS on `rst_n` into the changed W slice's output clock gate, -60.6 ps, whose
-  path runs from the shared reset inverter in `g_rx_lane[0]` over two repair buffers and read +87.2 ps on the
-  placement's estimate; hold at FF on eight scan hops of the W slice, -8.5 ps; and the port window on
-  `w_stage3_data_q[135]`, which the patch put at the head of scan chain 9, 135 ps after the mean on the added
-  gate's tree. Earlier attempts are a full second route (run 033, -279.1 ps), a guided second route with the
-  decoder spread (run 034) and a fix step that puts each chain's first frozen flop back at its head and repairs
-  setup and hold on the routed database (run 035), whose route of 327 changed nets stopped twice on SI pins
-  without access (DRT-1231) and which was withdrawn. The flow's SPEF of the changed partition names three nets of
-  the added clock gate in a form that the view sessions do not find, so its Liberty views time them without wires. The scan shift check does
-  not run on the changed partition's chains.
-- Release 1.0 (`94efb9e`) is not signed off. No `signoff run --release` has been made, since the changed levels
-  and flat timing do not pass.
+- Flat (run 037): setup is met (+3.4 ps at SS), and hold at FF misses by 7.4 ps on 376 paths from the top's PHY
+  inputs into the PHY input registers of the later links (link 6 worst), whose clock arrives up to 16.6 ps after the
+  top's mean at FF. The port-register window is 50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps,
+  since the port registers inside each partition span about 50 ps and the partitions' mean lies 17 to 29 ps
+  after the top's at SS.
+- Late change: it was started again on run 037's partition, with every scan chain's head kept so that no added
+  flop takes a `scan_in` port, and had not reached sign-off when this was written. On release 1.0's partition
+  (runs 035 and 036) it missed setup at SS on `rst_n` into the changed W slice's output clock gate (-60.6 ps),
+  hold at FF on eight scan hops (-8.5 ps) and the port window on the added flop at the head of scan chain 9
+  (135 ps). The flow's SPEF of the changed partition named three nets of the added clock gate in a form that the
+  view sessions did not find, so its Liberty views timed them without wires. The scan shift check does not run on
+  the changed partition's chains.
+- Release 1.1 (`6927ac9`) is not signed off. No `signoff run --release` has been made, since flat timing and the
+  late change do not pass.
 
 ## Building and testing
 
@@ -101,9 +92,9 @@ case in `tests/cases/`. The function checks of the two levels and the chain of f
 top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest, and
 the top's synthesis and early sign-off run beside them on one thread. Each step's time is written to
 `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
-machine's threads. CI passed in 656 s at the landing of commit `87e962a`, and a dry run of `.ci/run` on a clean clone of commit `775e978` passed in 909 s with `NUM_CORES=6` beside an 8-thread route. Dry runs of `.ci/run` on clean clones passed in
-1,218 s with `NUM_CORES=5` (commit `0d29b4b`) and in 1,278 s with `NUM_CORES=4` beside the flows (commit
-`f049406`), nearly all of it the top's mutants.
+machine's threads. A dry run of `.ci/run` on a clean clone of commit `6927ac9` with an empty home folder passed in 1,591 s with
+`NUM_CORES=4`, beside the top's flow and the late change's routes, nearly all of it the top's mutants. CI passed
+in 849 s at the landing of commit `aa9879a`.
 
 `make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
@@ -148,7 +139,9 @@ if it has not ended within 2 h 30 min. `make signoff NUM_CORES=15` from an empty
 (run 035): the partition's flow 55 min to its views, 38 min of it in detailed routing, the top's flow 1 h 16 min,
 and the late change's steps 2 h 43 min, 49 min in its first route and 40 min in its second. The top's sign-offs
 took 52 to 71 min beside the other steps, the partition's 9 to 14 min. `make signoff` of commit `b8d6038` with
-every level stage kept but the top's last took 1 h 39 min (run 034).
+every level stage kept but the top's last took 1 h 39 min (run 034). In run 037 the partition's stages took
+1 h 20 min to its views beside the bench runs, its last stage and views again 16 min, the top's stages 2 h 2 min
+beside the late change's routes, and the top's sign-off 41 min beside the scripts and flat timing.
 
 Other targets: `make model` runs the two Murphi models (rumur, outside CI, about three minutes); the stages
 `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` of each level; `views-d2d_link` (LEF and Liberty,
