@@ -98,7 +98,7 @@ in 849 s at the landing of commit `aa9879a`.
 
 `make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
-project's own scripts: the floorplan and target checks on the finished databases, `reset-check`, `scan-check` on
+project's own scripts: the floorplan and target checks on the finished databases, `reset-check` and `reset-check-eco`, `scan-check` on
 the final databases, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
 its failing case. Steps that share no files run side by side, with the threads split between them: the top's flow
 beside the partition's sign-off, and the top's sign-off beside the ECO with both ECO sign-offs and the scripts.
