@@ -1041,11 +1041,14 @@ d2d_top_tb     link_stress     small chiplet R and B depths filled exactly,
                                mid-traffic with bursts begun
 d2d_top_tb     training        chiplets sending TS1 only, zeros in place of
                                TS1, a skew of ``DESKEW_DEPTH`` on one link,
-                               bursts of three flits of TS1 words on every
-                               lane without link loss, four and sixteen such
-                               flits with one link loss and retrain each,
-                               four and sixteen TS1 words on one lane with
-                               CRC errors only, a wrong word and a lost marker
+                               each lane of each link in turn the only lane
+                               ``DESKEW_DEPTH`` cycles early, code 4 in every
+                               round and no training ended, bursts of three
+                               flits of TS1 words on every lane without link
+                               loss, four and sixteen such flits with one
+                               link loss and retrain each, four and sixteen
+                               TS1 words on one lane with CRC errors only, a
+                               wrong word and a lost marker
 ============== =============== ===============================================
 
 Mutants drawn by the sign-off command that no run catches are listed here,
@@ -1059,11 +1062,16 @@ tells it from the design. At the top (run 037) they are the same R and B
 turn, a configuration value that exists only in reset, the W read pending
 flag stuck at 1, ``link_clear`` outside ACTIVE, the top bit of one lane's
 fill count stuck at 0, and the restart of the TS1-flit count outside
-INIT_WAIT, INIT_ANSWER and ACTIVE. The fill count still wants a better test.
-The fill limit is the OR of the lanes that have started, so one lane's count
-matters only when that lane alone has started, which no run of the top
-drives. The restart cannot be caught, because training ends only after eight
-TS2 flits, which restart the count as well.
+INIT_WAIT, INIT_ANSWER and ACTIVE. The fill limit is the OR of the lanes that
+have started, so one lane's count matters only when that lane alone has
+started. The early-lane phase of the ``training`` run covers this case. Each
+lane of each link in turn runs ``DESKEW_DEPTH`` cycles ahead of the other
+fifteen, and every round must add to the link's code 4 count without training
+ending. With the top bit of the fill count forced to 0 in lane 5 of link 7,
+and in a second run in lane 0 of link 0, the ``training`` run failed in the
+round in which that lane was early. No mutant run has been made since. The
+restart cannot be caught, because training ends only after eight TS2 flits,
+which restart the count as well.
 
 The workload run of ``d2d_top_tb`` also gives the activity for the power
 analysis. The workload run of ``d2d_link_tb`` measures 1.0 payload flits per

@@ -240,6 +240,7 @@ module d2d_top_tb;
   int          bad_fill_lane [LINKS];
   int          drop_marker [LINKS];
   int          skew_link;
+  int          early_lane [LINKS];
   int unsigned stall_percent [LINKS];
   bit          request_hold [LINKS];
   bit          reorder;
@@ -353,7 +354,10 @@ module d2d_top_tb;
       end
       u_chiplet.bad_fill_lane = bad_fill_lane[k];
       u_chiplet.bad_fill_word = TS2_MARK;
-      u_chiplet.lane_skew[5]  = (skew_link == k) ? DESKEW_DEPTH : 0;
+      for (int lane = 0; lane < 16; lane++) begin
+        u_chiplet.lane_skew[lane] = ((skew_link == k && lane == 5) ||
+                                     (early_lane[k] >= 0 && lane != early_lane[k])) ? DESKEW_DEPTH : 0;
+      end
       if (drop_marker[k] >= 0) begin
         u_chiplet.drop_marker_lane  = drop_marker[k];
         u_chiplet.drop_marker_after = 1;
@@ -1156,6 +1160,8 @@ module d2d_top_tb;
   task automatic run_training();
     logic [31:0] data;
     int unsigned starts_before [LINKS];
+    int unsigned errors_before [LINKS];
+    int unsigned ends_before [LINKS];
     power_up();
     max_open = 16;
     set_traffic(1);
@@ -1204,6 +1210,39 @@ module d2d_top_tb;
     skew_link = -1;
     wait_links(8'hFF, 8000);
     apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
+
+    // One early lane per link, the other fifteen DESKEW_DEPTH cycles late
+    // A link's early lane changes only just after its grant has ended, so
+    // that every grant trains against one lane pattern. A grant of 80 cycles
+    // covers lock and two failed attempts, the second of which is counted,
+    // and still outlasts the count read that follows each grant.
+    phase("one early lane on every link");
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_0050);
+    foreach (early_lane[k]) early_lane[k] = k;
+    apb_write(REG_RETRAIN, 32'h0000_00FF);
+    for (int round = 0; round <= 16; round++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        int unsigned grants;
+        grants = train_cuts[k] + train_ends[k];
+        `WAIT_FOR(train_cuts[k] + train_ends[k] != grants, 2000, $sformatf("end of a grant to link %0d", k))
+        apb_read(link_reg(k, ERR_COUNT0 + 12'(4 * ERR_LANE)), data);
+        if (round > 0) begin
+          if (data <= errors_before[k]) begin
+            fail("bench", $sformatf("link %0d, early lane %0d, round %0d: ERR_COUNT4 stays at %0d",
+                                    k, early_lane[k], round - 1, data));
+          end
+          if (train_ends[k] != ends_before[k]) begin
+            fail("bench", $sformatf("link %0d, early lane %0d, round %0d: training ended",
+                                    k, early_lane[k], round - 1));
+          end
+        end
+        errors_before[k] = data;
+        ends_before[k]   = train_ends[k];
+        early_lane[k]    = (round < 16) ? (round + k) % 16 : -1;
+      end
+    end
+    apb_write(REG_TRAIN_TIMEOUT, 32'h0000_1000);
+    wait_links(8'hFF, 8000);
 
     // Bursts of three TS1 flits on every lane: no link loss
     // The bursts start five cycles apart, so that at least one flit of the
@@ -1439,6 +1478,7 @@ module d2d_top_tb;
       inject_bad_run[k] = 0;
       stall_percent[k]  = 0;
       request_hold[k]   = 0;
+      early_lane[k]     = -1;
     end
   end
 
