@@ -1058,20 +1058,20 @@ orders each channel separately, a lane's pattern counter stuck below its
 wrap, which changes no lock decision, and the upper bit of the link
 controller's count of TS1 flits inverted. That count then steps through 2, 1,
 0 and 3 and still declares link loss on the fourth flit of a run, so no input
-tells it from the design. At the top (run 037) they are the same R and B
+tells it from the design. At the top (run 038) they are the same R and B
 turn, a configuration value that exists only in reset, the W read pending
-flag stuck at 1, ``link_clear`` outside ACTIVE, the top bit of one lane's
-fill count stuck at 0, and the restart of the TS1-flit count outside
-INIT_WAIT, INIT_ANSWER and ACTIVE. The fill limit is the OR of the lanes that
-have started, so one lane's count matters only when that lane alone has
-started. The early-lane phase of the ``training`` run covers this case. Each
-lane of each link in turn runs ``DESKEW_DEPTH`` cycles ahead of the other
-fifteen, and every round must add to the link's code 4 count without training
-ending. With the top bit of the fill count forced to 0 in lane 5 of link 7,
-and in a second run in lane 0 of link 0, the ``training`` run failed in the
-round in which that lane was early. No mutant run has been made since. The
-restart cannot be caught, because training ends only after eight TS2 flits,
-which restart the count as well.
+flag stuck at 1, ``link_clear`` outside ACTIVE, and the restart of the
+TS1-flit count outside INIT_WAIT, INIT_ANSWER and ACTIVE. The restart cannot
+be caught, because training ends only after eight TS2 flits, which restart the
+count as well.
+
+The fill limit of the deskew is the OR of the lanes that have started, so one
+lane's own fill count matters only when that lane alone has started. The
+early-lane phase of the ``training`` run drives this case. Each lane of each
+link in turn runs ``DESKEW_DEPTH`` cycles ahead of the other fifteen, and
+every round must add to the link's code 4 count without training ending. The
+top bit of one lane's fill count stuck at 0 survived run 037 and is caught by
+this phase in run 038.
 
 The workload run of ``d2d_top_tb`` also gives the activity for the power
 analysis. The workload run of ``d2d_link_tb`` measures 1.0 payload flits per
