@@ -104,11 +104,10 @@ eco-splice:
 # the ECO's results. Each step from the netlist's database on is kept while
 # its key (the content of the files it reads, the tools and its thread
 # count) matches the one stored with its results, and a kept step's
-# results are touched so that the steps after it see them as new. The
-# patch and the first route run at 8 threads and the rest at 14, the
-# counts of the runs that made the ECO database, since routes repeat
-# exactly only at a fixed count.
-ECO_FIRST_CORES ?= 8
+# results are touched so that the steps after it see them as new. Every
+# step runs at 14 threads, the count of the run that made the ECO
+# database, since routes repeat exactly only at a fixed count.
+ECO_FIRST_CORES ?= 14
 ECO_CORES       ?= 14
 ECO_KEYS         = $(ECO_DIR)/keys
 ECO_FIRST_FLOW   = $(call ORFS_AT,$(ECO_FIRST_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/d2d_link/config.mk \
@@ -243,11 +242,23 @@ ECO_VT_RUN    = ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_
 $(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_rerouted.def flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
 	$(call eco_step,vt,$(ECO_CORES),$(ECO_VT_INPUTS),$@,ECO_VT_RUN)
 
-ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_SDC) flow/lib/finish_routed.tcl
-ECO_FINISH_RUN    = FINISH_ODB=$(CURDIR)/$(ECO_RESULTS)/6_repaired_routed.odb FINISH_SDC=$(CURDIR)/$(ECO_SDC) \
+# The last misses are mended on the second route's wires: added registers
+# that miss setup are clocked later, failing paths take SLVT, and scan hops
+# that miss hold get buffers. Only the changed nets are routed again.
+ECO_FIX_DEPS   = flow/d2d_link/eco_fix.tcl flow/lib/extracted.tcl flow/lib/clock.tcl constraints/d2d_link.sdc
+ECO_FIX_INPUTS = $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_FROZEN)/6_final.odb $(ECO_FIX_DEPS)
+ECO_FIX_RUN    = ECO_FIX_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_repaired_routed.odb ECO_FIX_SDC=$(CURDIR)/constraints/d2d_link.sdc \
+                 ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+                     $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix run
+
+$(ECO_RESULTS)/6_eco_fixed.odb: $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_FIX_DEPS)
+	$(call eco_step,fix,$(ECO_CORES),$(ECO_FIX_INPUTS),$@,ECO_FIX_RUN)
+
+ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_eco_fixed.odb $(ECO_SDC) flow/lib/finish_routed.tcl
+ECO_FINISH_RUN    = FINISH_ODB=$(CURDIR)/$(ECO_RESULTS)/6_eco_fixed.odb FINISH_SDC=$(CURDIR)/$(ECO_SDC) \
                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_repaired_routed.odb flow/lib/finish_routed.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_fixed.odb flow/lib/finish_routed.tcl
 	$(call eco_step,finish,$(ECO_CORES),$(ECO_FINISH_INPUTS),$@,ECO_FINISH_RUN)
 
 # The flow's own final report and stream, then the views, one corner a

@@ -4,7 +4,7 @@
 #
 # The new synthesis ("new") is compared with the routed database that is
 # patched ("routed", the session's block). Every net gets a signature, its
-# value under a few thousand random assignments of the ports, register
+# value under 65,536 random assignments of the ports, register
 # outputs and macro outputs, which the netlists share by name. Registers
 # keep their names, gates and nets do not, so a net of the new netlist is
 # found in the routed database by its signature, and where none matches,
@@ -12,9 +12,9 @@
 # gates of unchanged modules may keep their place.
 
 namespace eval eco {
-    variable width 8192
-    variable mask [expr {(1 << 8192) - 1}]
-    variable rare 16
+    variable width 65536
+    variable mask [expr {(1 << 65536) - 1}]
+    variable rare 128
 
     array set values {}
     array set gates {}
@@ -154,11 +154,11 @@ proc eco::leaf {name} {
 proc eco::value {key} {
     variable values
     if {![info exists values($key)]} {
-        set value 0
+        set words {}
         for {set bit 0} {$bit < $::eco::width} {incr bit 32} {
-            set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+            append words [format %08x [expr {int(rand() * 4294967296.0)}]]
         }
-        set values($key) $value
+        set values($key) [expr {"0x$words" + 0}]
     }
     return $values($key)
 }
@@ -323,6 +323,11 @@ proc eco::state_stem {name} {
     return [regsub {_q((\\\[[0-9]+\\\])?)$} $stem {\1}]
 }
 
+proc eco::has_state {block name} {
+    set inst [$block findInst $name]
+    return [expr {$inst ne "NULL" && [is_state $inst]}]
+}
+
 # Registers of the new netlist without a namesake in the routed database
 # take a register of it that the new netlist lacks, with the same inputs (a
 # renamed register), or else with the same clock and a name that differs
@@ -335,15 +340,18 @@ proc eco::match_registers {} {
     variable aliases
     set block [ord::get_db_block]
 
+    # Synthesis numbers the registers that it leaves unnamed, so a register
+    # of one netlist can share its name with a gate of the other. Only a
+    # register is a register's namesake.
     set fresh {}
     set gone [dict create]
     foreach inst [$new_block getInsts] {
-        if {[is_state $inst] && [$block findInst [$inst getName]] eq "NULL"} {
+        if {[is_state $inst] && ![has_state $block [$inst getName]]} {
             lappend fresh $inst
         }
     }
     foreach inst [$block getInsts] {
-        if {[is_state $inst] && [$new_block findInst [$inst getName]] eq "NULL"} {
+        if {[is_state $inst] && ![has_state $new_block [$inst getName]]} {
             dict set gone [$inst getName] $inst
         }
     }
@@ -390,7 +398,7 @@ proc eco::match_registers {} {
 
         set found 0
         foreach {name new_name} $renames {
-            if {[dict exists $gone $name]} {
+            if {[dict exists $gone $name] && [$block findInst $new_name] eq "NULL"} {
                 [$block findInst $name] rename $new_name
                 set aliases(old,$name) $new_name
                 dict unset gone $name
@@ -398,7 +406,7 @@ proc eco::match_registers {} {
             }
         }
         set fresh [lmap inst $fresh {
-            if {[$block findInst [$inst getName]] ne "NULL"} {
+            if {[has_state $block [$inst getName]]} {
                 continue
             }
             set inst
@@ -1077,7 +1085,11 @@ proc eco::read_chains {path} {
             if {[info exists aliases(old,$name)]} {
                 set name $aliases(old,$name)
             }
-            dict lappend lists $current $name
+
+            # A removed register has already left its chain
+            if {[has_state [ord::get_db_block] $name]} {
+                dict lappend lists $current $name
+            }
         }
     }
     close $channel
