@@ -251,6 +251,12 @@ dict for {name pins} [net_connections $block] {
 }
 note "fix: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fix.rpt
+if {$rerouted == 0} {
+    write_db $::env(RESULTS_DIR)/6_eco_fixed.odb
+    file delete $copy $spef
+    close $report
+    return
+}
 
 # The router can stop with DRT-1231 on a pin beside the changes. That
 # pin's net loses its wires too, and routing starts again.

@@ -54,14 +54,49 @@ remove_fillers
 # and setup into the W stage. The added registers' clock nets get delay
 # buffers in series, as the frozen port registers did, until each net's
 # added registers are within the tolerance of the mean at every corner.
-set leaves {}
-foreach inst [$block getInsts] {
+#
+# A net that also clocks kept registers is left alone, since its added
+# registers arrive with their frozen neighbours. The patch renames the W
+# word registers, which keep their places, and on run 037's partition the
+# delays put them 40 ps later on the W read tree, which cost the decoder
+# 40 ps of setup and the scan hops into them their hold (run 038).
+set kept_places [dict create]
+foreach inst [$frozen_block getInsts] {
     set master [[$inst getMaster] getName]
-    if {([string match DFF* $master] || [string match SDF* $master]) && ![is_frozen $inst]} {
-        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [sta::find_pin [$inst getName]/CLK]
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+        dict set kept_places [list $master {*}[$inst getLocation]] 1
     }
 }
-note "clock: [dict size $leaves] clock nets of added registers"
+proc is_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match DFF* $master] || [string match SDF* $master]}]
+}
+proc is_kept_register {inst} {
+    return [expr {[is_frozen $inst]
+        || [dict exists $::kept_places [list [[$inst getMaster] getName] {*}[$inst getLocation]]]}]
+}
+
+set leaves {}
+set shared {}
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [is_kept_register $inst]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set siblings 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [is_kept_register [$iterm getInst]]} {
+            set siblings 1
+            break
+        }
+    }
+    if {$siblings} {
+        dict set shared [$net getName] 1
+        continue
+    }
+    dict lappend leaves [$net getName] [sta::find_pin [$inst getName]/CLK]
+}
+note "clock: [dict size $leaves] clock nets of added registers alone, [dict size $shared] shared with kept registers"
 
 set tolerance 10.0
 set delays 0
