@@ -131,49 +131,6 @@ foreach endpoint [setup_endpoints $setup_margin] {
 note "clock: $delays delay buffers on added registers"
 
 # ----------------------------------------------------------------------------
-# Setup by Vt
-# ----------------------------------------------------------------------------
-
-# As in the Vt step, the data cells of each failing path take SLVT, nearest
-# the endpoint first and the added cells before the frozen ones. A frozen
-# cell keeps its place and footprint.
-set db [ord::get_db]
-set swapped 0
-foreach endpoint [setup_endpoints $setup_margin] {
-    set path [find_timing_paths -path_delay max -to $endpoint]
-    set added {}
-    set kept {}
-    foreach point [lreverse [get_property $path points]] {
-        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-        if {$inst eq "NULL" || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $kept $inst] >= 0} {
-            continue
-        }
-        if {[is_frozen $inst]} {
-            lappend kept $inst
-        } else {
-            lappend added $inst
-        }
-    }
-    foreach inst [concat $added $kept] {
-        if {[get_property $endpoint slack_max] >= $setup_margin} {
-            break
-        }
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] && ![string match DFF* $base] \
-                && ![string match SDF* $base] && ![string match ICG* $base]} {
-            set faster [$db findMaster ${base}_ASAP7_75t_SL]
-            if {$faster ne "NULL"} {
-                $inst swapMaster $faster
-                incr swapped
-            }
-        }
-    }
-}
-note "vt: $swapped cells to SLVT"
-report_figures swapped
-report_checks -path_delay max -digits 1
-
-# ----------------------------------------------------------------------------
 # Hold on scan inputs
 # ----------------------------------------------------------------------------
 
@@ -251,59 +208,101 @@ dict for {name pins} [net_connections $block] {
 }
 note "fix: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fix.rpt
-if {$rerouted == 0} {
-    write_db $::env(RESULTS_DIR)/6_eco_fixed.odb
-    file delete $copy $spef
-    close $report
-    return
+
+if {$rerouted > 0} {
+    # The router can stop with DRT-1231 on a pin beside the changes. That
+    # pin's net loses its wires too, and routing starts again.
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_fix_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+            break
+        }
+        set stranded {}
+        foreach line [split $route_log \n] {
+            if {![string match "*DRT-1231*" $line]} {
+                continue
+            }
+            foreach word [split $line] {
+                set iterm [$block findITerm [string trim $word {.,;:()'"`}]]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    dict set stranded [[$iterm getNet] getName] 1
+                }
+            }
+        }
+        if {[dict size $stranded] == 0 || $attempt == 3} {
+            error $message
+        }
+        foreach name [dict keys $stranded] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        note "fix: DRT-1231, [dict size $stranded] more nets routed again"
+    }
+    set violations [drt::detailed_route_num_drvs]
+    note "fix: $violations violations after detailed routing"
+    if {![design_is_routed -verbose]} {
+        error "the fix left unrouted nets"
+    }
+    if {$violations > 0} {
+        error "the fix left $violations violations"
+    }
+
+    read_extracted_parasitics $copy $spef
+    report_figures routed
 }
 
-# The router can stop with DRT-1231 on a pin beside the changes. That
-# pin's net loses its wires too, and routing starts again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_fix_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-        break
-    }
-    set stranded {}
-    foreach line [split $route_log \n] {
-        if {![string match "*DRT-1231*" $line]} {
+# ----------------------------------------------------------------------------
+# Setup by Vt
+# ----------------------------------------------------------------------------
+
+# As in the Vt step, the data cells of each failing path take SLVT, nearest
+# the endpoint first and the added cells before the frozen ones. A frozen
+# cell keeps its place and footprint. The swaps come after the route, since
+# the detailed router takes a cell of another Vt for a changed one and
+# reroutes around it: 103 swaps ahead of a route of 9 nets gave 702
+# violations (run 038).
+set db [ord::get_db]
+set swapped 0
+foreach endpoint [setup_endpoints $setup_margin] {
+    set path [find_timing_paths -path_delay max -to $endpoint]
+    set added {}
+    set kept {}
+    foreach point [lreverse [get_property $path points]] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst eq "NULL" || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $kept $inst] >= 0} {
             continue
         }
-        foreach word [split $line] {
-            set iterm [$block findITerm [string trim $word {.,;:()'"`}]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set stranded [[$iterm getNet] getName] 1
+        if {[is_frozen $inst]} {
+            lappend kept $inst
+        } else {
+            lappend added $inst
+        }
+    }
+    foreach inst [concat $added $kept] {
+        if {[get_property $endpoint slack_max] >= $setup_margin} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] && ![string match DFF* $base] \
+                && ![string match SDF* $base] && ![string match ICG* $base]} {
+            set faster [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$faster ne "NULL"} {
+                $inst swapMaster $faster
+                incr swapped
             }
         }
     }
-    if {[dict size $stranded] == 0 || $attempt == 3} {
-        error $message
-    }
-    foreach name [dict keys $stranded] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    note "fix: DRT-1231, [dict size $stranded] more nets routed again"
 }
-set violations [drt::detailed_route_num_drvs]
-note "fix: $violations violations after detailed routing"
-if {![design_is_routed -verbose]} {
-    error "the fix left unrouted nets"
-}
-if {$violations > 0} {
-    error "the fix left $violations violations"
-}
+note "vt: $swapped cells to SLVT"
+report_figures swapped
 
-read_extracted_parasitics $copy $spef
-report_figures routed
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
 write_db $::env(RESULTS_DIR)/6_eco_fixed.odb
