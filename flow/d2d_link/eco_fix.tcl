@@ -264,10 +264,8 @@ if {$rerouted > 0} {
 
 # As in the Vt step, the data cells of each failing path take SLVT, nearest
 # the endpoint first and the added cells before the frozen ones. A frozen
-# cell keeps its place and footprint. The swaps come after the route, since
-# the detailed router takes a cell of another Vt for a changed one and
-# reroutes around it: 103 swaps ahead of a route of 9 nets gave 702
-# violations (run 038).
+# cell keeps its place and footprint. A swap needs no routing, so the swaps
+# are chosen on the extracted wires of the route above.
 set db [ord::get_db]
 set swapped 0
 foreach endpoint [setup_endpoints $setup_margin] {

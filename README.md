@@ -113,13 +113,17 @@ route of the top along its own global route, and last a setup repair by Vt alone
 partition trunk's shared chains take another Vt, in the counts that bring the eight partition clock pins closest
 together at SS and FF. The ECO script patches and places the late change on the routed partition with every frozen
 cell held, spreads the decoder and the added stage evenly over the kept area, and routes the partition in full
-(`flow/lib/route_full.tcl`). `flow/d2d_link/eco_repair.tcl` then
-reads that route's extracted wires, delays the added registers' clock nets to the mean, and repairs slew, setup
-and hold with frozen cells kept in place. The repaired partition is then routed again along the first route's
+(`flow/lib/route_full.tcl`). The patch finds each net of the new netlist in the routed database by its value under
+65,536 random assignments of the registers and ports, and copies the gates of those that it does not find; a
+register's namesake is a register only. `flow/d2d_link/eco_repair.tcl` then
+reads that route's extracted wires, delays to the mean the added registers whose clock nets clock no kept register,
+and repairs slew, setup and hold with frozen cells kept in place. The repaired partition is then routed again along the first route's
 guides (`flow/lib/route_guided.tcl`): only the changed nets get a new global route, every wire is dropped, and the
-detailed router follows the kept guides, so that the frozen nets take about the paths that they had. Last,
+detailed router follows the kept guides, so that the frozen nets take about the paths that they had. Then
 `flow/d2d_link/eco_vt.tcl` mends setup by Vt, on the added cells first and then on frozen cells, whose places and
-footprints stay.
+footprints stay. Last, `flow/d2d_link/eco_fix.tcl` times the mode's own constraints on the second route's wires,
+clocks later an added register that still misses setup, takes SLVT on failing paths, buffers scan hops that miss
+hold, and routes only the nets that it changed.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
@@ -129,8 +133,8 @@ is built again with every stage after it. The partition's views are kept by the 
 include the partition's views, routed database and GDS, a GDS being keyed without its write dates. A stage whose
 key holds is not handed to the flow at all. With an empty `build/` every stage is built. The ECO's steps
 (`eco/eco.mk`) are kept the same way, each by a key of the files it reads: the patched synthesis with its splice,
-the patch, the first route, the repair, the second route, the Vt step, the fill, the final report and the views. Its placement and
-first route run at 8 threads and the rest at 14, the counts of the runs that made the ECO database, and the
+the patch, the first route, the repair, the second route, the Vt step, the fix step, the fill, the final report and the views. Every
+step runs at 14 threads, the count of the run that made the ECO database, and the
 patch's key holds the frozen database and the sign-off version in place of sign-off's parasitics, whose file
 carries the date of each run. Each ECO step takes a lock, so that a second checkout on the same `build/` waits for
 it, and a step that failed keeps a failed key and fails again at once on the same inputs, since the routes take
