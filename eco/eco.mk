@@ -242,23 +242,11 @@ ECO_VT_RUN    = ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_
 $(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_rerouted.def flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
 	$(call eco_step,vt,$(ECO_CORES),$(ECO_VT_INPUTS),$@,ECO_VT_RUN)
 
-# The last misses are mended on the second route's wires: added registers
-# that miss setup are clocked later, failing paths take SLVT, and scan hops
-# that miss hold get buffers. Only the changed nets are routed again.
-ECO_FIX_DEPS   = flow/d2d_link/eco_fix.tcl flow/lib/extracted.tcl flow/lib/clock.tcl constraints/d2d_link.sdc
-ECO_FIX_INPUTS = $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_FROZEN)/6_final.odb $(ECO_FIX_DEPS)
-ECO_FIX_RUN    = ECO_FIX_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_repaired_routed.odb ECO_FIX_SDC=$(CURDIR)/constraints/d2d_link.sdc \
-                 ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
-                     $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix run
-
-$(ECO_RESULTS)/6_eco_fixed.odb: $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_FIX_DEPS)
-	$(call eco_step,fix,$(ECO_CORES),$(ECO_FIX_INPUTS),$@,ECO_FIX_RUN)
-
-ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_eco_fixed.odb $(ECO_SDC) flow/lib/finish_routed.tcl
-ECO_FINISH_RUN    = FINISH_ODB=$(CURDIR)/$(ECO_RESULTS)/6_eco_fixed.odb FINISH_SDC=$(CURDIR)/$(ECO_SDC) \
+ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_SDC) flow/lib/finish_routed.tcl
+ECO_FINISH_RUN    = FINISH_ODB=$(CURDIR)/$(ECO_RESULTS)/6_repaired_routed.odb FINISH_SDC=$(CURDIR)/$(ECO_SDC) \
                         $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lib/finish_routed.tcl RUN_LOG_NAME_STEM=6_eco_finish run
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_fixed.odb flow/lib/finish_routed.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_repaired_routed.odb flow/lib/finish_routed.tcl
 	$(call eco_step,finish,$(ECO_CORES),$(ECO_FINISH_INPUTS),$@,ECO_FINISH_RUN)
 
 # The flow's own final report and stream, then the views, one corner a

@@ -119,11 +119,9 @@ register's namesake is a register only. `flow/d2d_link/eco_repair.tcl` then
 reads that route's extracted wires, delays to the mean the added registers whose clock nets clock no kept register,
 and repairs slew, setup and hold with frozen cells kept in place. The repaired partition is then routed again along the first route's
 guides (`flow/lib/route_guided.tcl`): only the changed nets get a new global route, every wire is dropped, and the
-detailed router follows the kept guides, so that the frozen nets take about the paths that they had. Then
+detailed router follows the kept guides, so that the frozen nets take about the paths that they had. Last,
 `flow/d2d_link/eco_vt.tcl` mends setup by Vt, on the added cells first and then on frozen cells, whose places and
-footprints stay. Last, `flow/d2d_link/eco_fix.tcl` times the mode's own constraints on the second route's wires,
-clocks later an added register that still misses setup, takes SLVT on failing paths, buffers scan hops that miss
-hold, and routes only the nets that it changed.
+footprints stay.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
@@ -133,7 +131,7 @@ is built again with every stage after it. The partition's views are kept by the 
 include the partition's views, routed database and GDS, a GDS being keyed without its write dates. A stage whose
 key holds is not handed to the flow at all. With an empty `build/` every stage is built. The ECO's steps
 (`eco/eco.mk`) are kept the same way, each by a key of the files it reads: the patched synthesis with its splice,
-the patch, the first route, the repair, the second route, the Vt step, the fix step, the fill, the final report and the views. Every
+the patch, the first route, the repair, the second route, the Vt step, the fill, the final report and the views. Every
 step runs at 14 threads, the count of the run that made the ECO database, and the
 patch's key holds the frozen database and the sign-off version in place of sign-off's parasitics, whose file
 carries the date of each run. Each ECO step takes a lock, so that a second checkout on the same `build/` waits for
