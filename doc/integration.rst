@@ -385,11 +385,12 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Release 1.1 is commit ``6927ac9``. Both levels were built again at that
-commit with three RTL mends, and their stages, sign-offs and scripts were run
-by target (run 037). Flat timing and the late change are not signed off. The
-late change was started again on the new partition and had not reached
-sign-off when this was written, so its figures are those of release 1.0
+Release 1.2 is commit ``3e6ae58``. Both levels were built again at commit
+``6927ac9`` with three RTL mends, and their stages, sign-offs and scripts
+were run by target (run 037). The late change was taken again on the new
+partition at ``3e6ae58`` (run 038). Flat timing and the late change are not
+signed off. The changed top and flat timing of the changed levels were not
+run on run 038's partition, so their figures are those of release 1.0
 (``94efb9e``, run 036), whose partition carries the three RTL faults. The
 state of each level is summed up in the following table, which follows the
 project's list of pending misses.
@@ -405,9 +406,9 @@ both, flat      setup +3.4 ps at SS, hold -7.4 ps at FF      run 037, flat timin
                 from the top's PHY inputs into link 6,
                 port registers -10.5 to +50.8 ps from the
                 top's mean at SS
-d2d_link_eco    SIGNOFF OPEN on release 1.0's partition,     run 036
-                setup -60.6 ps at SS, hold -8.5 ps at FF,
-                port skew 135 ps on one register
+d2d_link_eco    SIGNOFF OPEN, setup -17.7 ps at SS on 10     run 038
+                endpoints, hold +1.0 ps at FF, port skew
+                31.6 ps
 d2d_top_eco     SIGNOFF OPEN on release 1.0, setup +2.7 ps   run 036
                 at SS, hold +3.9 ps at FF, IR 2.20%; open
                 on the changed partition
@@ -416,7 +417,7 @@ flat            slice's output gate, hold -8.5 ps at FF,
                 port registers -7.8 to +52.6 ps at SS
 =============== ============================================ ====================
 
-On release 1.0 the changed partition's Liberty views timed three nets of the added clock
+The changed partition's Liberty views time three nets of the added clock
 gate (``u_axi_manager/u_w_stage3_gate``) without wires, because the flow's
 SPEF names them in a form that the view session does not find. The changed
 top's own figures rest on those views.

@@ -94,4 +94,9 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 037   link, setup Vt step        sign-off PASS   +1.0       0          +1.0      0        0     51.0% utilization
 037   top, RTL mends             sign-off PASS   +10.5      0          +3.3      0        0     87.2% utilization
 037   flat, RTL mends            flat timing     +3.4       0          -7.4      --       --    --
+038   link, ECO on run 037       sign-off FAIL   -55.8      -0.13      -8.0      --       0     53.06% utilization
+038   link, ECO patch 78a10c5    placement       -34.6      --         -10.2     --       --    --
+038   link, ECO fix step trial   route, stopped  --         --         --        --       577   --
+038   link, ECO repair b2e4e4f   sign-off OPEN   -17.7      -0.05      +1.0      --       0     52.96% utilization
+038   link, ECO fix step 81e7885 route, stopped  --         --         --        --       598   --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -8,25 +8,29 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 037): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Release 1.1 is commit `6927ac9`. Status: not signed off.** Both levels were built again from their
+**Release 1.2 is commit `3e6ae58`. Status: not signed off.** Both levels were built again from their
 synthesis with three RTL mends (commit `d38e636`: link loss on flits of training words instead of TS1 words on a
 lane, no lane error when alignment stops at a legal skew, TRAIN_FAILS judged at the partition's ports), and their
-stages, sign-offs and scripts were run by target at that commit (run 037). The mends were taken by building both levels
+stages, sign-offs and scripts were run by target at commit `6927ac9` (run 037, release 1.1). The mends were taken by building both levels
 again rather than as an ECO, so no metal-change script or patch belongs to them. The partition is SIGNOFF PASS (28 checks)
 and the top is SIGNOFF PASS (29 checks). The project's scripts pass: floorplan and target checks, scan shift through every
-chain, four-state reset and the frozen levels' hand-off. Flat timing of the two levels now meets setup (+3.4 ps at
+chain, four-state reset and the frozen levels' hand-off. Flat timing of the two levels meets setup (+3.4 ps at
 SS) and fails on hold at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register
 window (50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue)
-was started again on the new partition and had not reached sign-off when this was written. Its last sign-off is
-that of release 1.0 (`94efb9e`, run 036), whose partition carries the three RTL faults. Every miss stands in
+was taken again on the new partition at commit `3e6ae58` (run 038), after two faults of the patch that broke
+equivalence were mended. The changed partition passes every check of its sign-off but setup at SS, which misses by
+17.7 ps on 10 endpoints (SIGNOFF OPEN). The changed top and flat timing of the changed levels were not run on it
+when this was written, so their figures are those of release 1.0 (`94efb9e`, run 036). Every miss stands in
 `signoff/pending` with its figure, cause and attempts. The RTL last changed in commit `d38e636`.
 
 ## Targets and results
 
 Figures name the run that made them. Run 037 built both levels at commit `6927ac9` by the targets of
 `make signoff`, one after another: the partition's stages and views, its sign-off, the top's stages, its
-sign-off, the scripts, flat timing and the hand-off. Figures of the late change come from release 1.0 (runs 035
-and 036), on the partition from before the RTL mends. Timing rests on the typical-only SRAM views with a 10%
+sign-off, the scripts, flat timing and the hand-off. Run 038 took the late change again on run 037's
+partition at commit `3e6ae58` by the targets of the ECO chain and signed off the changed partition. Figures
+of the changed top and of flat timing of the changed levels come from release 1.0 (runs 035 and 036), on the
+partition from before the RTL mends. Timing rests on the typical-only SRAM views with a 10%
 derate, and power and drop on their typical power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
@@ -40,7 +44,7 @@ derate, and power and drop on their typical power, so those figures are estimate
 | Flat setup / hold across both levels | 0 / 0 | +3.4 ps at SS / -7.4 ps at FF, 376 endpoints (TT +4.4 ps, SS +8.3 ps) | `make flat-timing`, run 037 |
 | Port registers against the top's mean | within 30 ps | -10.5 to +50.8 ps at SS, -9.0 to +39.5 ps at TT, -10.2 to +33.0 ps at FF | `make flat-timing`, run 037 |
 | Partition port registers against its own mean | within 44.45 ps | port skew 28.4 ps at SS, 21.6 ps at TT, 18.5 ps at FF | run 037, sign-off |
-| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 53.35% with the change on release 1.0's partition (run 035) | sign-off |
+| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 52.96% with the change (run 038) | sign-off |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
 | Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 037 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
@@ -50,14 +54,14 @@ derate, and power and drop on their typical power, so those figures are estimate
 | Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make signoff-scripts`, run 037 |
 | Four-state reset | no control output unknown | none, at both levels and on the partition's netlist, for the frozen design and for the late change, codes 6 and 7 included | `make reset-check` and `make reset-check-eco`, run 037 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 | sign-off, in CI |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 (run 038) | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Late change: partition setup at SS / hold at FF | 0 / 0 | -60.6 ps, 59 endpoints / -8.5 ps, 8 endpoints (release 1.0's partition) | `d2d_link_eco` sign-off, run 035 |
-| Late change: partition port registers | within 44.45 ps | 135.0 ps, one added register at the head of scan chain 9 (release 1.0's partition; chain heads are now kept) | `d2d_link_eco` sign-off, run 035 |
+| Late change: partition setup at SS / hold at FF | 0 / 0 | -17.7 ps, 10 endpoints, TNS -0.05 ns (TT +75.4 ps, FF +114.1 ps) / +1.0 ps (TT +8.8 ps, SS +5.7 ps) | `d2d_link_eco` sign-off, run 038 |
+| Late change: partition port registers | within 44.45 ps | port skew 31.6 ps at SS | `d2d_link_eco` sign-off, run 038 |
 | Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% (release 1.0) | `d2d_top_eco` sign-off, runs 035 and 036 |
 | Late change: flat setup / hold | 0 / 0 | -19.0 ps at SS, 9 endpoints / -8.5 ps at FF; port registers -7.8 to +52.6 ps at SS (release 1.0) | `make flat-timing-eco`, run 035 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); the late change not yet signed off on the new partition | run 037 by target at `6927ac9` |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); changed partition SIGNOFF OPEN on setup (run 038); changed top and changed flat not run on run 038's partition | runs 037 and 038 by target |
 
 ## Open items
 
@@ -68,14 +72,15 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   top's mean at FF. The port-register window is 50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps,
   since the port registers inside each partition span about 50 ps and the partitions' mean lies 17 to 29 ps
   after the top's at SS.
-- Late change: it was started again on run 037's partition, with every scan chain's head kept so that no added
-  flop takes a `scan_in` port, and had not reached sign-off when this was written. On release 1.0's partition
-  (runs 035 and 036) it missed setup at SS on `rst_n` into the changed W slice's output clock gate (-60.6 ps),
-  hold at FF on eight scan hops (-8.5 ps) and the port window on the added flop at the head of scan chain 9
-  (135 ps). The flow's SPEF of the changed partition named three nets of the added clock gate in a form that the
-  view sessions did not find, so its Liberty views timed them without wires. The scan shift check does not run on
-  the changed partition's chains.
-- Release 1.1 (`6927ac9`) is not signed off. No `signoff run --release` has been made, since flat timing and the
+- Late change (run 038): the changed partition misses setup at SS by 17.7 ps on 10 endpoints, the decoder's
+  syndrome into the flags of the added stage (-17.7 and -11.9 ps), whose registers hang on a frozen leaf, and
+  `rst_n` into three frozen clock gates of lane 1 over repair buffers (-3.0 to -3.9 ps). A fix step that clocks the two
+  flags later was tried on the routed database and withdrawn, because its route of the changed nets among the kept
+  wires did not converge. The changed top, flat timing of the changed levels and their hand-off were not run on run
+  038's partition. The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
+  not find (STA-1648), so the flow's repair, Vt step and Liberty views time them without wires; sign-off extracts its
+  own. The scan shift check does not run on the changed partition's chains.
+- Release 1.2 (`3e6ae58`) is not signed off. No `signoff run --release` has been made, since flat timing and the
   late change do not pass.
 
 ## Building and testing
@@ -94,7 +99,7 @@ the top's synthesis and early sign-off run beside them on one thread. Each step'
 `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
 machine's threads. A dry run of `.ci/run` on a clean clone of commit `6927ac9` with an empty home folder passed in 1,591 s with
 `NUM_CORES=4`, beside the top's flow and the late change's routes, nearly all of it the top's mutants. CI passed
-in 849 s at the landing of commit `aa9879a`.
+in 746 s at the landing of commit `c5b8465`.
 
 `make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
