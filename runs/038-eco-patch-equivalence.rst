@@ -117,6 +117,7 @@ the final report and the views. The Vt step took setup from -44.0 to
 
 .. code-block:: text
 
+   SIGNOFF OPEN d2d_link_eco (not signed off): 28 passed; open: slack
    OPEN  slack        setup/func/SS: -0.017672 ns, u_req_queues/w_word_q[66]$_DFF_P_/QN
                       to u_axi_manager/w_stage3_uncorrectable_q$_SDFFE_PN0P_/D;
                       10 of 13315 endpoints miss, by 0.04939 ns in all
@@ -164,7 +165,12 @@ patch, first route, repair         ``b2e4e4f``     setup +5.6 ps at SS in the
 second route, Vt step              ``b2e4e4f``     setup -17.7 ps at SS
 fix step                           ``81e7885``     route stopped at 598
 fill, final report, views          ``3e6ae58``     done
-``signoff-d2d_link_eco``           ``3e6ae58``     OPEN on setup, see 4
+``signoff-d2d_link_eco``           ``3e6ae58``     OPEN on setup, 28 passed,
+                                                   see 4
+``targets-d2d_link_eco``           ``3e6ae58``     pass: 53.0%, SLVT 20.6%,
+                                                   10 chains, longest 632
+``reset-check-eco``,               ``3e6ae58``     pass, and the bad case
+``test-reset-check-eco``                           fails as it must
 ================================== =============== ===========================
 
 6. Not Run

@@ -18,18 +18,18 @@ d2d_link_eco,bench_ack_loop_cycles,10
 d2d_link_eco,bench_rx_flits_per_cycle,1
 d2d_link_eco,bench_tx_flits_per_cycle,1
 d2d_link_eco,bench_w_path_cycles,10
-d2d_link_eco,cell_area_um2,4955.12
+d2d_link_eco,cell_area_um2,4940.49
 d2d_link_eco,core_area_um2,14785.6
 d2d_link_eco,die_area_um2,15327
 d2d_link_eco,excepted_endpoints,0
 d2d_link_eco,exceptions,4
-d2d_link_eco,hold_slack_ns,-0.007952
+d2d_link_eco,hold_slack_ns,0.001018
 d2d_link_eco,period_ns,0.889
-d2d_link_eco,power_mw,87.3535
-d2d_link_eco,setup_slack_ns,-0.055821
+d2d_link_eco,power_mw,87.304
+d2d_link_eco,setup_slack_ns,-0.017672
 d2d_link_eco,synth_cells,24094
-d2d_link_eco,timed_endpoints,27866
-d2d_link_eco,wire_length_um,235175
+d2d_link_eco,timed_endpoints,27858
+d2d_link_eco,wire_length_um,234660
 d2d_top,bench_rx_flits_per_cycle,1
 d2d_top,bench_tx_flits_per_cycle,1
 d2d_top,cell_area_um2,2875.91
