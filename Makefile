@@ -267,6 +267,8 @@ pictures:
 	    doc/images/d2d_link_routed.png
 	convert build/d2d_top/reports/asap7/d2d_top/base/final_all.webp.png -resize 960x -colors 32 -strip \
 	    doc/images/d2d_top_routed.png
+	convert build/eco/d2d_link/reports/asap7/d2d_link/base/final_all.webp.png -resize 400x -colors 32 -strip \
+	    doc/images/d2d_link_eco_routed.png
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation

@@ -140,6 +140,10 @@ utilization                   53.06%           52.96%
 mutants, all / control        --               93.3% / 95.0%
 ============================= ================ ================
 
+.. figure:: ../doc/images/d2d_link_eco_routed.png
+
+   The changed partition after its second route (run 038)
+
 The remaining setup misses are the two flags (-17.7 and -11.9 ps) and
 ``rst_n`` into the enables of three frozen clock gates of lane 1 over
 repair buffers (-3.0 to -3.9 ps). They stand in the pending list.
