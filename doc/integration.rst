@@ -389,11 +389,8 @@ Release 1.2 is commit ``3e6ae58``. Both levels were built again at commit
 ``6927ac9`` with three RTL mends, and their stages, sign-offs and scripts
 were run by target (run 037). The late change was taken again on the new
 partition at ``3e6ae58`` (run 038). Flat timing and the late change are not
-signed off. The changed top and flat timing of the changed levels were not
-run on run 038's partition, so their figures are those of release 1.0
-(``94efb9e``, run 036), whose partition carries the three RTL faults. The
-state of each level is summed up in the following table, which follows the
-project's list of pending misses.
+signed off. The state of each level is summed up in the following table,
+which follows the project's list of pending misses.
 
 =============== ============================================ ====================
 Level           State                                        Run
@@ -409,12 +406,13 @@ both, flat      setup +3.4 ps at SS, hold -7.4 ps at FF      run 037, flat timin
 d2d_link_eco    SIGNOFF OPEN, setup -17.7 ps at SS on 10     run 038
                 endpoints, hold +1.0 ps at FF, port skew
                 31.6 ps
-d2d_top_eco     SIGNOFF OPEN on release 1.0, setup +2.7 ps   run 036
-                at SS, hold +3.9 ps at FF, IR 2.20%; open
-                on the changed partition
-both changed,   setup -19.0 ps at SS into the changed W      run 036, flat timing
-flat            slice's output gate, hold -8.5 ps at FF,
-                port registers -7.8 to +52.6 ps at SS
+d2d_top_eco     SIGNOFF FAIL on routing, 30 shorts against   run 038
+                the changed partition's wider obstruction;
+                setup +10.5 ps at SS, hold +1.2 ps at FF,
+                IR 2.19%; open on the changed partition
+both changed,   setup -15.6 ps at SS into link 4's PHY       run 038, flat timing
+flat            input registers, hold -9.0 ps at FF, port
+                registers -5.1 to +54.0 ps at SS
 =============== ============================================ ====================
 
 The changed partition's Liberty views time three nets of the added clock

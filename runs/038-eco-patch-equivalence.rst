@@ -148,7 +148,47 @@ The remaining setup misses are the two flags (-17.7 and -11.9 ps) and
 ``rst_n`` into the enables of three frozen clock gates of lane 1 over
 repair buffers (-3.0 to -3.9 ps). They stand in the pending list.
 
-5. Steps
+5. Changed Top and Flat Timing
+==============================
+
+The unchanged top, read against the changed partition's abstract and
+stream, meets its own timing: setup +10.5 ps at SS, hold +1.2 ps at FF
+(+6.9 TT, +21.2 SS), port skew 31.7 ps, IR drop 2.19%, and DRC passes on the
+merged GDS. Its routing check fails:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 9 items passed
+         fail rules/Short/M2: 11 ... apb_prdata[27] and inst:g_link[3].u_link at
+         499.179 135.081 um, inst:g_link[1].u_link and net9817 at 245.265 133.875 um ...
+   SIGNOFF FAIL d2d_top_eco (not signed off): 28 passed; failed: routing; open: levels
+
+The changed partition's abstract obstruction on every layer reaches x =
+116.303 um against 115.884 um in the frozen one, because the change's full
+routes used the strip between them. Links 1 and 3 stand at x = 129.072 and
+382.992 um, so the obstruction now ends at 245.375 and 499.295 um, where
+the top's wires pass the partitions' north-east corners. The fix is to keep
+the change's routes inside the frozen obstruction, which needs both routes
+run again.
+
+Flat timing of the changed levels:
+
+.. code-block:: text
+
+   FLAT setup_wns_ns func SS -0.0156
+   FLAT setup_failing_endpoints func SS 16
+   FLAT hold_wns_ns func FF -0.0090
+   FLAT hold_failing_endpoints func FF 503
+   FLAT port_window_ps func SS 61.5
+   FLAT port_window_ps func TT 46.4
+   FLAT port_window_ps func FF 38.6
+
+The setup misses run from the top's PHY inputs into link 4's PHY input
+registers and the hold misses into the later links' (link 6 worst), as in
+the frozen levels. The changed partition's port registers stand about 7 ps
+later against the top's mean than the frozen partition's.
+
+6. Steps
 ========
 
 The steps of run 038 are given in the following table.
@@ -175,12 +215,14 @@ fill, final report, views          ``3e6ae58``     done
                                                    10 chains, longest 632
 ``reset-check-eco``,               ``3e6ae58``     pass, and the bad case
 ``test-reset-check-eco``                           fails as it must
+``eco-d2d_top``,                   ``3e6ae58``     FAIL on routing, see 5
+``signoff-d2d_top_eco``
+``flat-timing-eco``                ``3e6ae58``     FAIL, see 5
 ================================== =============== ===========================
 
-6. Not Run
+7. Not Run
 ==========
 
-The changed top's sign-off, flat timing of the changed levels and their
-hand-off did not run on run 038's partition before this record was written.
-``make signoff`` itself did not run, and no ``signoff run --release`` was
-made.
+``handoff-eco`` was started on run 038's databases and had not ended when
+this record was written. ``make signoff`` itself did not run, and no
+``signoff run --release`` was made.

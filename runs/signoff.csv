@@ -47,16 +47,16 @@ d2d_top,timed_endpoints,26422
 d2d_top,wire_length_um,235230
 d2d_top_eco,bench_rx_flits_per_cycle,1
 d2d_top_eco,bench_tx_flits_per_cycle,1
-d2d_top_eco,cell_area_um2,2878.51
+d2d_top_eco,cell_area_um2,2875.91
 d2d_top_eco,core_area_um2,144216
 d2d_top_eco,die_area_um2,146713
 d2d_top_eco,excepted_endpoints,248
 d2d_top_eco,exceptions,10
-d2d_top_eco,hold_slack_ns,0.003932
+d2d_top_eco,hold_slack_ns,0.00117
 d2d_top_eco,max_delays_ns,0.889
 d2d_top_eco,period_ns,0.889
-d2d_top_eco,power_mw,710.218
-d2d_top_eco,setup_slack_ns,0.002669
-d2d_top_eco,synth_cells,13115
-d2d_top_eco,timed_endpoints,26374
-d2d_top_eco,wire_length_um,233754
+d2d_top_eco,power_mw,707.371
+d2d_top_eco,setup_slack_ns,0.010519
+d2d_top_eco,synth_cells,13147
+d2d_top_eco,timed_endpoints,26422
+d2d_top_eco,wire_length_um,235230

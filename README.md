@@ -19,8 +19,10 @@ SS) and fails on hold at FF (-7.4 ps on 376 paths from the top into the partitio
 window (50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue)
 was taken again on the new partition at commit `3e6ae58` (run 038), after two faults of the patch that broke
 equivalence were mended. The changed partition passes every check of its sign-off but setup at SS, which misses by
-17.7 ps on 10 endpoints (SIGNOFF OPEN). The changed top and flat timing of the changed levels were not run on it
-when this was written, so their figures are those of release 1.0 (`94efb9e`, run 036). Every miss stands in
+17.7 ps on 10 endpoints (SIGNOFF OPEN). The unchanged top with it meets its own timing (setup +10.5 ps at SS,
+hold +1.2 ps at FF) but fails the routing check on 30 shorts, because the change's routes widened the partition's
+obstruction by 0.42 um at its east edge. Flat timing of the changed levels fails on setup (-15.6 ps), hold
+(-9.0 ps) and the port window (61.5 ps). Every miss stands in
 `signoff/pending` with its figure, cause and attempts. The RTL last changed in commit `d38e636`.
 
 ## Targets and results
@@ -28,9 +30,8 @@ when this was written, so their figures are those of release 1.0 (`94efb9e`, run
 Figures name the run that made them. Run 037 built both levels at commit `6927ac9` by the targets of
 `make signoff`, one after another: the partition's stages and views, its sign-off, the top's stages, its
 sign-off, the scripts, flat timing and the hand-off. Run 038 took the late change again on run 037's
-partition at commit `3e6ae58` by the targets of the ECO chain and signed off the changed partition. Figures
-of the changed top and of flat timing of the changed levels come from release 1.0 (runs 035 and 036), on the
-partition from before the RTL mends. Timing rests on the typical-only SRAM views with a 10%
+partition at commit `3e6ae58` by the targets of the ECO chain, and signed off the changed partition and the
+unchanged top with it, and ran flat timing of the changed levels. Timing rests on the typical-only SRAM views with a 10%
 derate, and power and drop on their typical power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
@@ -59,9 +60,9 @@ derate, and power and drop on their typical power, so those figures are estimate
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
 | Late change: partition setup at SS / hold at FF | 0 / 0 | -17.7 ps, 10 endpoints, TNS -0.05 ns (TT +75.4 ps, FF +114.1 ps) / +1.0 ps (TT +8.8 ps, SS +5.7 ps) | `d2d_link_eco` sign-off, run 038 |
 | Late change: partition port registers | within 44.45 ps | port skew 31.6 ps at SS | `d2d_link_eco` sign-off, run 038 |
-| Late change: top setup at SS / hold at FF | 0 / 0 | +2.7 ps / +3.9 ps, IR 2.20% (release 1.0) | `d2d_top_eco` sign-off, runs 035 and 036 |
-| Late change: flat setup / hold | 0 / 0 | -19.0 ps at SS, 9 endpoints / -8.5 ps at FF; port registers -7.8 to +52.6 ps at SS (release 1.0) | `make flat-timing-eco`, run 035 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); changed partition SIGNOFF OPEN on setup (run 038); changed top and changed flat not run on run 038's partition | runs 037 and 038 by target |
+| Late change: top setup at SS / hold at FF | 0 / 0 | +10.5 ps / +1.2 ps (TT +6.9 ps, SS +21.2 ps), IR 2.19%; routing check fails on 30 shorts against the changed partition's wider obstruction | `d2d_top_eco` sign-off, run 038 |
+| Late change: flat setup / hold | 0 / 0 | -15.6 ps at SS, 16 endpoints / -9.0 ps at FF, 503 endpoints; port window 61.5 ps at SS | `make flat-timing-eco`, run 038 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); changed partition SIGNOFF OPEN on setup, changed top SIGNOFF FAIL on routing, changed flat timing FAIL (run 038) | runs 037 and 038 by target |
 
 ## Open items
 
@@ -76,8 +77,11 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   syndrome into the flags of the added stage (-17.7 and -11.9 ps), whose registers hang on a frozen leaf, and
   `rst_n` into three frozen clock gates of lane 1 over repair buffers (-3.0 to -3.9 ps). A fix step that clocks the two
   flags later was tried on the routed database and withdrawn, because its route of the changed nets among the kept
-  wires did not converge. The changed top, flat timing of the changed levels and their hand-off were not run on run
-  038's partition. The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
+  wires did not converge. The unchanged top fails its routing check on 30 shorts on M2 to M5 at the north-east
+  corners of links 1 and 3: the change's full routes used a strip between 115.884 and 116.303 um of the partition, so
+  its abstract's obstruction reaches 0.42 um further east than the frozen one that the top was routed against (the
+  merged GDS passes DRC). Flat timing of the changed levels fails on setup at SS (-15.6 ps, PHY inputs of link 4), hold
+  at FF (-9.0 ps on 503 paths) and the port window (61.5 ps at SS). The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
   not find (STA-1648), so the flow's repair, Vt step and Liberty views time them without wires; sign-off extracts its
   own. The scan shift check does not run on the changed partition's chains.
 - Release 1.2 (`3e6ae58`) is not signed off. No `signoff run --release` has been made, since flat timing and the
