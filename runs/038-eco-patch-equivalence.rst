@@ -218,11 +218,12 @@ fill, final report, views          ``3e6ae58``     done
 ``eco-d2d_top``,                   ``3e6ae58``     FAIL on routing, see 5
 ``signoff-d2d_top_eco``
 ``flat-timing-eco``                ``3e6ae58``     FAIL, see 5
+``handoff-eco``                    ``3e6ae58``     done: views of the changed
+                                                   partition and the top
 ================================== =============== ===========================
 
 7. Not Run
 ==========
 
-``handoff-eco`` was started on run 038's databases and had not ended when
-this record was written. ``make signoff`` itself did not run, and no
-``signoff run --release`` was made.
+``make signoff`` itself did not run, and no ``signoff run --release`` was
+made. ``test-handoff`` was not run on the changed levels' hand-off.
