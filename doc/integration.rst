@@ -385,10 +385,10 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Release 1.2 is commit ``3e6ae58``. Both levels were built again at commit
+Release 1.2 is commit ``80b51e9``. Both levels were built again at commit
 ``6927ac9`` with three RTL mends, and their stages, sign-offs and scripts
 were run by target (run 037). The late change was taken again on the new
-partition at ``3e6ae58`` (run 038). Flat timing and the late change are not
+partition at ``80b51e9`` (run 038). Flat timing and the late change are not
 signed off. The state of each level is summed up in the following table,
 which follows the project's list of pending misses.
 

@@ -103,12 +103,12 @@ route of the mended repair it put 4 delay buffers on the two flags and 2
 hold buffers, and its route of 9 nets stood at 601 and then 598 violations.
 The detailed router reroutes the whole crowded area around such changes,
 which the guided route had needed 16 iterations to clear. Both attempts were
-stopped, and the step was taken out of the chain (``3e6ae58``).
+stopped, and the step was taken out of the chain (``80b51e9``).
 
 4. Second Sign-off
 ==================
 
-The chain was run again at ``3e6ae58``: the patch (11 min, the index of
+The chain was run again at ``80b51e9``: the patch (11 min, the index of
 the routed database 6.5 min of it), the first route at 14 threads (0
 violations, 40 min), the repair without delay buffers (2 min), the second
 route along the first route's guides (0 violations), the Vt step, the fill,
@@ -207,18 +207,18 @@ fix step on the first database     ``aa216b8``     route stopped at 577
 patch, first route, repair         ``b2e4e4f``     setup +5.6 ps at SS in the
                                                    repair
 second route, Vt step              ``b2e4e4f``     setup -17.7 ps at SS
-fix step                           ``81e7885``     route stopped at 598
-fill, final report, views          ``3e6ae58``     done
-``signoff-d2d_link_eco``           ``3e6ae58``     OPEN on setup, 28 passed,
+fix step                           ``aa216b8``     route stopped at 598
+fill, final report, views          ``80b51e9``     done
+``signoff-d2d_link_eco``           ``80b51e9``     OPEN on setup, 28 passed,
                                                    see 4
-``targets-d2d_link_eco``           ``3e6ae58``     pass: 53.0%, SLVT 20.6%,
+``targets-d2d_link_eco``           ``80b51e9``     pass: 53.0%, SLVT 20.6%,
                                                    10 chains, longest 632
-``reset-check-eco``,               ``3e6ae58``     pass, and the bad case
+``reset-check-eco``,               ``80b51e9``     pass, and the bad case
 ``test-reset-check-eco``                           fails as it must
-``eco-d2d_top``,                   ``3e6ae58``     FAIL on routing, see 5
+``eco-d2d_top``,                   ``80b51e9``     FAIL on routing, see 5
 ``signoff-d2d_top_eco``
-``flat-timing-eco``                ``3e6ae58``     FAIL, see 5
-``handoff-eco``                    ``3e6ae58``     done: views of the changed
+``flat-timing-eco``                ``80b51e9``     FAIL, see 5
+``handoff-eco``                    ``80b51e9``     done: views of the changed
                                                    partition and the top
 ================================== =============== ===========================
 

@@ -98,7 +98,7 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 038   link, ECO patch 78a10c5    placement       -34.6      --         -10.2     --       --    --
 038   link, ECO fix step trial   route, stopped  --         --         --        --       577   --
 038   link, ECO repair b2e4e4f   sign-off OPEN   -17.7      -0.05      +1.0      --       0     52.96% utilization
-038   link, ECO fix step 81e7885 route, stopped  --         --         --        --       598   --
+038   link, ECO fix step aa216b8 route, stopped  --         --         --        --       598   --
 038   top with ECO partition     sign-off FAIL   +10.5      0          +1.2      --       0     87.2% utilization
 038   flat, ECO levels           flat timing     -15.6      -0.20      -9.0      --       --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

@@ -8,7 +8,7 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 037): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Release 1.2 is commit `3e6ae58`. Status: not signed off.** Both levels were built again from their
+**Release 1.2 is commit `80b51e9`. Status: not signed off.** Both levels were built again from their
 synthesis with three RTL mends (commit `d38e636`: link loss on flits of training words instead of TS1 words on a
 lane, no lane error when alignment stops at a legal skew, TRAIN_FAILS judged at the partition's ports), and their
 stages, sign-offs and scripts were run by target at commit `6927ac9` (run 037, release 1.1). The mends were taken by building both levels
@@ -17,7 +17,7 @@ and the top is SIGNOFF PASS (29 checks). The project's scripts pass: floorplan a
 chain, four-state reset and the frozen levels' hand-off. Flat timing of the two levels meets setup (+3.4 ps at
 SS) and fails on hold at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register
 window (50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue)
-was taken again on the new partition at commit `3e6ae58` (run 038), after two faults of the patch that broke
+was taken again on the new partition at commit `80b51e9` (run 038), after two faults of the patch that broke
 equivalence were mended. The changed partition passes every check of its sign-off but setup at SS, which misses by
 17.7 ps on 10 endpoints (SIGNOFF OPEN). The unchanged top with it meets its own timing (setup +10.5 ps at SS,
 hold +1.2 ps at FF) but fails the routing check on 30 shorts, because the change's routes widened the partition's
@@ -30,7 +30,7 @@ obstruction by 0.42 um at its east edge. Flat timing of the changed levels fails
 Figures name the run that made them. Run 037 built both levels at commit `6927ac9` by the targets of
 `make signoff`, one after another: the partition's stages and views, its sign-off, the top's stages, its
 sign-off, the scripts, flat timing and the hand-off. Run 038 took the late change again on run 037's
-partition at commit `3e6ae58` by the targets of the ECO chain, and signed off the changed partition and the
+partition at commit `80b51e9` by the targets of the ECO chain, and signed off the changed partition and the
 unchanged top with it, and ran flat timing of the changed levels. Timing rests on the typical-only SRAM views with a 10%
 derate, and power and drop on their typical power, so those figures are estimates.
 
@@ -84,7 +84,7 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   at FF (-9.0 ps on 503 paths) and the port window (61.5 ps at SS). The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
   not find (STA-1648), so the flow's repair, Vt step and Liberty views time them without wires; sign-off extracts its
   own. The scan shift check does not run on the changed partition's chains.
-- Release 1.2 (`3e6ae58`) is not signed off. No `signoff run --release` has been made, since flat timing and the
+- Release 1.2 (`80b51e9`) is not signed off. No `signoff run --release` has been made, since flat timing and the
   late change do not pass.
 
 ## Building and testing
