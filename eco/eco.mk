@@ -233,13 +233,14 @@ $(ECO_RESULTS)/6_eco_rerouted.def: $(ECO_RESULTS)/6_eco_mended.odb flow/lib/rout
 	$(call eco_step,reroute,$(ECO_CORES) end 30,$(ECO_REROUTE_INPUTS),$@ $(ECO_REROUTED).odb,ECO_REROUTE_RUN)
 
 # Setup on the second route is mended by Vt alone, which needs no routing
-ECO_VT_INPUTS = $(ECO_RESULTS)/6_eco_rerouted.odb $(ECO_FROZEN)/6_final.odb $(ECO_SDC) \
+ECO_VT_INPUTS = $(ECO_RESULTS)/6_eco_rerouted.odb $(ECO_FROZEN)/6_final.odb constraints/d2d_link.sdc \
                 flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
-ECO_VT_RUN    = ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_SDC=$(CURDIR)/$(ECO_SDC) \
+ECO_VT_RUN    = ECO_VT_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_rerouted.odb ECO_VT_SDC=$(CURDIR)/constraints/d2d_link.sdc \
                 ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
                     $(ECO_STEP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/d2d_link/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt run
 
-$(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_rerouted.def flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl
+$(ECO_RESULTS)/6_repaired_routed.odb: $(ECO_RESULTS)/6_eco_rerouted.def flow/d2d_link/eco_vt.tcl flow/lib/extracted.tcl \
+                                      constraints/d2d_link.sdc
 	$(call eco_step,vt,$(ECO_CORES),$(ECO_VT_INPUTS),$@,ECO_VT_RUN)
 
 ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_repaired_routed.odb $(ECO_SDC) flow/lib/finish_routed.tcl

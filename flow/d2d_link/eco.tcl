@@ -424,7 +424,7 @@ note [format "slack placed  setup %.1f ps  hold %.1f ps (estimated wires)" $setu
 # ----------------------------------------------------------------------------
 
 # Nets whose pins changed lose their wires, and the rest keep theirs. The
-# routing itself is done by route_held.tcl in a session of its own.
+# routes run in sessions of their own.
 set rerouted 0
 foreach name [dict keys $eco::touched_nets] {
     set net [$block findNet $name]
@@ -447,6 +447,24 @@ dict for {name place} $frozen_places {
     }
 }
 note "cells_added [dict size $eco::created], cells_removed [llength $swept], cells_moved $moved, nets_rerouted $rerouted"
+
+# ----------------------------------------------------------------------------
+# Routing keep-out
+# ----------------------------------------------------------------------------
+
+# The top was routed against the frozen abstract, whose obstruction ends at
+# the core's west and east edges. In run 038 one net of the change's routes
+# ran in the strip east of the core, the abstract grew by 0.42 um and the
+# top's wires shorted to it. Both strips are blocked on every routing layer
+# until the second route, which takes the blockages out again.
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]
+    odb::dbObstruction_create $block $tech_layer [$core xMax] [$die yMin] [$die xMax] [$die yMax]
+}
+note "keep-out: [llength [$block getObstructions]] routing obstructions west and east of the core"
 
 write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 write_def $::env(RESULTS_DIR)/6_eco_repaired.def

@@ -157,8 +157,72 @@ set slew_margin  15
 set hold_margin  2
 set setup_margin 5
 
+# The second route lengthened the decoder's paths into the added stage by
+# about 50 ps (run 038: the flags read +5.6 ps at SS here and -44.0 ps on
+# the second route). While setup is repaired, the added registers' clock
+# pins carry that much more setup uncertainty than the constraints give.
+set constraints [read [set channel [open $::env(ECO_REPAIR_SDC)]]]
+close $channel
+if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) core_clk$} $constraints -> setup_uncertainty]
+    || ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) core_clk$} $constraints -> hold_uncertainty]} {
+    error "no clock uncertainty of core_clk in $::env(ECO_REPAIR_SDC)"
+}
+set route_allowance 50.0
+set added_registers {}
+set added_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && ![is_kept_register $inst]} {
+        lappend added_registers $inst
+        lappend added_clock_pins [sta::find_pin [$inst getName]/CLK]
+    }
+}
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $route_allowance}] $added_clock_pins
+set_clock_uncertainty -hold $hold_uncertainty $added_clock_pins
+note [format "repair: %d added registers with %.0f ps of setup allowance" [llength $added_clock_pins] $route_allowance]
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+report_figures allowance
+
+# An added register still short is clocked later by a buffer on its own
+# clock pin, one at a time, as long as the paths that it starts keep 35 ps.
+# Port registers keep their clocks.
+set port_pins [port_register_clock_pins {phy_* axi_* cfg_* sts_* trn_* err_* scan_*}]
+set skews 0
+foreach inst $added_registers clock_pin $added_clock_pins {
+    if {[lsearch -exact $port_pins $clock_pin] >= 0} {
+        continue
+    }
+    set data_pin [sta::find_pin [$inst getName]/D]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend outputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    for {set step 0} {$step < 3} {incr step} {
+        set slack [get_property $data_pin slack_max]
+        set downstream 1e9
+        foreach output $outputs {
+            set downstream [expr {min($downstream, [get_property $output slack_max])}]
+        }
+        if {$slack >= $setup_margin || $downstream < 2 * $setup_margin + 25.0} {
+            break
+        }
+        lassign [pin_center [$inst findITerm CLK]] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_clock_skew_$skews -net_name eco_clock_skew_net_$skews
+        incr skews
+    }
+    if {$step > 0} {
+        note [format "clock: %s clocked later by %d buffers, setup %.1f ps, its own paths %.1f ps" \
+            [$inst getName] $step [get_property $data_pin slack_max] $downstream]
+    }
+}
+note "clock: $skews delay buffers on added registers short of the allowance"
+unset_clock_uncertainty -setup $added_clock_pins
+unset_clock_uncertainty -hold $added_clock_pins
 
 # The outputs are set aside for hold, as in the frozen partition's repair,
 # where their minimum budget is met at the top.
@@ -239,7 +303,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-note "repair: $added cells added ($delays clock delays), $resized added cells resized, $vt frozen cells of another Vt, $restored frozen cells resized back"
+note "repair: $added cells added ($delays clock delays, $skews clock skews), $resized added cells resized, $vt frozen cells of another Vt, $restored frozen cells resized back"
 note "repair: $moved frozen cells away from their frozen places"
 write_db $::env(RESULTS_DIR)/6_eco_mended.odb
 file delete $copy $spef

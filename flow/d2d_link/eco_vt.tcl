@@ -16,9 +16,7 @@ proc note {text} {
 }
 
 read_db $::env(ECO_VT_INPUT)
-read_sdc $::env(ECO_VT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set frozen_db [odb::dbDatabase_create]
@@ -28,6 +26,17 @@ set frozen_block [[$frozen_db getChip] getBlock]
 set copy $::env(OBJECTS_DIR)/eco_vt.odb
 set spef $::env(OBJECTS_DIR)/eco_vt.spef
 read_extracted_parasitics $copy $spef
+
+# The saved constraints carry the frozen partition's port references, and
+# the added registers move the mean arrival that sign-off measures them
+# from. The mode's own constraints are read instead, on the extracted clock
+# tree and without the flow's extra PHY hold margin, so that the ports are
+# timed as sign-off times them. With the saved ones, rst_n into lane 1's
+# clock gates read +7.2 ps where sign-off read -3.9 ps (run 038).
+unset -nocomplain ::env(PHY_HOLD_MARGIN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_VT_SDC)
+set_propagated_clock [all_clocks]
 report_figures routed
 if {![design_is_routed -verbose]} {
     error "the second route left unrouted nets"

@@ -141,6 +141,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_guided_antennas.log
 if {![design_is_routed -verbose]} {
     error "route guided left unrouted nets"
 }
+
+# Routing keep-outs that an earlier step set come out, since the abstract
+# would count them into its obstruction.
+set keep_outs [$block getObstructions]
+foreach obstruction $keep_outs {
+    odb::dbObstruction_destroy $obstruction
+}
+note "route guided: [llength $keep_outs] routing keep-outs taken out"
 write_db $::env(ROUTE_GUIDED_OUTPUT).odb
 write_def $::env(ROUTE_GUIDED_OUTPUT).def
 close $report
