@@ -469,6 +469,7 @@ signoff-eco-chain:
 	$(MAKE) --no-print-directory step-reset-check-eco
 	$(MAKE) --no-print-directory step-test-reset-check-eco
 	$(MAKE) --no-print-directory step-targets-d2d_link_eco
+	$(MAKE) --no-print-directory step-scan-check-eco
 	$(MAKE) --no-print-directory step-signoff-d2d_link_eco
 	$(MAKE) --no-print-directory step-eco-d2d_top
 	$(MAKE) --no-print-directory step-signoff-d2d_top_eco

@@ -304,5 +304,12 @@ targets-d2d_link_eco: eco-d2d_link
 	CHECK_LEVEL=d2d_link_eco CHECK_STAGE=final CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Scan shift through the changed partition's chains, as the patch stitched
+# them
+.PHONY: scan-check-eco
+scan-check-eco: eco-d2d_link
+	$(SCAN_CHECK) --odb $(ECO_RESULTS)/6_final.odb --chains $(ECO_WORK)/reports/asap7/d2d_link/base/scan_chains.txt \
+	    --out $(SCAN_OUT)/d2d_link_eco
+
 eco-clean:
 	rm -rf $(ECO_DIR)
