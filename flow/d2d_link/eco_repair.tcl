@@ -179,14 +179,14 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $route_allowance}] $added_clock_pins
 set_clock_uncertainty -hold $hold_uncertainty $added_clock_pins
 note [format "repair: %d added registers with %.0f ps of setup allowance" [llength $added_clock_pins] $route_allowance]
-
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-report_figures allowance
 
-# An added register still short is clocked later by a buffer on its own
-# clock pin, one at a time, as long as the paths that it starts keep 35 ps.
-# Port registers keep their clocks.
+# An added register that is short is first clocked later by buffers on its
+# own clock pin, one at a time, as long as the paths that it starts keep
+# 35 ps after the next buffer (about 15 ps at SS). Sizing alone put 59 cells
+# and 35 larger ones into the decoder's densest 10 um, where the second
+# route then stalled at 143 violations (run 039). Port registers keep
+# their clocks.
 set port_pins [port_register_clock_pins {phy_* axi_* cfg_* sts_* trn_* err_* scan_*}]
 set skews 0
 foreach inst $added_registers clock_pin $added_clock_pins {
@@ -206,7 +206,7 @@ foreach inst $added_registers clock_pin $added_clock_pins {
         foreach output $outputs {
             set downstream [expr {min($downstream, [get_property $output slack_max])}]
         }
-        if {$slack >= $setup_margin || $downstream < 2 * $setup_margin + 25.0} {
+        if {$slack >= $setup_margin || $downstream < 2 * $setup_margin + 25.0 + 15.0} {
             break
         }
         lassign [pin_center [$inst findITerm CLK]] x y
@@ -216,11 +216,18 @@ foreach inst $added_registers clock_pin $added_clock_pins {
         incr skews
     }
     if {$step > 0} {
+        set downstream 1e9
+        foreach output $outputs {
+            set downstream [expr {min($downstream, [get_property $output slack_max])}]
+        }
         note [format "clock: %s clocked later by %d buffers, setup %.1f ps, its own paths %.1f ps" \
             [$inst getName] $step [get_property $data_pin slack_max] $downstream]
     }
 }
 note "clock: $skews delay buffers on added registers short of the allowance"
+
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+report_figures allowance
 unset_clock_uncertainty -setup $added_clock_pins
 unset_clock_uncertainty -hold $added_clock_pins
 
