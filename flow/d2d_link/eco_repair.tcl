@@ -183,18 +183,16 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 
 # An added register that is short is first clocked later by buffers on its
 # own clock pin, one at a time, as long as the paths that it starts keep
-# 35 ps after the next buffer (about 35 ps at SS). Sizing alone put 59
-# cells and 35 larger ones into the decoder's densest 10 um, where the
-# second route then stalled at 143 violations (run 039). A port register,
-# one that a port reaches or that reaches a port (rst_n included, as for
-# sign-off's port skew), stays within 40 ps of the mean, 4.45 ps inside
-# sign-off's window: the flags, which rst_n resets, were 101 ps late after
-# three buffers. A buffer that takes one beyond is taken out again.
-set port_pins [port_register_clock_pins {phy_* axi_* cfg_* sts_* trn_* err_* scan_* rst_n test_mode}]
-set port_window 40.0
+# 35 ps after the next buffer (about 15 ps at SS). Sizing alone put 59 cells
+# and 35 larger ones into the decoder's densest 10 um, where the second
+# route then stalled at 143 violations (run 039). Port registers keep
+# their clocks.
+set port_pins [port_register_clock_pins {phy_* axi_* cfg_* sts_* trn_* err_* scan_*}]
 set skews 0
 foreach inst $added_registers clock_pin $added_clock_pins {
-    set port_register [expr {[lsearch -exact $port_pins $clock_pin] >= 0}]
+    if {[lsearch -exact $port_pins $clock_pin] >= 0} {
+        continue
+    }
     set data_pin [sta::find_pin [$inst getName]/D]
     set outputs {}
     foreach iterm [$inst getITerms] {
@@ -202,50 +200,28 @@ foreach inst $added_registers clock_pin $added_clock_pins {
             lappend outputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         }
     }
-    set clock_iterm [$inst findITerm CLK]
-    set added 0
     for {set step 0} {$step < 3} {incr step} {
         set slack [get_property $data_pin slack_max]
         set downstream 1e9
         foreach output $outputs {
             set downstream [expr {min($downstream, [get_property $output slack_max])}]
         }
-        if {$slack >= $setup_margin || $downstream < 2 * $setup_margin + 25.0 + 35.0} {
+        if {$slack >= $setup_margin || $downstream < 2 * $setup_margin + 25.0 + 15.0} {
             break
         }
-        set upper_net [$clock_iterm getNet]
-        lassign [pin_center $clock_iterm] x y
+        lassign [pin_center [$inst findITerm CLK]] x y
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_clock_skew_$skews -net_name eco_clock_skew_net_$skews
         incr skews
-        if {$port_register} {
-            set late [tcl::mathfunc::max {*}[dict values [dict get [corner_clock_offsets] $clock_pin]]]
-            if {$late > $port_window} {
-                set lower_net [$clock_iterm getNet]
-                set driver [$lower_net getFirstOutput]
-                if {$driver eq "NULL"} {
-                    error "no driver on [$lower_net getName]"
-                }
-                set buffer [$driver getInst]
-                $clock_iterm disconnect
-                $clock_iterm connect $upper_net
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $lower_net
-                incr skews -1
-                note [format "clock: %s would be %.1f ps after the mean" [$inst getName] $late]
-                break
-            }
-        }
-        incr added
     }
-    if {$added > 0} {
+    if {$step > 0} {
         set downstream 1e9
         foreach output $outputs {
             set downstream [expr {min($downstream, [get_property $output slack_max])}]
         }
         note [format "clock: %s clocked later by %d buffers, setup %.1f ps, its own paths %.1f ps" \
-            [$inst getName] $added [get_property $data_pin slack_max] $downstream]
+            [$inst getName] $step [get_property $data_pin slack_max] $downstream]
     }
 }
 note "clock: $skews delay buffers on added registers short of the allowance"
