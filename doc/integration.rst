@@ -385,12 +385,13 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Release 1.2 is commit ``80b51e9``. Both levels were built again at commit
+Release 1.3 is commit ``ed6e0fb``. Both levels were built again at commit
 ``6927ac9`` with three RTL mends, and their stages, sign-offs and scripts
 were run by target (run 037). The late change was taken again on the new
-partition at ``80b51e9`` (run 038). Flat timing and the late change are not
-signed off. The state of each level is summed up in the following table,
-which follows the project's list of pending misses.
+partition by the ECO chain of ``68a6a6a``, whose scripts are the release's
+(run 039b). Flat timing and the late change are not signed off. The state
+of each level is summed up in the following table, which follows the
+project's list of pending misses.
 
 =============== ============================================ ====================
 Level           State                                        Run
@@ -403,16 +404,17 @@ both, flat      setup +3.4 ps at SS, hold -7.4 ps at FF      run 037, flat timin
                 from the top's PHY inputs into link 6,
                 port registers -10.5 to +50.8 ps from the
                 top's mean at SS
-d2d_link_eco    SIGNOFF OPEN, setup -17.7 ps at SS on 10     run 038
-                endpoints, hold +1.0 ps at FF, port skew
-                31.6 ps
-d2d_top_eco     SIGNOFF FAIL on routing, 30 shorts against   run 038
-                the changed partition's wider obstruction;
-                setup +10.5 ps at SS, hold +1.2 ps at FF,
-                IR 2.19%; open on the changed partition
-both changed,   setup -15.6 ps at SS into link 4's PHY       run 038, flat timing
-flat            input registers, hold -9.0 ps at FF, port
-                registers -5.1 to +54.0 ps at SS
+d2d_link_eco    SIGNOFF OPEN on port skew, the two flags     run 039b
+                of the added stage 101.4 ps after the mean
+                at SS; setup +0.2 ps at SS, hold +1.6 ps
+                at FF
+d2d_top_eco     SIGNOFF OPEN, hold -0.12 ps at FF on one     run 039b
+                path into link 6's phy_rx_data[136], and
+                open on the changed partition; setup
+                +10.5 ps at SS, IR 2.19%, routing passes
+both changed,   setup +2.1 ps at SS, hold -10.4 ps at FF     run 039b, flat timing
+flat            into the later links' PHY input registers,
+                port registers -8.6 to +59.6 ps at SS
 =============== ============================================ ====================
 
 The changed partition's Liberty views time three nets of the added clock

@@ -101,4 +101,9 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 038   link, ECO fix step aa216b8 route, stopped  --         --         --        --       598   --
 038   top with ECO partition     sign-off FAIL   +10.5      0          +1.2      --       0     87.2% utilization
 038   flat, ECO levels           flat timing     -15.6      -0.20      -9.0      --       --    --
+039   link, ECO sizing (039a)    route, stopped  --         --         --        --       143   --
+039   link, ECO clocks (039b)    sign-off OPEN   +0.2       0          +1.6      --       0     52.96% utilization
+039   link, ECO window (039c)    route, failed   --         --         --        --       1     --
+039   top with ECO partition     sign-off OPEN   +10.5      0          -0.12     --       0     87.2% utilization
+039   flat, ECO levels           flat timing     +2.1       0          -10.4     --       --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

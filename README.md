@@ -8,7 +8,7 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 037): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Release 1.2 is commit `80b51e9`. Status: not signed off.** Both levels were built again from their
+**Release 1.3 is commit `ed6e0fb`. Status: not signed off.** Both levels were built again from their
 synthesis with three RTL mends (commit `d38e636`: link loss on flits of training words instead of TS1 words on a
 lane, no lane error when alignment stops at a legal skew, TRAIN_FAILS judged at the partition's ports), and their
 stages, sign-offs and scripts were run by target at commit `6927ac9` (run 037, release 1.1). The mends were taken by building both levels
@@ -17,12 +17,13 @@ and the top is SIGNOFF PASS (29 checks). The project's scripts pass: floorplan a
 chain, four-state reset and the frozen levels' hand-off. Flat timing of the two levels meets setup (+3.4 ps at
 SS) and fails on hold at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register
 window (50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue)
-was taken again on the new partition at commit `80b51e9` (run 038), after two faults of the patch that broke
-equivalence were mended. The changed partition passes every check of its sign-off but setup at SS, which misses by
-17.7 ps on 10 endpoints (SIGNOFF OPEN). The unchanged top with it meets its own timing (setup +10.5 ps at SS,
-hold +1.2 ps at FF) but fails the routing check on 30 shorts, because the change's routes widened the partition's
-obstruction by 0.42 um at its east edge. Flat timing of the changed levels fails on setup (-15.6 ps), hold
-(-9.0 ps) and the port window (61.5 ps). Every miss stands in
+was taken again on that partition by the ECO chain of commit `68a6a6a`, whose scripts are those of the release
+(run 039b). Its routes now keep inside the frozen abstract's obstruction, and its repair clocks the decoder's two
+flags later and sizes their paths with 50 ps in hand. The changed partition meets setup (+0.2 ps at SS) and hold
+(+1.6 ps at FF) and passes every check of its sign-off but port skew (SIGNOFF OPEN): the two flags, which `rst_n`
+resets and which therefore count as port registers, stand 101.4 ps after the mean at SS against 44.45 ps. The
+unchanged top with it passes its routing check and misses hold at FF by 0.12 ps on one path. Flat timing of the
+changed levels meets setup (+2.1 ps) and fails on hold (-10.4 ps) and the port window (59.6 ps). Every miss stands in
 `signoff/pending` with its figure, cause and attempts. The RTL last changed in commit `d38e636`.
 
 ## Targets and results
@@ -30,8 +31,9 @@ obstruction by 0.42 um at its east edge. Flat timing of the changed levels fails
 Figures name the run that made them. Run 037 built both levels at commit `6927ac9` by the targets of
 `make signoff`, one after another: the partition's stages and views, its sign-off, the top's stages, its
 sign-off, the scripts, flat timing and the hand-off. Run 038 took the late change again on run 037's
-partition at commit `80b51e9` by the targets of the ECO chain, and signed off the changed partition and the
-unchanged top with it, and ran flat timing of the changed levels. Timing rests on the typical-only SRAM views with a 10%
+partition at commit `80b51e9` by the targets of the ECO chain. Run 039b took it again at commit `68a6a6a` by the
+targets of the ECO chain, and signed off the changed partition and the unchanged top with it, ran the changed
+partition's scripts, flat timing of the changed levels and their hand-off, by command on that chain's databases. Timing rests on the typical-only SRAM views with a 10%
 derate, and power and drop on their typical power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
@@ -45,24 +47,24 @@ derate, and power and drop on their typical power, so those figures are estimate
 | Flat setup / hold across both levels | 0 / 0 | +3.4 ps at SS / -7.4 ps at FF, 376 endpoints (TT +4.4 ps, SS +8.3 ps) | `make flat-timing`, run 037 |
 | Port registers against the top's mean | within 30 ps | -10.5 to +50.8 ps at SS, -9.0 to +39.5 ps at TT, -10.2 to +33.0 ps at FF | `make flat-timing`, run 037 |
 | Partition port registers against its own mean | within 44.45 ps | port skew 28.4 ps at SS, 21.6 ps at TT, 18.5 ps at FF | run 037, sign-off |
-| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 52.96% with the change (run 038) | sign-off |
+| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 52.96% with the change (run 039b) | sign-off |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
 | Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 037 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
 | SLVT share | at most 35% of cells | partition 20.4%, top 14.2% | `make targets-d2d_link`, `targets-d2d_top`, run 037 |
 | Static IR drop | 0.6% partition, 2.4% top | partition 0.49% VDD / 0.48% VSS, top 1.80% VDD / 2.15% VSS | run 037, sign-off |
 | Clock slew at TT | at most 60 ps | partition 39.3 ps, top 45.8 ps | run 037, sign-off |
-| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases | `make signoff-scripts`, run 037 |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases (run 037); the changed partition's 10 chains (631 or 632) shift (run 039b) | `make signoff-scripts`, `make scan-check-eco` |
 | Four-state reset | no control output unknown | none, at both levels and on the partition's netlist, for the frozen design and for the late change, codes 6 and 7 included | `make reset-check` and `make reset-check-eco`, run 037 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 (run 038) | sign-off, in CI |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 (run 038); changed partition 28 / 19 (run 039b) | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Late change: partition setup at SS / hold at FF | 0 / 0 | -17.7 ps, 10 endpoints, TNS -0.05 ns (TT +75.4 ps, FF +114.1 ps) / +1.0 ps (TT +8.8 ps, SS +5.7 ps) | `d2d_link_eco` sign-off, run 038 |
-| Late change: partition port registers | within 44.45 ps | port skew 31.6 ps at SS | `d2d_link_eco` sign-off, run 038 |
-| Late change: top setup at SS / hold at FF | 0 / 0 | +10.5 ps / +1.2 ps (TT +6.9 ps, SS +21.2 ps), IR 2.19%; routing check fails on 30 shorts against the changed partition's wider obstruction | `d2d_top_eco` sign-off, run 038 |
-| Late change: flat setup / hold | 0 / 0 | -15.6 ps at SS, 16 endpoints / -9.0 ps at FF, 503 endpoints; port window 61.5 ps at SS | `make flat-timing-eco`, run 038 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); changed partition SIGNOFF OPEN on setup, changed top SIGNOFF FAIL on routing, changed flat timing FAIL (run 038) | runs 037 and 038 by target |
+| Late change: partition setup at SS / hold at FF | 0 / 0 | +0.2 ps, TNS 0 (TT +74.9 ps, FF +115.9 ps) / +1.6 ps (TT +8.4 ps, SS +2.1 ps) | `d2d_link_eco` sign-off, run 039b |
+| Late change: partition port registers | within 44.45 ps | port skew 101.4 ps at SS, the two flags of the added stage; all other port registers within the window | `d2d_link_eco` sign-off, run 039b |
+| Late change: top setup at SS / hold at FF | 0 / 0 | +10.5 ps, TNS 0 / -0.12 ps on one path, phy_rx_data[1672] into link 6 (hold at TT +6.9 ps, at SS +21.2 ps); port skew 31.7 ps, IR 2.19%, routing check passes | `d2d_top_eco` sign-off, run 039b |
+| Late change: flat setup / hold | 0 / 0 | +2.1 ps at SS / -10.4 ps at FF, 515 endpoints; port window 59.6 ps at SS | `make flat-timing-eco`, run 039b |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); changed partition SIGNOFF OPEN on port skew, changed top SIGNOFF OPEN on that hold path and on the changed partition, changed flat timing FAIL (run 039b) | runs 037 and 039b |
 
 ## Open items
 
@@ -73,18 +75,16 @@ The misses of the command stand in `signoff/pending` with their figures and caus
   top's mean at FF. The port-register window is 50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps,
   since the port registers inside each partition span about 50 ps and the partitions' mean lies 17 to 29 ps
   after the top's at SS.
-- Late change (run 038): the changed partition misses setup at SS by 17.7 ps on 10 endpoints, the decoder's
-  syndrome into the flags of the added stage (-17.7 and -11.9 ps), whose registers hang on a frozen leaf, and
-  `rst_n` into three frozen clock gates of lane 1 over repair buffers (-3.0 to -3.9 ps). A fix step that clocks the two
-  flags later was tried on the routed database and withdrawn, because its route of the changed nets among the kept
-  wires did not converge. The unchanged top fails its routing check on 30 shorts on M2 to M5 at the north-east
-  corners of links 1 and 3: the change's full routes used a strip between 115.884 and 116.303 um of the partition, so
-  its abstract's obstruction reaches 0.42 um further east than the frozen one that the top was routed against (the
-  merged GDS passes DRC). Flat timing of the changed levels fails on setup at SS (-15.6 ps, PHY inputs of link 4), hold
-  at FF (-9.0 ps on 503 paths) and the port window (61.5 ps at SS). The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
+- Late change (run 039b): the changed partition meets setup and hold, and its port skew fails on the two flags of
+  the added stage, 101.4 ps after the mean at SS. The repair clocks them later by three and two buffers to meet
+  setup, and `rst_n`, which resets them, makes them port registers. A repair that keeps a port register within
+  40 ps of the mean (commit `0e56d63`, run 039c) ended its second route with one M3 spacing marker after 30
+  iterations and was reverted. The unchanged top misses hold at FF by 0.12 ps on one PHY input of link 6, whose
+  register the changed partition holds to 2.37 ps at FF against 2.85 ps in the frozen one. Flat timing of the changed
+  levels fails on hold at FF (-10.4 ps on 515 paths) and the port window (59.6 ps at SS), with setup met. The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
   not find (STA-1648), so the flow's repair, Vt step and Liberty views time them without wires; sign-off extracts its
-  own. The scan shift check does not run on the changed partition's chains.
-- Release 1.2 (`80b51e9`) is not signed off. No `signoff run --release` has been made, since flat timing and the
+  own.
+- Release 1.3 (`ed6e0fb`) is not signed off. No `signoff run --release` has been made, since flat timing and the
   late change do not pass.
 
 ## Building and testing
@@ -101,14 +101,14 @@ case in `tests/cases/`. The function checks of the two levels and the chain of f
 top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest, and
 the top's synthesis and early sign-off run beside them on one thread. Each step's time is written to
 `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
-machine's threads. A dry run of `.ci/run` on a clean clone of commit `6927ac9` with an empty home folder passed in 1,591 s with
-`NUM_CORES=4`, beside the top's flow and the late change's routes, nearly all of it the top's mutants. CI passed
-in 746 s at the landing of commit `c5b8465`.
+machine's threads. A dry run of `.ci/run` on a clean clone of commit `532f832` with an empty home folder passed in 1,036 s with
+`NUM_CORES=8`, beside the late change's patch and first route, 780 s of it the top's function checks. CI passed
+in 782 s at the landing of commit `558ea97`.
 
 `make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
 project's own scripts: the floorplan and target checks on the finished databases, `reset-check` and `reset-check-eco`, `scan-check` on
-the final databases, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
+the final databases and `scan-check-eco` on the changed partition, `flat-timing` of both the frozen and the changed levels, and `handoff` of both, each with
 its failing case. Steps that share no files run side by side, with the threads split between them: the top's flow
 beside the partition's sign-off, and the top's sign-off beside the ECO with both ECO sign-offs and the scripts.
 Every step runs, and `build/signoff/steps.txt` lists which passed. Each level's keyed flow stages run at `FLOW_CORES` (10)
@@ -124,13 +124,20 @@ together at SS and FF. The ECO script patches and places the late change on the 
 cell held, spreads the decoder and the added stage evenly over the kept area, and routes the partition in full
 (`flow/lib/route_full.tcl`). The patch finds each net of the new netlist in the routed database by its value under
 65,536 random assignments of the registers and ports, and copies the gates of those that it does not find; a
-register's namesake is a register only. `flow/d2d_link/eco_repair.tcl` then
+register's namesake is a register only. The patch also blocks every routing layer in the strips between the
+core's west and east edges and the die edge, where the frozen partition has no wire, so that the changed abstract's
+obstruction stays that of the frozen one. `flow/d2d_link/eco_repair.tcl` then
 reads that route's extracted wires, delays to the mean the added registers whose clock nets clock no kept register,
-and repairs slew, setup and hold with frozen cells kept in place. The repaired partition is then routed again along the first route's
+and repairs slew, setup and hold with frozen cells kept in place. For setup, the added registers carry 50 ps more
+clock uncertainty than the constraints give, the loss of their paths from the first route to the second in run 038,
+and an added register that is still short is first clocked later by buffers on its own clock pin while the paths
+that it starts keep their margin. The repaired partition is then routed again along the first route's
 guides (`flow/lib/route_guided.tcl`): only the changed nets get a new global route, every wire is dropped, and the
-detailed router follows the kept guides, so that the frozen nets take about the paths that they had. Last,
-`flow/d2d_link/eco_vt.tcl` mends setup by Vt, on the added cells first and then on frozen cells, whose places and
-footprints stay.
+detailed router follows the kept guides, so that the frozen nets take about the paths that they had. It takes the
+keep-outs out before it writes its database. Last, `flow/d2d_link/eco_vt.tcl` mends setup by Vt, on the added cells
+first and then on frozen cells, whose places and footprints stay, timed by the mode's own constraints as sign-off
+times them. `make scan-check-eco` shifts a pattern through the changed partition's chains as the patch stitched
+them.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
 level's flow runs, `scripts/stage_keys.py` computes each stage's key from the content of the files that the stage
