@@ -255,10 +255,17 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_repaired_routed.odb flow/lib/finis
 ECO_FINAL_INPUTS  = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc flow/d2d_link/config.mk \
                     flow/lib/hold_vt.tcl
 ECO_FINAL_RESULTS = $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef gds)
-ECO_FINAL_RUN     = $(ECO_STEP_FLOW) do-6_report && $(ECO_STEP_FLOW) do-gds
+ECO_FINAL_RUN     = $(ECO_STEP_FLOW) HOLD_VT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) do-6_report && $(ECO_STEP_FLOW) do-gds
+
+# The top's hold into a PHY input reads the partition's hold from the pin
+# to its register. The change's routes took one such register from 2.85 to
+# 2.37 ps at FF, and the top then missed by 0.12 ps (run 039b), so the Vt
+# pass of the final report holds register inputs to 3 ps here, against 1 ps
+# in the frozen partition.
+ECO_HOLD_MARGIN = 3
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(call eco_step,final,$(ECO_CORES),$(ECO_FINAL_INPUTS),$(ECO_FINAL_RESULTS),ECO_FINAL_RUN)
+	$(call eco_step,final,$(ECO_CORES) hold $(ECO_HOLD_MARGIN),$(ECO_FINAL_INPUTS),$(ECO_FINAL_RESULTS),ECO_FINAL_RUN)
 
 ECO_VIEW_RUN     = $(ECO_STEP_FLOW) VIEW_SOURCE=6_final VIEWS_DIR=$(CURDIR)/$(ECO_RESULTS) \
                    RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl

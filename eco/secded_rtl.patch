@@ -3,7 +3,7 @@
 # ============================================================================
 
 diff --git a/designs/d2d_link.json b/designs/d2d_link.json
-index b2850c7..e5bb5a9 100644
+index 40c4f68..be0e8c9 100644
 --- a/designs/d2d_link.json
 +++ b/designs/d2d_link.json
 @@ -2,6 +2,7 @@
@@ -15,7 +15,7 @@ index b2850c7..e5bb5a9 100644
      "rtl/d2d_sram_replay.sv",
      "rtl/d2d_sram_wqueue.sv",
 diff --git a/designs/d2d_top.json b/designs/d2d_top.json
-index 9325284..9a2c3cc 100644
+index cee0ac9..4a2babb 100644
 --- a/designs/d2d_top.json
 +++ b/designs/d2d_top.json
 @@ -2,6 +2,7 @@
@@ -252,7 +252,7 @@ index 415c517..f800e99 100644
          return 2
      return 0
 diff --git a/rtl/d2d_axi_manager.sv b/rtl/d2d_axi_manager.sv
-index ccc7aa5..1be086d 100644
+index ccc7aa5..93dbd91 100644
 --- a/rtl/d2d_axi_manager.sv
 +++ b/rtl/d2d_axi_manager.sv
 @@ -17,6 +17,8 @@ module d2d_axi_manager
@@ -298,7 +298,7 @@ index ccc7aa5..1be086d 100644
  
    assign w_go   = (burst_count_q != 3'd0) && (bursts_accepted_q != 3'd0) &&
                    (w_claims_q != 3'(W_CLAIMS)) && (drain_q || w_available);
-@@ -275,16 +281,84 @@ module d2d_axi_manager
+@@ -275,16 +281,85 @@ module d2d_axi_manager
    always_ff @(posedge clk) begin
      w_stage1_zero_q <= drain_q || link_clear;
      w_stage1_last_q <= beat_last;
@@ -333,18 +333,14 @@ index ccc7aa5..1be086d 100644
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      w_stage3_valid_q         <= 1'b0;
-+      w_stage3_zero_q          <= 1'b0;
-+      w_stage3_read_q          <= 1'b0;
-+      w_stage3_corrected_q     <= 1'b0;
-+      w_stage3_uncorrectable_q <= 1'b0;
++      w_stage3_valid_q <= 1'b0;
++      w_stage3_zero_q  <= 1'b0;
++      w_stage3_read_q  <= 1'b0;
 +    end else begin
 +      w_stage3_valid_q <= w_stage2_valid_q || (w_stage3_valid_q && w_slice_full);
 +      if (w_stage2_valid_q) begin
-+        w_stage3_zero_q          <= w_stage2_zero_q || link_clear;
-+        w_stage3_read_q          <= w_stage2_read_q;
-+        w_stage3_corrected_q     <= w_correctable;
-+        w_stage3_uncorrectable_q <= w_uncorrectable;
++        w_stage3_zero_q <= w_stage2_zero_q || link_clear;
++        w_stage3_read_q <= w_stage2_read_q;
 +      end else if (link_clear) begin
 +        w_stage3_zero_q <= 1'b1;
 +      end
@@ -359,9 +355,14 @@ index ccc7aa5..1be086d 100644
 +    .gated_clk    (w_stage3_clk)
 +  );
 +
++  // The error flags take no reset, because they are read only while the
++  // stage is valid. rst_n then does not reach them, which keeps them out of
++  // the port registers and takes the enable off the decoder's paths.
 +  always_ff @(posedge w_stage3_clk) begin
-+    w_stage3_last_q <= w_stage2_last_q;
-+    w_stage3_data_q <= w_data;
++    w_stage3_last_q          <= w_stage2_last_q;
++    w_stage3_corrected_q     <= w_correctable;
++    w_stage3_uncorrectable_q <= w_uncorrectable;
++    w_stage3_data_q          <= w_data;
 +  end
 +
 +  // Codes 6 and 7 count beats read from the queue, also those that a clear
@@ -386,7 +387,7 @@ index ccc7aa5..1be086d 100644
  
    // Beats not yet on the port when the link is cleared lose their strobes.
    localparam logic [WBEAT_BITS-1:0] STROBE_MASK = {1'b0, 16'hFFFF, 128'd0};
-@@ -294,7 +368,7 @@ module d2d_axi_manager
+@@ -294,7 +369,7 @@ module d2d_axi_manager
  
    d2d_axi_out_slice #(
      .WIDTH      (WBEAT_BITS),
@@ -395,7 +396,7 @@ index ccc7aa5..1be086d 100644
      .CLEAR_MASK (STROBE_MASK),
      .RESET_MASK (LAST_MASK)
    ) u_w_slice (
-@@ -302,7 +376,7 @@ module d2d_axi_manager
+@@ -302,7 +377,7 @@ module d2d_axi_manager
      .rst_n     (rst_n),
      .scan_en   (scan_en),
      .clear     (link_clear),
@@ -405,10 +406,10 @@ index ccc7aa5..1be086d 100644
      .valid     (axi_wvalid),
      .data      (w_slice_data),
 diff --git a/rtl/d2d_link.sv b/rtl/d2d_link.sv
-index 6d88c7a..b77bf41 100644
+index 541be19..8e1f06e 100644
 --- a/rtl/d2d_link.sv
 +++ b/rtl/d2d_link.sv
-@@ -282,33 +282,37 @@ module d2d_link
+@@ -280,33 +280,37 @@ module d2d_link
    logic [REQUEST_BITS-1:0] aw_data;
    logic [REQUEST_BITS-1:0] ar_data;
    logic [WBEAT_BITS-1:0]   w_data;
@@ -467,7 +468,7 @@ index 6d88c7a..b77bf41 100644
    );
  
    // ==========================================================================
-@@ -323,68 +327,74 @@ module d2d_link
+@@ -321,68 +325,74 @@ module d2d_link
    logic [BRESP_BITS-1:0] b_second;
    logic [1:0]            b_pop_count;
    logic                  wlast_error;
@@ -602,7 +603,7 @@ index 6d88c7a..b77bf41 100644
    );
  
    // ==========================================================================
-@@ -542,6 +552,8 @@ module d2d_link
+@@ -540,6 +550,8 @@ module d2d_link
      .type_error        (type_error),
      .queue_overflow    (queue_overflow),
      .wlast_error       (wlast_error),
@@ -612,7 +613,7 @@ index 6d88c7a..b77bf41 100644
      .link_active       (link_active),
      .link_clear        (link_clear),
 diff --git a/rtl/d2d_link_ctrl.sv b/rtl/d2d_link_ctrl.sv
-index 3402c66..c1119db 100644
+index 8b4b082..48a444a 100644
 --- a/rtl/d2d_link_ctrl.sv
 +++ b/rtl/d2d_link_ctrl.sv
 @@ -35,6 +35,8 @@ module d2d_link_ctrl
@@ -624,7 +625,7 @@ index 3402c66..c1119db 100644
  
    // Link control
    output logic [2:0]  link_state,
-@@ -217,11 +219,11 @@ module d2d_link_ctrl
+@@ -242,11 +244,11 @@ module d2d_link_ctrl
    // Error events
    // ==========================================================================
  
@@ -638,7 +639,7 @@ index 3402c66..c1119db 100644
      end else begin
        err_event_q[ERR_CRC]          <= crc_error;
        err_event_q[ERR_AHEAD]        <= ahead_error;
-@@ -229,10 +231,11 @@ module d2d_link_ctrl
+@@ -254,10 +256,11 @@ module d2d_link_ctrl
        err_event_q[ERR_TIMER_REWIND] <= timer_rewind;
        err_event_q[ERR_LANE]         <= skew_error || link_loss;
        err_event_q[ERR_PROTOCOL]     <= type_error || queue_overflow || wlast_error;

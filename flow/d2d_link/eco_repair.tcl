@@ -186,8 +186,8 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 # 35 ps after the next buffer (about 15 ps at SS). Sizing alone put 59 cells
 # and 35 larger ones into the decoder's densest 10 um, where the second
 # route then stalled at 143 violations (run 039). Port registers keep
-# their clocks.
-set port_pins [port_register_clock_pins {phy_* axi_* cfg_* sts_* trn_* err_* scan_*}]
+# their clocks, and sign-off counts a register that rst_n reaches as one.
+set port_pins [port_register_clock_pins {phy_* axi_* cfg_* sts_* trn_* err_* scan_* rst_n test_mode}]
 set skews 0
 foreach inst $added_registers clock_pin $added_clock_pins {
     if {[lsearch -exact $port_pins $clock_pin] >= 0} {

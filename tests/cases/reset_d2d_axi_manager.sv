@@ -312,18 +312,14 @@ module d2d_axi_manager
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_stage3_valid_q         <= 1'b0;
-      w_stage3_zero_q          <= 1'b0;
-      w_stage3_read_q          <= 1'b0;
-      w_stage3_corrected_q     <= 1'b0;
-      w_stage3_uncorrectable_q <= 1'b0;
+      w_stage3_valid_q <= 1'b0;
+      w_stage3_zero_q  <= 1'b0;
+      w_stage3_read_q  <= 1'b0;
     end else begin
       w_stage3_valid_q <= w_stage2_valid_q || (w_stage3_valid_q && w_slice_full);
       if (w_stage2_valid_q) begin
-        w_stage3_zero_q          <= w_stage2_zero_q || link_clear;
-        w_stage3_read_q          <= w_stage2_read_q;
-        w_stage3_corrected_q     <= w_correctable;
-        w_stage3_uncorrectable_q <= w_uncorrectable;
+        w_stage3_zero_q <= w_stage2_zero_q || link_clear;
+        w_stage3_read_q <= w_stage2_read_q;
       end else if (link_clear) begin
         w_stage3_zero_q <= 1'b1;
       end
@@ -338,9 +334,14 @@ module d2d_axi_manager
     .gated_clk    (w_stage3_clk)
   );
 
+  // The error flags take no reset, because they are read only while the
+  // stage is valid. rst_n then does not reach them, which keeps them out of
+  // the port registers and takes the enable off the decoder's paths.
   always_ff @(posedge w_stage3_clk) begin
-    w_stage3_last_q <= w_stage2_last_q;
-    w_stage3_data_q <= w_data;
+    w_stage3_last_q          <= w_stage2_last_q;
+    w_stage3_corrected_q     <= w_correctable;
+    w_stage3_uncorrectable_q <= w_uncorrectable;
+    w_stage3_data_q          <= w_data;
   end
 
   // Codes 6 and 7 straight from the decoder. Code 5 compares the corrected
