@@ -1176,9 +1176,10 @@ The top counts them with its existing counters, so its netlist stays as it is.
 With the added stage a claimed beat reaches its slice three cycles after the
 claim, so one beat per cycle needs five claims (section 3.6). The fifth beat
 has a place of its own: the added stage holds its beat while the W slice has
-no free entry. Its valid, zero, read and error flags have a synchronous reset
-and no clock gate, and its data is gated through the clock-gate wrapper. Its
-zero flag is set from the previous stage's zero flag or from the clear of an
+no free entry. Its valid, zero and read flags have a synchronous reset and no
+clock gate. Its data, last bit and error flags are gated through the
+clock-gate wrapper and have no reset, because they are read only while the
+stage is valid. Its zero flag is set from the previous stage's zero flag or from the clear of an
 INIT request, as in the stage before it. The W path gains one cycle, and the
 acknowledge loop of section 3.2 is unchanged at 10 cycles.
 
