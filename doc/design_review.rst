@@ -236,11 +236,12 @@ L11  An error in a check bit      low      A syndrome of weight 1 is    ``d2d_li
      alone matches no data                 correctable, code 6 (section +test=secded_single``
      column and would lose a               10.1).                       (check bits 145 to 153)
      good beat's strobes.
-L12  Reset and gating of the      low      Flags with a synchronous     ``d2d_link_tb
-     added stage unspecified: a            reset and no clock gate;     +test=secded_single``
-     stale beat could survive a            data through the wrapper     (core reset with a beat
-     core reset behind a clock             (section 10.2).              in the added stage)
-     gate.
+L12  Reset and gating of the      low      Valid, zero and read flags   ``d2d_link_tb
+     added stage unspecified: a            with a synchronous reset and +test=secded_single``
+     stale beat could survive a            no clock gate; data, last    (core reset with a beat
+     core reset behind a clock             bit and error flags through  in the added stage),
+     gate.                                 the wrapper, read only while ``reset-check-eco``
+                                           valid (section 10.2).
 L13  The frozen partition's own   low      The changed partition's      Sign-off of both levels,
      sign-off fails, so the                sign-off carries the frozen  frozen and changed
      change does not start from            one's open misses as pending (planned)

@@ -52,53 +52,68 @@ if {![design_is_routed -verbose]} {
 # margin. A frozen cell of another Vt keeps its place and footprint, which
 # is all that the frozen placement holds. The paths are read before any
 # swap, which leaves them stale.
-set margin [expr {5 * 1e-12}]
+#
+# Slack and the margin are in the SDC's unit, ps. A margin written in
+# seconds was taken as 0 ps, which left rst_n into lane 1's clock gates at
+# +0.2 ps, and sign-off read -0.44 ps (run 040). A swap changes the pin
+# loads of its nets, so each round reads the paths of a fresh extraction,
+# and the step ends once no path is below the margin or a round swaps
+# nothing.
+set margin 5.0
 set db [ord::get_db]
-set failing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin -sort_by_slack] {
-    set added {}
-    set kept {}
-    foreach point [lreverse [get_property $path points]] {
-        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-        if {$inst eq "NULL" || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $kept $inst] >= 0} {
-            continue
-        }
-        if {[$frozen_block findInst [$inst getName]] eq "NULL"} {
-            lappend added $inst
-        } else {
-            lappend kept $inst
-        }
-    }
-    lappend failing [get_property $path endpoint] [concat $added $kept]
-}
-
 set swapped 0
 set frozen_swapped 0
-set left 0
-foreach {endpoint cells} $failing {
-    foreach inst $cells {
-        if {[get_property $endpoint slack_max] >= $margin} {
-            break
+
+for {set round 1} {$round <= 4} {incr round} {
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin -sort_by_slack] {
+        set added {}
+        set kept {}
+        foreach point [lreverse [get_property $path points]] {
+            set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+            if {$inst eq "NULL" || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $kept $inst] >= 0} {
+                continue
+            }
+            if {[$frozen_block findInst [$inst getName]] eq "NULL"} {
+                lappend added $inst
+            } else {
+                lappend kept $inst
+            }
         }
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] && ![string match DFF* $base] \
-                && ![string match SDF* $base] && ![string match ICG* $base]} {
-            set faster [$db findMaster ${base}_ASAP7_75t_SL]
-            if {$faster ne "NULL"} {
-                $inst swapMaster $faster
-                incr swapped
-                if {[$frozen_block findInst [$inst getName]] ne "NULL"} {
-                    incr frozen_swapped
+        lappend failing [get_property $path endpoint] [concat $added $kept]
+    }
+
+    set round_swapped 0
+    foreach {endpoint cells} $failing {
+        foreach inst $cells {
+            if {[get_property $endpoint slack_max] >= $margin} {
+                break
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] && ![string match DFF* $base] \
+                    && ![string match SDF* $base] && ![string match ICG* $base]} {
+                set faster [$db findMaster ${base}_ASAP7_75t_SL]
+                if {$faster ne "NULL"} {
+                    $inst swapMaster $faster
+                    incr round_swapped
+                    if {[$frozen_block findInst [$inst getName]] ne "NULL"} {
+                        incr frozen_swapped
+                    }
                 }
             }
         }
     }
-    if {[get_property $endpoint slack_max] < $margin} {
-        incr left
+    incr swapped $round_swapped
+
+    read_extracted_parasitics $copy $spef
+    report_figures "round $round"
+    set left [llength [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin]]
+    note "vt: round $round, $round_swapped cells to SLVT, $left endpoints below the margin"
+    if {$left == 0 || $round_swapped == 0} {
+        break
     }
 }
 
-read_extracted_parasitics $copy $spef
 report_figures swapped
 note "vt: $swapped cells to SLVT ($frozen_swapped of them frozen), $left endpoints left below the margin"
 write_db $::env(RESULTS_DIR)/6_repaired_routed.odb
