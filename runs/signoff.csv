@@ -18,18 +18,18 @@ d2d_link_eco,bench_ack_loop_cycles,10
 d2d_link_eco,bench_rx_flits_per_cycle,1
 d2d_link_eco,bench_tx_flits_per_cycle,1
 d2d_link_eco,bench_w_path_cycles,10
-d2d_link_eco,cell_area_um2,4940.35
+d2d_link_eco,cell_area_um2,4941.09
 d2d_link_eco,core_area_um2,14785.6
 d2d_link_eco,die_area_um2,15327
 d2d_link_eco,excepted_endpoints,0
 d2d_link_eco,exceptions,4
-d2d_link_eco,hold_slack_ns,0.001568
+d2d_link_eco,hold_slack_ns,0.001844
 d2d_link_eco,period_ns,0.889
-d2d_link_eco,power_mw,87.3141
-d2d_link_eco,setup_slack_ns,0.00019
-d2d_link_eco,synth_cells,24094
+d2d_link_eco,power_mw,87.3222
+d2d_link_eco,setup_slack_ns,0.003679
+d2d_link_eco,synth_cells,24046
 d2d_link_eco,timed_endpoints,27858
-d2d_link_eco,wire_length_um,234698
+d2d_link_eco,wire_length_um,234289
 d2d_top,bench_rx_flits_per_cycle,1
 d2d_top,bench_tx_flits_per_cycle,1
 d2d_top,cell_area_um2,2875.91
@@ -52,10 +52,10 @@ d2d_top_eco,core_area_um2,144216
 d2d_top_eco,die_area_um2,146713
 d2d_top_eco,excepted_endpoints,248
 d2d_top_eco,exceptions,10
-d2d_top_eco,hold_slack_ns,-0.000123
+d2d_top_eco,hold_slack_ns,0.002449
 d2d_top_eco,max_delays_ns,0.889
 d2d_top_eco,period_ns,0.889
-d2d_top_eco,power_mw,707.452
+d2d_top_eco,power_mw,707.516
 d2d_top_eco,setup_slack_ns,0.010519
 d2d_top_eco,synth_cells,13147
 d2d_top_eco,timed_endpoints,26422
