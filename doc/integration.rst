@@ -385,36 +385,32 @@ them is therefore an estimate:
 10. Sign-off Status
 ===================
 
-Release 1.3 is commit ``ed6e0fb``. Both levels were built again at commit
-``6927ac9`` with three RTL mends, and their stages, sign-offs and scripts
-were run by target (run 037). The late change was taken again on the new
-partition by the ECO chain of ``68a6a6a``, whose scripts are the release's
-(run 039b). Flat timing and the late change are not signed off. The state
-of each level is summed up in the following table, which follows the
-project's list of pending misses.
+Release 1.4 is commit ``96341fb``. Both levels were built again at commit
+``6927ac9`` with three RTL mends (run 037), and ``make signoff`` of commit
+``bc4a288`` kept every stage and repeated their figures (run 040). The late
+change was taken on the same partition by the ECO chain of ``411e752``,
+whose scripts are the release's (run 040). Flat timing is not signed off.
+The state of each level is summed up in the following table, which follows
+the project's list of pending misses.
 
 =============== ============================================ ====================
 Level           State                                        Run
 =============== ============================================ ====================
-d2d_link        SIGNOFF PASS, setup +1.0 ps at SS, hold      run 037
+d2d_link        SIGNOFF PASS, setup +1.0 ps at SS, hold      runs 037 and 040
                 +1.0 ps at FF
-d2d_top         SIGNOFF PASS, setup +10.5 ps at SS, hold      run 037
+d2d_top         SIGNOFF PASS, setup +10.5 ps at SS, hold     runs 037 and 040
                 +3.3 ps at FF
-both, flat      setup +3.4 ps at SS, hold -7.4 ps at FF      run 037, flat timing
-                from the top's PHY inputs into link 6,
+both, flat      setup +3.4 ps at SS, hold -7.4 ps at FF      runs 037 and 040,
+                from the top's PHY inputs into link 6,       flat timing
                 port registers -10.5 to +50.8 ps from the
                 top's mean at SS
-d2d_link_eco    SIGNOFF OPEN on port skew, the two flags     run 039b
-                of the added stage 101.4 ps after the mean
-                at SS; setup +0.2 ps at SS, hold +1.6 ps
-                at FF
-d2d_top_eco     SIGNOFF OPEN, hold -0.12 ps at FF on one     run 039b
-                path into link 6's phy_rx_data[136], and
-                open on the changed partition; setup
-                +10.5 ps at SS, IR 2.19%, routing passes
-both changed,   setup +2.1 ps at SS, hold -10.4 ps at FF     run 039b, flat timing
+d2d_link_eco    SIGNOFF PASS, setup +3.7 ps at SS, hold      run 040
+                +1.8 ps at FF, port skew 31.6 ps
+d2d_top_eco     SIGNOFF PASS, setup +10.5 ps at SS, hold     run 040
+                +2.4 ps at FF, IR 2.19%
+both changed,   setup +10.5 ps at SS, hold -8.2 ps at FF     run 040, flat timing
 flat            into the later links' PHY input registers,
-                port registers -8.6 to +59.6 ps at SS
+                port registers -9.3 to +57.2 ps at SS
 =============== ============================================ ====================
 
 The changed partition's Liberty views time three nets of the added clock

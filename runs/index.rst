@@ -106,4 +106,9 @@ Run   Level and change           Stage reached   WNS (ps)   TNS (ns)   Hold (ps)
 039   link, ECO window (039c)    route, failed   --         --         --        --       1     --
 039   top with ECO partition     sign-off OPEN   +10.5      0          -0.12     --       0     87.2% utilization
 039   flat, ECO levels           flat timing     +2.1       0          -10.4     --       --    --
+040   link, ECO flags (55ef95a)  sign-off FAIL   -0.44      -0.0005    +1.8      --       0     52.96% utilization
+040   link, ECO Vt (411e752)     sign-off PASS   +3.7       0          +1.8      --       0     52.96% utilization
+040   top with ECO partition     sign-off PASS   +10.5      0          +2.4      --       0     87.2% utilization
+040   flat, ECO levels           flat timing     +10.5      0          -8.2      --       --    --
+040   flat, frozen levels        flat timing     +3.4       0          -7.4      --       --    --
 ===== ========================== =============== ========== ========== ========= ======== ===== ===================

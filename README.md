@@ -8,33 +8,34 @@ and the error counters. Each partition holds eight SRAM macros, 64 in the block.
 
 ![The block after routing (run 037): eight partitions under the top's M7, M8 and M9 grid at the locked outline of 1,010 x 145.26 um](doc/images/d2d_top_routed.png)
 
-**Release 1.3 is commit `ed6e0fb`. Status: not signed off.** Both levels were built again from their
-synthesis with three RTL mends (commit `d38e636`: link loss on flits of training words instead of TS1 words on a
-lane, no lane error when alignment stops at a legal skew, TRAIN_FAILS judged at the partition's ports), and their
-stages, sign-offs and scripts were run by target at commit `6927ac9` (run 037, release 1.1). The mends were taken by building both levels
-again rather than as an ECO, so no metal-change script or patch belongs to them. The partition is SIGNOFF PASS (28 checks)
-and the top is SIGNOFF PASS (29 checks). The project's scripts pass: floorplan and target checks, scan shift through every
-chain, four-state reset and the frozen levels' hand-off. Flat timing of the two levels meets setup (+3.4 ps at
-SS) and fails on hold at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register
-window (50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue)
-was taken again on that partition by the ECO chain of commit `68a6a6a`, whose scripts are those of the release
-(run 039b). Its routes now keep inside the frozen abstract's obstruction, and its repair clocks the decoder's two
-flags later and sizes their paths with 50 ps in hand. The changed partition meets setup (+0.2 ps at SS) and hold
-(+1.6 ps at FF) and passes every check of its sign-off but port skew (SIGNOFF OPEN): the two flags, which `rst_n`
-resets and which therefore count as port registers, stand 101.4 ps after the mean at SS against 44.45 ps. The
-unchanged top with it passes its routing check and misses hold at FF by 0.12 ps on one path. Flat timing of the
-changed levels meets setup (+2.1 ps) and fails on hold (-10.4 ps) and the port window (59.6 ps). Every miss stands in
-`signoff/pending` with its figure, cause and attempts. The RTL last changed in commit `d38e636`.
+**Release 1.4 is commit `96341fb`. Status: not signed off, because flat timing fails.** Both levels were built
+again from their synthesis with three RTL mends (commit `d38e636`: link loss on flits of training words instead
+of TS1 words on a lane, no lane error when alignment stops at a legal skew, TRAIN_FAILS judged at the partition's
+ports), and their stages, sign-offs and scripts were run by target at commit `6927ac9` (run 037, release 1.1). The
+mends were taken by building both levels again rather than as an ECO, so no metal-change script or patch belongs to
+them. `make signoff` of commit `bc4a288` kept every stage of both levels by its key and repeated their figures
+(run 040): the partition and the top are SIGNOFF PASS (28 and 29 checks in the checkout, where the lock is
+compared). The project's scripts pass: floorplan and target checks, scan shift through every chain, four-state
+reset and the hand-off of both levels. Flat timing of the two levels meets setup (+3.4 ps at SS) and fails on hold
+at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register window (50.8 ps at SS,
+39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue) was taken on that partition
+by the ECO chain of commit `411e752`, whose scripts are those of the release (run 040). The changed partition is
+SIGNOFF PASS (29 checks), with setup +3.7 ps at SS, hold +1.8 ps at FF and port skew 31.6 ps, and the unchanged top
+assembles it and is SIGNOFF PASS (30 checks), with hold +2.4 ps at FF. Flat timing of the changed levels meets setup
+(+10.5 ps) and fails on hold (-8.2 ps) and the port window (57.2 ps), for the causes of the frozen levels. Both misses
+stand in `signoff/pending` with their figures, causes and attempts. The RTL last changed in commit `d38e636`, and the
+late change's RTL patch in commit `55ef95a`.
 
 ## Targets and results
 
 Figures name the run that made them. Run 037 built both levels at commit `6927ac9` by the targets of
 `make signoff`, one after another: the partition's stages and views, its sign-off, the top's stages, its
-sign-off, the scripts, flat timing and the hand-off. Run 038 took the late change again on run 037's
-partition at commit `80b51e9` by the targets of the ECO chain. Run 039b took it again at commit `68a6a6a` by the
-targets of the ECO chain, and signed off the changed partition and the unchanged top with it, ran the changed
-partition's scripts, flat timing of the changed levels and their hand-off, by command on that chain's databases. Timing rests on the typical-only SRAM views with a 10%
-derate, and power and drop on their typical power, so those figures are estimates.
+sign-off, the scripts, flat timing and the hand-off. Run 040 ran `make signoff` of commit `bc4a288` in one piece,
+which kept every stage by its key and repeated run 037's figures. The late change's chain had been built from its
+synthesis just before, at commit `55ef95a`. The chain was run again from its Vt step at commit `411e752`, and the changed levels' sign-offs (with
+`--record`), scripts, flat timing and hand-off were run by target on its databases. Timing rests on the
+typical-only SRAM views with a 10% derate, and power and drop on their typical power, so those figures are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -47,45 +48,40 @@ derate, and power and drop on their typical power, so those figures are estimate
 | Flat setup / hold across both levels | 0 / 0 | +3.4 ps at SS / -7.4 ps at FF, 376 endpoints (TT +4.4 ps, SS +8.3 ps) | `make flat-timing`, run 037 |
 | Port registers against the top's mean | within 30 ps | -10.5 to +50.8 ps at SS, -9.0 to +39.5 ps at TT, -10.2 to +33.0 ps at FF | `make flat-timing`, run 037 |
 | Partition port registers against its own mean | within 44.45 ps | port skew 28.4 ps at SS, 21.6 ps at TT, 18.5 ps at FF | run 037, sign-off |
-| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 52.96% with the change (run 039b) | sign-off |
+| Partition utilization | 53% with the late change | 51.0% of a 14,786 um2 core (frozen, run 037); 52.96% with the change (run 040) | sign-off |
 | Partition outline | at most 15,327 um2 | die 117 x 131 um (15,327 um2), core 114.84 x 128.84 um | run 025 |
 | Block outline and aspect | about 7:1, at most 147,000 um2 | die 1,010 x 145.26 um (146,713 um2, 6.95:1), core 1,007.84 x 143.1 um, 87.2% utilization | run 037 |
 | Channels between partitions | at most 10 um | 9.96 um | `make targets-d2d_top`, run 019 |
 | SLVT share | at most 35% of cells | partition 20.4%, top 14.2% | `make targets-d2d_link`, `targets-d2d_top`, run 037 |
 | Static IR drop | 0.6% partition, 2.4% top | partition 0.49% VDD / 0.48% VSS, top 1.80% VDD / 2.15% VSS | run 037, sign-off |
 | Clock slew at TT | at most 60 ps | partition 39.3 ps, top 45.8 ps | run 037, sign-off |
-| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases (run 037); the changed partition's 10 chains (631 or 632) shift (run 039b) | `make signoff-scripts`, `make scan-check-eco` |
-| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist, for the frozen design and for the late change, codes 6 and 7 included | `make reset-check` and `make reset-check-eco`, run 037 |
+| Scan chains | at most about 600 flops | partition 621 or 622, top 331, 332 and 99; all 88 chains shift on the final databases (runs 037 and 040); the changed partition's 10 chains (631 or 632) shift (run 040) | `make signoff-scripts`, `make scan-check-eco` |
+| Four-state reset | no control output unknown | none, at both levels and on the partition's netlist, for the frozen design and for the late change, codes 6 and 7 included | `make reset-check` and `make reset-check-eco`, runs 037 and 040 |
 | Coverage, lines / branches | 90% / 90% | partition 99.6% / 99.6%, top 99.1% / 98.6% | sign-off, in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 (run 038); changed partition 28 / 19 (run 039b) | sign-off, in CI |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 29 / 19, top 28 / 17 (run 038); changed partition 28 / 19 (run 040) | sign-off, in CI |
 | Late change: single-bit / double-bit W-queue errors | corrected / flagged | corrected with code 6 / flagged with code 7 (runs `secded_single`, `secded_double`, `secded_counts`) | `d2d_link_eco` and `d2d_top_eco` benches, run 023 |
 | Late change: W path / acknowledge loop | at most one cycle more / unchanged | 10 cycles, against 9 frozen / 10 cycles | `d2d_link_eco` bench, run 023 |
-| Late change: partition setup at SS / hold at FF | 0 / 0 | +0.2 ps, TNS 0 (TT +74.9 ps, FF +115.9 ps) / +1.6 ps (TT +8.4 ps, SS +2.1 ps) | `d2d_link_eco` sign-off, run 039b |
-| Late change: partition port registers | within 44.45 ps | port skew 101.4 ps at SS, the two flags of the added stage; all other port registers within the window | `d2d_link_eco` sign-off, run 039b |
-| Late change: top setup at SS / hold at FF | 0 / 0 | +10.5 ps, TNS 0 / -0.12 ps on one path, phy_rx_data[1672] into link 6 (hold at TT +6.9 ps, at SS +21.2 ps); port skew 31.7 ps, IR 2.19%, routing check passes | `d2d_top_eco` sign-off, run 039b |
-| Late change: flat setup / hold | 0 / 0 | +2.1 ps at SS / -10.4 ps at FF, 515 endpoints; port window 59.6 ps at SS | `make flat-timing-eco`, run 039b |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS (29 checks), flat timing FAIL (run 037); changed partition SIGNOFF OPEN on port skew, changed top SIGNOFF OPEN on that hold path and on the changed partition, changed flat timing FAIL (run 039b) | runs 037 and 039b |
+| Late change: partition setup at SS / hold at FF | 0 / 0 | +3.7 ps, TNS 0 (TT +77.6 ps, FF +117.0 ps) / +1.8 ps (TT +7.6 ps, SS +3.2 ps) | `d2d_link_eco` sign-off, run 040 |
+| Late change: partition port registers | within 44.45 ps | port skew 31.6 ps at SS | `d2d_link_eco` sign-off, run 040 |
+| Late change: top setup at SS / hold at FF | 0 / 0 | +10.5 ps, TNS 0 / +2.4 ps (hold at TT +6.9 ps, at SS +21.2 ps); port skew 31.7 ps, IR 2.19%, routing and DRC pass | `d2d_top_eco` sign-off, run 040 |
+| Late change: flat setup / hold | 0 / 0 | +10.5 ps at SS / -8.2 ps at FF, 537 endpoints; port window 57.2 ps at SS, 43.3 ps at TT, 36.3 ps at FF | `make flat-timing-eco`, run 040 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL (runs 037 and 040); changed partition SIGNOFF PASS (29 checks), unchanged top with it SIGNOFF PASS (30 checks), changed flat timing FAIL (run 040) | runs 037 and 040 |
 
 ## Open items
 
 The misses of the command stand in `signoff/pending` with their figures and causes. In short:
 
-- Flat (run 037): setup is met (+3.4 ps at SS), and hold at FF misses by 7.4 ps on 376 paths from the top's PHY
-  inputs into the PHY input registers of the later links (link 6 worst), whose clock arrives up to 16.6 ps after the
-  top's mean at FF. The port-register window is 50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against 30 ps,
-  since the port registers inside each partition span about 50 ps and the partitions' mean lies 17 to 29 ps
+- Flat (runs 037 and 040): setup is met (+3.4 ps at SS), and hold at FF misses by 7.4 ps on 376 paths from the
+  top's PHY inputs into the PHY input registers of the later links (link 6 worst), whose clock arrives up to 16.6 ps
+  after the top's mean at FF. The port-register window is 50.8 ps at SS, 39.5 ps at TT and 33.0 ps at FF against
+  30 ps, since the port registers inside each partition span about 50 ps and the partitions' mean lies 17 to 29 ps
   after the top's at SS.
-- Late change (run 039b): the changed partition meets setup and hold, and its port skew fails on the two flags of
-  the added stage, 101.4 ps after the mean at SS. The repair clocks them later by three and two buffers to meet
-  setup, and `rst_n`, which resets them, makes them port registers. A repair that keeps a port register within
-  40 ps of the mean (commit `0e56d63`, run 039c) ended its second route with one M3 spacing marker after 30
-  iterations and was reverted. The unchanged top misses hold at FF by 0.12 ps on one PHY input of link 6, whose
-  register the changed partition holds to 2.37 ps at FF against 2.85 ps in the frozen one. Flat timing of the changed
-  levels fails on hold at FF (-10.4 ps on 515 paths) and the port window (59.6 ps at SS), with setup met. The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do
-  not find (STA-1648), so the flow's repair, Vt step and Liberty views time them without wires; sign-off extracts its
-  own.
-- Release 1.3 (`ed6e0fb`) is not signed off. No `signoff run --release` has been made, since flat timing and the
-  late change do not pass.
+- Flat timing of the changed levels (run 040) fails for the same causes: hold at FF -8.2 ps on 537 paths, and a port
+  window of 57.2 ps at SS, with setup met (+10.5 ps).
+- The flow's SPEF names three nets of the added clock gate in a form that the flow's sessions do not find
+  (STA-1648), so the flow's repair, Vt step and Liberty views of the changed partition time them without wires.
+  Sign-off extracts its own.
+- Release 1.4 (`96341fb`) is not signed off, because flat timing fails.
 
 ## Building and testing
 
@@ -130,13 +126,14 @@ obstruction stays that of the frozen one. `flow/d2d_link/eco_repair.tcl` then
 reads that route's extracted wires, delays to the mean the added registers whose clock nets clock no kept register,
 and repairs slew, setup and hold with frozen cells kept in place. For setup, the added registers carry 50 ps more
 clock uncertainty than the constraints give, the loss of their paths from the first route to the second in run 038,
-and an added register that is still short is first clocked later by buffers on its own clock pin while the paths
-that it starts keep their margin. The repaired partition is then routed again along the first route's
+and an added register that is still short, and that no port and not `rst_n` reaches, is first clocked later by
+buffers on its own clock pin while the paths that it starts keep their margin. The repaired partition is then routed again along the first route's
 guides (`flow/lib/route_guided.tcl`): only the changed nets get a new global route, every wire is dropped, and the
 detailed router follows the kept guides, so that the frozen nets take about the paths that they had. It takes the
-keep-outs out before it writes its database. Last, `flow/d2d_link/eco_vt.tcl` mends setup by Vt, on the added cells
-first and then on frozen cells, whose places and footprints stay, timed by the mode's own constraints as sign-off
-times them. `make scan-check-eco` shifts a pattern through the changed partition's chains as the patch stitched
+keep-outs out before it writes its database. Last, `flow/d2d_link/eco_vt.tcl` mends setup by Vt to 5 ps, on the added
+cells first and then on frozen cells, whose places and footprints stay, timed by the mode's own constraints as
+sign-off times them, in rounds on fresh extractions. The final report's Vt pass holds the changed partition's
+register inputs to 3 ps of hold at FF, against 1 ps in the frozen one. `make scan-check-eco` shifts a pattern through the changed partition's chains as the patch stitched
 them.
 
 A checkout is laid anew for each run, so the dates of its files say nothing about what `build/` holds. Before a
@@ -157,7 +154,8 @@ if it has not ended within 2 h 30 min. `make signoff NUM_CORES=15` from an empty
 (run 035): the partition's flow 55 min to its views, 38 min of it in detailed routing, the top's flow 1 h 16 min,
 and the late change's steps 2 h 43 min, 49 min in its first route and 40 min in its second. The top's sign-offs
 took 52 to 71 min beside the other steps, the partition's 9 to 14 min. `make signoff` of commit `b8d6038` with
-every level stage kept but the top's last took 1 h 39 min (run 034). In run 037 the partition's stages took
+every level stage kept but the top's last took 1 h 39 min (run 034). `make signoff` of commit `bc4a288`, with every stage
+kept by its key, the late change's included, took 1 h 19 min (run 040). In run 037 the partition's stages took
 1 h 20 min to its views beside the bench runs, its last stage and views again 16 min, the top's stages 2 h 2 min
 beside the late change's routes, and the top's sign-off 41 min beside the scripts and flat timing.
 
