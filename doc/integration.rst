@@ -389,7 +389,8 @@ Release 1.4 is commit ``96341fb``. Both levels were built again at commit
 ``6927ac9`` with three RTL mends (run 037), and ``make signoff`` of commit
 ``bc4a288`` kept every stage and repeated their figures (run 040). The late
 change was taken on the same partition by the ECO chain of ``411e752``,
-whose scripts are the release's (run 040). Flat timing is not signed off.
+whose scripts are the release's (run 040). ``signoff run --release`` passes
+at all four levels, and flat timing is not signed off.
 The state of each level is summed up in the following table, which follows
 the project's list of pending misses.
 

@@ -158,11 +158,25 @@ ECO chain from the Vt step         ``411e752``     flow +5.1 ps at SS
 ``flat-timing-eco``                ``411e752``     FAIL on hold and the port
                                                    window, setup met
 ``handoff-eco``                    ``96341fb``     done (both levels' views)
+``signoff run --release``, four    ``96341fb``     PASS at every level
+levels
 ================================== =============== ===========================
+
+``signoff run --release`` was then run at each level in the checkout, at
+``96341fb``, and passed at all four. It also compares each run's figures
+with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS d2d_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS d2d_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS d2d_link_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS d2d_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 5. Not Run
 ==========
 
-No ``signoff run --release`` was made, since flat timing fails. The sign-offs
-of the changed levels at ``411e752`` were run by target after the
-``make signoff`` of ``bc4a288``, not by a second ``make signoff``.
+The sign-offs of the changed levels at ``411e752`` were run by target after
+the ``make signoff`` of ``bc4a288``, not by a second ``make signoff``. Flat
+timing fails at both, so the design is not signed off. No dry run of
+``.ci/run`` was made in this run.

@@ -14,14 +14,14 @@ of TS1 words on a lane, no lane error when alignment stops at a legal skew, TRAI
 ports), and their stages, sign-offs and scripts were run by target at commit `6927ac9` (run 037, release 1.1). The
 mends were taken by building both levels again rather than as an ECO, so no metal-change script or patch belongs to
 them. `make signoff` of commit `bc4a288` kept every stage of both levels by its key and repeated their figures
-(run 040): the partition and the top are SIGNOFF PASS (28 and 29 checks in the checkout, where the lock is
-compared). The project's scripts pass: floorplan and target checks, scan shift through every chain, four-state
+(run 040): the partition and the top are SIGNOFF PASS. The project's scripts pass: floorplan and target checks, scan shift through every chain, four-state
 reset and the hand-off of both levels. Flat timing of the two levels meets setup (+3.4 ps at SS) and fails on hold
 at FF (-7.4 ps on 376 paths from the top into the partitions) and on the port-register window (50.8 ps at SS,
 39.5 ps at TT and 33.0 ps at FF against 30 ps). The late change (SEC-DED on the W queue) was taken on that partition
 by the ECO chain of commit `411e752`, whose scripts are those of the release (run 040). The changed partition is
 SIGNOFF PASS (29 checks), with setup +3.7 ps at SS, hold +1.8 ps at FF and port skew 31.6 ps, and the unchanged top
-assembles it and is SIGNOFF PASS (30 checks), with hold +2.4 ps at FF. Flat timing of the changed levels meets setup
+assembles it and is SIGNOFF PASS (30 checks), with hold +2.4 ps at FF. `signoff run --release` passes at all four
+levels in the checkout: the partition (29 checks), the top (30), the changed partition (30) and the top with it (31). Flat timing of the changed levels meets setup
 (+10.5 ps) and fails on hold (-8.2 ps) and the port window (57.2 ps), for the causes of the frozen levels. Both misses
 stand in `signoff/pending` with their figures, causes and attempts. The RTL last changed in commit `d38e636`, and the
 late change's RTL patch in commit `55ef95a`.
@@ -65,7 +65,7 @@ estimates.
 | Late change: partition port registers | within 44.45 ps | port skew 31.6 ps at SS | `d2d_link_eco` sign-off, run 040 |
 | Late change: top setup at SS / hold at FF | 0 / 0 | +10.5 ps, TNS 0 / +2.4 ps (hold at TT +6.9 ps, at SS +21.2 ps); port skew 31.7 ps, IR 2.19%, routing and DRC pass | `d2d_top_eco` sign-off, run 040 |
 | Late change: flat setup / hold | 0 / 0 | +10.5 ps at SS / -8.2 ps at FF, 537 endpoints; port window 57.2 ps at SS, 43.3 ps at TT, 36.3 ps at FF | `make flat-timing-eco`, run 040 |
-| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL (runs 037 and 040); changed partition SIGNOFF PASS (29 checks), unchanged top with it SIGNOFF PASS (30 checks), changed flat timing FAIL (run 040) | runs 037 and 040 |
+| Sign-off at both levels and flat | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF PASS, flat timing FAIL (runs 037 and 040); changed partition SIGNOFF PASS (29 checks), unchanged top with it SIGNOFF PASS (30 checks), changed flat timing FAIL (run 040); `signoff run --release` PASS at all four levels (run 040) | runs 037 and 040 |
 
 ## Open items
 
