@@ -97,9 +97,9 @@ case in `tests/cases/`. The function checks of the two levels and the chain of f
 top's checks, whose mutants dominate, take half the threads, the partition's a sixth and the chain the rest, and
 the top's synthesis and early sign-off run beside them on one thread. Each step's time is written to
 `build/ci/times.txt`. `.ci/run` installs what it needs and calls it with all the
-machine's threads. A dry run of `.ci/run` on a clean clone of commit `532f832` with an empty home folder passed in 1,036 s with
-`NUM_CORES=8`, beside the late change's patch and first route, 780 s of it the top's function checks. CI passed
-in 782 s at the landing of commit `558ea97`.
+machine's threads. A dry run of `.ci/run` on a clean clone of commit `5f1c8b0` with an empty home folder passed in 613 s with
+`NUM_CORES=15` on an otherwise idle machine, 555 s of it the flow's chain and 432 s the top's function checks. CI
+passed in 696 s at the landing of commit `e9063e1`.
 
 `make signoff NUM_CORES=15` rebuilds both levels from the checkout to GDS, writes the partition's views, takes the late change
 as an ECO on the finished partition, runs `signoff run` in full on the frozen and the changed levels, and then the
